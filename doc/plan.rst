@@ -1,0 +1,520 @@
+Plan of afb
+===========
+
+``afb`` is the AES3/MADI receive framer bank of a router card. It takes 32 AES3 lines and two MADI
+links, recovers their subframes, checks parity and channel-status CRC, and keeps the samples in three
+frame buffers that the router crossbar reads one sample per cycle. It is built flat in IHP SG13G2
+with the kit's standard cells and SRAMs, at 140 MHz, with about 32,000 cells and nine SRAMs at five
+recovery lanes. The behaviour at the ports and registers is specified in the interface document;
+this document derives the sizes and gives the structure, the clocking and the floorplan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - 7.142 ns (140.02 MHz)
+     - 40 ns
+     - 0.21 / 0.04 ns
+   * - ``fabric_clk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.60 / 0.04 ns
+
+The clocks are asynchronous in ``func``. In ``shift`` both run at 25 MHz with ``scan_en`` and
+``test_mode`` high. There is no generated clock: sampling on alternate core cycles is a clock
+enable. Port budgets in ``shift`` are a quarter of the period, 10 ns in and out.
+
+Every flip-flop is a mux-D scan cell. Chains 0 to 6 hold the core domain and chain 7 the fabric
+domain, so no chain crosses clocks and no lockup latch is needed. No chain ends on the first stage of
+a synchronizer. Clock gates are ``sg13g2_slgcp_1`` behind ``afb_clock_gate``, with the test enable
+on ``scan_en``, on every register group with a natural enable.
+
+Resets
+^^^^^^
+
+``rst_core_n`` comes unsynchronized from the chip's reset controller. ``afb_reset_sync`` releases it
+through two flip-flops in the core domain and passes it straight through when ``test_mode`` is high.
+``rst_fabric_n`` is the AHB system's HRESETn, released synchronously by the fabric, so the fabric
+domain uses it directly and its release is timed against ``fabric_clk`` with the north input budget.
+A local synchronizer would hold the slave in reset for two cycles after the master leaves it, and
+the master's first transfer would be lost.
+
+The minimum low time of ``rst_core_n`` is three ``fabric_clk`` cycles. The core's alive flag, which
+the reset clears, must stay low for at least two fabric edges to pass the fabric side's two-flop
+synchronizer; three cycles leave one cycle for the asynchronous phase. ``rst_fabric_n`` needs two
+``fabric_clk`` cycles, which clears the request flag of the handshake and lets the core see it low.
+
+SRAM contents are unknown after reset. Every context, checker entry, channel-status block and frame
+slot therefore has a valid flag in flip-flops that reset clears, and no SRAM word is read before it
+has been written since reset.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 48 22
+
+   * - unit
+     - copies
+     - function
+     - memory
+   * - ``afb_timebase``
+     - 1
+     - the 32-cycle round counter and the sample and word strobes
+     -
+   * - ``afb_port_sampler``
+     - 32
+     - samples its line every second cycle, gathers 8 samples into a word, keeps two words
+     -
+   * - ``afb_lane``
+     - ``LANES``
+     - recovers AES3 subframes of a fixed group of ports, captures channel status
+     - 64x64 1P context SRAM
+   * - ``afb_madi``
+     - 1
+     - decodes both MADI links
+     -
+   * - ``afb_checker``
+     - 1
+     - arbitrates subframes, checks parity and CRC-8
+     - 256x32 1P state SRAM
+   * - ``afb_frame_writer``
+     - 1
+     - stores checked words and keeps the slot pointers
+     - three 256x32 2P frame buffers
+   * - ``afb_router_read``
+     - 1
+     - the router's four-stage read pipeline
+     -
+   * - ``afb_ahb_bridge``
+     - 1
+     - AHB-Lite slave in the fabric domain, request side of the crossing
+     -
+   * - ``afb_regs``
+     - 1
+     - register file in the core domain, acknowledge side of the crossing
+     -
+
+The wrappers are ``afb_sram_ctx`` (RM_IHPSG13_1P_64x64_c2_bm_bist), ``afb_sram_state``
+(RM_IHPSG13_1P_256x32_c2_bm_bist), ``afb_sram_frame`` (RM_IHPSG13_2P_256x32_c2_bm_bist),
+``afb_clock_gate`` (sg13g2_slgcp_1), ``afb_sync`` (two-flop synchronizer) and ``afb_reset_sync``.
+Each SRAM wrapper registers the read data at the macro's pins with no logic in front of the
+register, ties the BIST pins inactive and ties A_DLY and B_DLY high.
+
+Instance names, which the flow finds by pattern: ``u_timebase``, ``g_sampler[p].u_sampler``,
+``g_lane[l].u_lane`` with ``u_ctx_sram`` inside, ``u_madi``, ``u_checker`` with ``u_state_sram``,
+``u_writer`` with ``u_fb_aes3``, ``u_fb_madi0`` and ``u_fb_madi1``, ``u_router``, ``u_bridge``,
+``u_regs``, ``u_core_reset_sync``. The macro inside each SRAM wrapper is ``u_macro``.
+
+Sizing
+------
+
+AES3 at 96 kHz has 64 UI per subframe and a UI of 1 / (96,000 x 128) = 81.4 ns. Sampled at 70 MHz,
+a UI is 5.70 samples, a bit cell 11.4 and a three-UI preamble run 17.1. At 32 kHz the same figures
+are 17.1, 34.2 and 51.3. A 6-bit run counter therefore covers every rate with the 3.5 UI loss
+threshold (60 samples at 32 kHz) below its saturation at 63.
+
+Every port samples on the same phase. Its gather register fills every 16 cycles and is copied into
+word 0 and word 1 in turn. A round of 32 cycles starts when word 1 is written. Word 0 is written
+again 16 cycles later, so a lane must have read both words of every port within the first 16 cycles
+of the round. A visit lasts two cycles (word 0, then word 1), and the lane visits its ports in
+slots 0 to n-1 of the 16 slots of a round. Slots n to 15 are idle. This limits a lane to 8 ports and
+the bank to at least 4 lanes.
+
+Lane ``l`` of ``L`` owns ports ``floor(32 l / L)`` to ``floor(32 (l+1) / L) - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - ports per lane
+     - load of the busiest lane (2n / 32)
+     - SRAMs
+   * - 4
+     - 8, 8, 8, 8
+     - 50.0%
+     - 8
+   * - 5
+     - 6, 6, 7, 6, 7
+     - 43.75%
+     - 9
+   * - 6
+     - 5, 5, 6, 5, 5, 6
+     - 37.5%
+     - 10
+
+The specification's lane load limit is 50%, so every allowed lane count meets it, and five lanes
+carry the 32 ports at 96 kHz at under half load. ``LANES`` is set to 5 (see "Cell count").
+
+Round timing
+^^^^^^^^^^^^
+
+``afb_timebase`` counts ``round_cycle`` from 0 to 31, starting at 0 in the first cycle after reset.
+Cycle numbers below are ``round_cycle`` values.
+
+- ``sample_en`` is high in odd cycles; each sampler shifts its registered line into the gather
+  register at the end of every odd cycle. Bit 0 of a word is the oldest sample, bit 7 the newest.
+- ``word0_load`` is high in cycle 15 and ``word1_load`` in cycle 31; at the end of that cycle the
+  sampler writes the word that the eighth shift completes (the gather register's next value).
+- In round r, word 0 holds the samples of cycles 1 to 15 of round r-1 (valid until the end of cycle
+  15) and word 1 those of cycles 17 to 31 (valid for the whole round).
+
+Recovery lane
+-------------
+
+Slot ``s`` takes cycles ``2s`` and ``2s+1``. The port of slot ``s`` is the lane's ``s``-th port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cycle
+     - step for the port of slot s
+   * - 2s-4 (even)
+     - context read issued to the SRAM
+   * - 2s-3
+     - read data out of the SRAM, registered at the macro at the end of the cycle
+   * - 2s-2
+     - valid flag and thresholds computed from the prefetch register, registered beside it
+   * - 2s-1
+     - prefetched context and thresholds wait beside the loop; word 0 pre-decoded
+   * - 2s
+     - context swapped in, advanced by word 0; word 1 pre-decoded
+   * - 2s+1
+     - advanced by word 1
+   * - 2s+2
+     - result in the write-back register
+   * - 2s+3 (odd)
+     - context written back
+
+Context reads use even cycles and every write uses an odd cycle, so the single port never sees a
+read and a write in one cycle. The read for slot ``s`` comes 29 cycles after that port's last
+write-back, so no read of a context is issued while its own write-back is pending.
+
+Even cycles not used for context reads carry channel-status reads for AHB. Odd cycles not used for
+write-back carry channel-status writes (one C bit per completed subframe, by bit mask, from a queue
+of eight) and, after reset, the clearing of the channel-status words (48 full-mask writes, done in
+about three rounds). AHB channel-status reads wait until the clearing is done.
+
+The per-cycle update is a one-cycle recurrence: the edge positions in the next word depend on the
+phase that the current word leaves, and the swap-in mux sits in the same loop. The loop is kept
+small. Transition positions within each word depend only on the word, so they are decoded a stage
+ahead. The thresholds follow from the three-UI estimate and are computed in the prefetch cycle. The
+swap-in select is a registered, decoded signal. If placed timing of the loop misses, the fallback
+is to interleave two ports on alternate cycles, which doubles the loop to two cycles.
+
+Context
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - context SRAM words
+     - content
+   * - 0 to 7
+     - the 64-bit context of local port 0 to 7
+   * - 8 to 55
+     - channel status, 6 words per local port p (word 8 + 6p + k), bits [31:0] subframe 0 and
+       [63:32] subframe 1, bit i of word k from the (32k+i)-th subframe of the block
+   * - 56 to 63
+     - unused
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content
+   * - ``run``
+     - 6
+     - samples since the last transition, saturating at 63
+   * - ``ui3``
+     - 6
+     - three-UI run estimate in samples; in acquire, the longest run so far
+   * - ``level``
+     - 1
+     - last sample
+   * - ``state``
+     - 2
+     - acquire, search, locked
+   * - ``count``
+     - 6
+     - runs counted in acquire and search; in locked, bit 5 is unused and bits 4:0 count data slots
+       (0 to 27)
+   * - ``half``
+     - 1
+     - the first UI of a one-bit has been seen
+   * - ``preamble``
+     - 3
+     - preamble decoder step
+   * - ``kind``
+     - 2
+     - preamble of the subframe in progress (X, Y, Z)
+   * - ``z_frame``
+     - 1
+     - the frame in progress started with Z
+   * - ``shift``
+     - 27
+     - slots 4 to 30 received so far (sample, V, U, C)
+   * - ``cs_pos``
+     - 8
+     - frame position in the channel-status block (0 to 191)
+   * - ``code_error``
+     - 1
+     - the subframe in progress has a line code error
+   * -
+     - 64
+     - total
+
+The thresholds, from ``R = ui3``: one UI below ``R >> 1`` (1.5 UI), two UI below ``(27 R) >> 5``
+(2.53 UI), three UI up to ``R + (R >> 3) + (R >> 5)`` (3.47 UI). At 96 kHz, with ``R`` of 17 or 18,
+they are 8 to 9, 14 to 15 and 19 to 20 samples, against runs of 5 to 6, 11 to 12 and 17 to 18.
+
+The preamble run sequences, in UI, are X: 3, 3, 1, 1; Y: 3, 2, 1, 2; Z: 3, 1, 1, 3. The first
+three-UI run starts the preamble decoder; any other three-UI run is a code violation. A word of 8
+samples holds at most two transitions at 96 kHz, so the loop handles two run ends a cycle; a word
+with more is a line code error.
+
+Subframe queue
+^^^^^^^^^^^^^^
+
+A lane hands each completed subframe to a queue of eight entries, read by the checker. A lane can
+complete one subframe for each of its ports in a round, and the checker serves each queue at least
+once every 2 (LANES + 2) cycles. Loss of lock travels through the same queue as an in-order marker,
+so a subframe queued before the loss cannot set the frame again after it. A port whose marker
+finds the queue full keeps a pending flag and sends the marker in the next cycle with room; the
+port cannot lock again, and so cannot send a newer subframe, for at least 64 runs. A subframe that
+finds the queue full is dropped and sets the port's error bit; with the rates above this cannot
+happen in operation.
+
+MADI
+----
+
+``afb_madi`` registers each link's symbol and valid at the west edge, decodes 4B5B, treats the JK
+pair as sync, assembles 32-bit subframes and counts channels from the frame start bit. Each link
+has its own queue of eight entries toward the checker, with the same in-order markers: abort (the
+partial frame is discarded, the last complete frame stays) and loss of sync (the link's frames are
+cleared). A link delivers at most one subframe every 16 cycles.
+
+Checker
+-------
+
+The checker takes one entry every two cycles, round robin over the ``LANES`` lane queues and the two
+MADI queues. It reads the channel's 32-bit state (CRC-8 register, block position, in-block and CRC
+error flags) from the 256x32 state SRAM. Entries are indexed by channel number: AES3 channels use
+entries 0 to 63 and MADI channels 64 to 191. Each entry has a valid flag in flip-flops; an entry
+not valid reads as the reset state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0 (even)
+     - entry selected, state read issued
+   * - 1
+     - read data out of the SRAM, registered at the macro at the end of the cycle
+   * - 2
+     - parity, CRC and position update
+   * - 3 (odd)
+     - state written back, word handed to the writer
+   * - 2 (even)
+     - next entry's read
+
+The write lands three cycles after its read, in an odd cycle, so it never meets a read. Up to two
+entries are in flight. Normal traffic never repeats a channel within that window, but a malformed
+MADI stream (frame start on consecutive subframes) during a backlog can, so an entry whose channel
+is still in flight waits one turn. Markers pass through in order without touching the SRAM.
+
+Frame writer and router read
+----------------------------
+
+Each frame buffer holds four 64-channel frames at address ``{slot[1:0], index[5:0]}``. The writer
+uses port A for writes and the router read path port B. AES3 keeps a slot pointer, a has-frame flag
+and an in-frame flag for each port, and each MADI link one set for the link and a 64-bit mask of
+the indices written in the frame in progress. At a MADI frame start the writer fills the unwritten
+indices of the ending frame with zero words, one per cycle, holding the checker until it is done
+(at most 64 cycles, once a frame).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - router read stage
+   * - 1
+     - request registered at the east edge
+   * - 2
+     - slot looked up, address sampled by the frame buffer
+   * - 3
+     - read data registered at the macro's pins
+   * - 4
+     - buffer selected, response registered at the east pins
+
+The response is at the east pins in the fourth cycle, which is the specification's limit, so no
+stage can be added to this path. The frame buffers stand west of a vertical channel along the east
+edge that holds the request and response registers.
+
+Register crossing
+-----------------
+
+The AHB slave and the register file meet through one four-phase request/acknowledge handshake. The
+fabric side raises ``xreq`` with address, write flag and write data in registers that have no
+functional reset and stay stable until ``xack`` falls again. The core side synchronizes ``xreq``
+with ``afb_sync``, takes the access in the cycle that it first sees it high (only after it has seen
+it low since reset), raises ``xack`` with the read data held in a register without reset, and drops
+``xack`` when ``xreq`` falls. The fabric side synchronizes ``xack`` and the core's alive flag. It
+raises a new request only when ``xack`` is seen low and the core alive. A fabric reset drops
+``xreq``; the core then finishes what it took and drops ``xack``. A core reset ends a waiting
+transfer with ERROR when the fabric sees the alive flag fall.
+
+Internal interfaces
+-------------------
+
+These are the signals between the units, all in the core domain unless named otherwise. A ``valid``
+/ ``ready`` pair transfers in a cycle in which both are high.
+
+Timebase to samplers and lanes: ``round_cycle[4:0]``, ``sample_en``, ``word0_load``,
+``word1_load``, all registered.
+
+Sampler to lane: ``word0[7:0]``, ``word1[7:0]`` for each port. The lane takes its ports' words as
+``word0_bus[8*8-1:0]`` and ``word1_bus[8*8-1:0]``, local port k at bits ``8k+7:8k``.
+
+Lane to checker, 37 bits of ``sf_data`` with ``sf_valid`` and ``sf_ready``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 36
+     - marker: 1 for loss of lock of ``port`` (other fields zero), 0 for a subframe
+   * - 35:31
+     - port (global, 0 to 31)
+   * - 30
+     - subframe (0 for X or Z, 1 for Y)
+   * - 29
+     - block start
+   * - 28
+     - line code error
+   * - 27:0
+     - P, C, U, V, sample[23:0] (bit 27 is P, bit 0 the sample's bit 0)
+
+MADI to checker, one queue for each link, 40 bits of ``mq_data`` with ``mq_valid`` and
+``mq_ready``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:38
+     - kind: 0 subframe, 1 abort, 2 loss of sync
+   * - 37:32
+     - channel index
+   * - 31:0
+     - subframe bits 31 to 0 as received (P, C, U, V, sample, block start, A/B, active, frame start)
+
+Checker to writer, with ``cw_valid`` and ``cw_ready``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - content
+   * - ``cw_kind[1:0]``
+     - 0 word, 1 abort (MADI), 2 loss (clear the source's frames; AES3: the port of ``index``)
+   * - ``cw_source[1:0]``
+     - 0 AES3, 1 MADI link 0, 2 MADI link 1
+   * - ``cw_index[5:0]``
+     - channel index (AES3: 2p + subframe)
+   * - ``cw_frame_start``
+     - AES3: subframe 0; MADI: the frame start mode bit
+   * - ``cw_word[31:0]``
+     - the sample word of the interface document
+
+Writer to router read: ``aes_slot[63:0]`` (2 bits a port), ``aes_has_frame[31:0]``,
+``madi_slot[3:0]``, ``madi_has_frame[1:0]``. Router read to writer: ``fb_rd_en[2:0]`` (aes3,
+madi0, madi1) and ``fb_rd_addr[7:0]``; writer to router read: ``fb_rd_data_aes3``,
+``fb_rd_data_madi0``, ``fb_rd_data_madi1`` (registered at the macros).
+
+Register file to lanes: ``port_enable[31:0]``, ``cs_release[63:0]`` (one-cycle pulses, bit 2p+s),
+``cs_rd_req`` (level until acknowledged), ``cs_rd_port[4:0]``, ``cs_rd_sub``, ``cs_rd_word[2:0]``
+(0 to 5). Lanes to register file: ``lock[31:0]``, ``cs_held[63:0]``, ``cs_count[127:0]``,
+``lane_busy[LANES-1:0]`` (high in each visit cycle of a port), ``cs_rd_ack`` (one pulse from the
+owning lane) and ``cs_rd_data[31:0]`` (valid with the acknowledge; lanes drive zero otherwise, and
+the register file ORs them). ``port_error_set[31:0]`` from the lanes pulses when a port's queue
+drops a subframe.
+
+Register file to MADI: ``link_enable[1:0]``. MADI to register file: ``link_aligned[1:0]``,
+``link_invalid[1:0]``, ``link_loss[1:0]`` and ``link_overflow[1:0]`` (one-cycle pulses). Writer to
+register file: ``madi_has_frame[1:0]``. The register file watches the checker-to-writer transfers
+for the error flags of ``PORT_ERROR`` and ``LINK_ERROR``, and the falling edges of ``lock`` for
+loss of lock.
+
+Register file to bridge (fabric domain, crossing): ``xreq``, ``xaddr[11:2]``, ``xwrite``,
+``xwdata[31:0]`` in; ``xack``, ``xrdata[31:0]``, ``core_alive``, ``irq_core`` out.
+
+Timing budget
+-------------
+
+The kit's SRAMs give read data 5.15 to 5.40 ns (1P) and 5.25 to 5.57 ns (2P) after the clock at the
+slow corner, up to 5.85 ns with the 5% derate. Against 6.93 ns (the period less setup uncertainty)
+that leaves 0.75 to 1.1 ns, so read data goes straight into a register at the macro. Address, data
+and enables need about 0.85 ns of setup. A register-to-register path has about 5.8 ns of logic and
+wire at the slow corner (5.6 ns at a fanout of 8), after the scan flop's clock-to-output (0.47 ns)
+and setup (0.34 ns, its scan mux included) and the derate. The lane is synthesized and timed alone
+first; if its loop does not fit 5.5 ns at the slow corner, it takes the two-port interleave before
+the other units are integrated. Trial placement must come within 5% of the period (0.357 ns).
+
+Floorplan
+---------
+
+The core is about 2,180 by 990 um (2.2:1, long west to east), from an estimated 0.57 mm2 of cells
+and 0.59 mm2 of SRAM at 54% utilization. The outline is fixed at RTL freeze from the synthesized
+area. The west strip is about 230 um wide, for each band's samplers, the MADI decoder at the south
+end and the vertical routes beside the context SRAMs.
+
+::
+
+    north: AHB pins over the east third
+   +-------+-----------------------------------+----------------------+---+
+   |       | lane 4: ctx SRAM (R0, pins down)  | checker state SRAM   |   |
+   | port  |   lane 4 logic below and east     | AHB bridge, registers| r |
+   | samp- |-----------------------------------| checker logic        | o |
+   | lers  | lane 3 ... same band              |----------------------| u |
+   | by    |-----------------------------------| FB aes3              | t |
+   | lane  | lane 2 ...                        |----------------------| e |
+   | band  |-----------------------------------| FB madi0             | r |
+   |       | lane 1 ...                        | writer, read logic   |   |
+   |-------|-----------------------------------| FB madi1             |   |
+   | MADI  | lane 0 ...                        |                      |   |
+   +-------+-----------------------------------+----------------------+---+
+    west: aes_line pins at their lane's band, MADI pins at the south end
+    east: router pins along the router channel
+    south: clocks, resets and scan near the middle
+
+Every signal pin of the SRAMs is on Metal2 along one edge, and the macros block Metal1 to Metal4.
+Vertical routes pass west of the context SRAMs and in the channel between them and the east column.
+Macros are never rotated, only mirrored. Halos are 20 um on pinless edges and at least 40 um on pin
+edges.
+
+Power
+-----
+
+Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5 straps (across every SRAM, whose
+VDD!, VDDARRAY! and VSS! pins run vertically on Metal4) and TopMetal1 straps, which are the block's
+supply pins. Nothing is drawn on TopMetal2. Static IR drop stays within 3% on each rail, with the
+grid fed where the chip's TopMetal2 straps cross the TopMetal1 pins.
+
+Cell count
+----------
+
+Filled in from the first synthesis.
