@@ -179,9 +179,9 @@ The receiver of each port has three states.
      - leaves when
    * - acquire
      - measures the longest run between transitions over 64 runs; this run is taken as three
-       half-cells (UI)
-     - the 64th run is counted and the longest run is between 12 and 60 samples (search), otherwise
-       acquire starts again
+       half-cells (UI). The run in progress when acquire begins is not measured.
+     - the 64th run is counted and the longest run is between 12 and 60 samples (search); a run
+       over 60 samples starts acquire again
    * - search
      - looks for a preamble
      - a valid X, Y or Z preamble is seen (locked); 64 runs pass without one (acquire)
@@ -192,17 +192,18 @@ The receiver of each port has three states.
 The port's lock bit in ``PORT_LOCK`` is set in search and locked, and clear in acquire. The port
 loses lock when it enters acquire from search or locked. Loss of lock clears the port's frames (both
 channels then read as zero words), its channel-status state and block counts, and sets its bit in
-``PORT_ERROR``. A valid signal at any supported rate reaches locked within 4 subframe times (256 UI),
+``PORT_ERROR``. A valid signal at any supported rate reaches locked within 5 subframe times (320 UI),
 and a line that stops toggling loses lock within 4 UI plus 64 ``core_clk`` cycles.
 
-A subframe is sent to the checker when its parity slot (31) has been decoded. A subframe with a
-biphase violation, or a run that is neither one nor two UI long inside the data slots, carries the
-line code error flag. A missing preamble after slot 31 returns the port to search; the subframe
-before it is still sent, with the line code error flag.
+A subframe is sent to the checker when the preamble after it has been recognised, about 8 UI after
+its parity slot. A subframe with a biphase violation, a three-UI run inside the data slots, or more
+than two transitions in 8 samples carries the line code error flag. A missing preamble after slot
+31 returns the port to search; the subframe before it is then sent with the line code error flag.
 
 Runs are classified against thresholds derived from the measured three-UI run ``R`` (in samples):
 shorter than ``R/2`` is one UI, shorter than ``27R/32`` is two UI, up to ``R + R/8 + R/32`` is
-three UI, and longer loses lock. A run shorter than 2 samples is a line code error.
+three UI, and longer loses lock. The loss threshold is capped at 62 samples, below the saturation
+of the 6-bit run counter. A run shorter than 2 samples is a line code error.
 
 AES3 frames
 ^^^^^^^^^^^
@@ -303,6 +304,10 @@ Each link's decoder has three states.
      - sends each subframe with its channel index (0 at frame start, then counting)
      - an error or loss of sync (unaligned)
 
+A link is live from its first valid symbol after reset or after a loss of sync, and only a live
+link loses sync. Invalid symbols are reported only while aligned or in frame; while unaligned the
+decoder only looks for a JK pair.
+
 Errors, all of which return the decoder to unaligned:
 
 - Invalid symbol: a symbol outside the table, a J not followed by K, a K not after J, or a JK pair
@@ -310,7 +315,8 @@ Errors, all of which return the decoder to unaligned:
   partial frame is discarded and the last complete frame stays readable.
 - Too many channels: a 65th subframe without the frame start bit. It is handled as an invalid symbol.
 - Loss of sync: no valid symbol for 256 ``core_clk`` cycles, or no frame start bit for 8,192
-  ``core_clk`` cycles while aligned or in frame (the slowest frame, at 32 kHz, lasts 4,375 cycles).
+  ``core_clk`` cycles, counted from the last frame start while the link is live (the slowest frame,
+  at 32 kHz, lasts 4,375 cycles).
   It sets the link's loss-of-sync bit, discards the partial frame and clears the link's frames, so
   that all its channels read as zero words.
 - Disabling the link in ``LINK_ENABLE`` acts as a loss of sync and holds the decoder unaligned.
@@ -318,9 +324,9 @@ Errors, all of which return the decoder to unaligned:
 MADI frames
 ^^^^^^^^^^^
 
-A link's frame is written into its next slot, channel k at index k. It is complete when index 63
-is written, or at the next frame start. At a frame start, indices not written in the frame that
-ends are filled with zero words before the frame is complete. The router's reads of the link move
+A link's frame is written into its next slot, channel k at index k. It is complete when every
+index of its slot has been written in that frame (normally when index 63 is written), or at the
+next frame start, after the indices not written in the frame that ends are filled with zero words. The router's reads of the link move
 to the new frame when it is complete. The first frame after alignment is complete only when it
 was started by a frame start bit, so partial frames never become readable.
 
@@ -339,6 +345,9 @@ register preset to all ones: for each bit ``b``, ``f = b ^ crc[7]``, ``crc = {cr
 the 192nd subframe the channel's CRC error flag is set or cleared. A block start before the 192nd
 subframe abandons the block without a verdict, and a channel that passes its 192nd subframe without
 a new block start has no verdict until the next block start. Reset clears every CRC error flag.
+Loss of lock or of sync returns the channels of that port or link to the reset state: the block in
+progress is abandoned and the CRC error flag reads 0 until the next verdict. An abort of a MADI
+frame leaves the CRC state unchanged.
 
 Frame buffers and the router port
 ---------------------------------
@@ -390,7 +399,7 @@ Registers
 
 Every register is 32 bits wide and is accessed by 32-bit transfers at word-aligned addresses.
 Unlisted addresses read as zero, and writes to them are ignored. Writes to read-only registers are
-ignored. W1C bits are cleared by writing 1; an event that sets a bit in the same cycle as a write
+ignored. Bits not listed in a register read as zero and ignore writes. W1C bits are cleared by writing 1; an event that sets a bit in the same cycle as a write
 clears it leaves it set.
 
 .. list-table::
@@ -493,7 +502,7 @@ clears it leaves it set.
        (32k+i)-th subframe of the block; k = 6 and 7 read as zero
 
 ``ahb_irq`` is high while any bit of ``PORT_ERROR & PORT_IRQ_ENABLE`` or ``LINK_ERROR &
-LINK_IRQ_ENABLE`` is set, delayed by at most 3 ``fabric_clk`` cycles and 2 ``core_clk`` cycles.
+LINK_IRQ_ENABLE`` is set, delayed by at most 4 ``fabric_clk`` cycles and 2 ``core_clk`` cycles.
 
 The lane load is the difference of two ``LANE_BUSY`` readings over the difference of the
 ``CYCLE_COUNT`` readings taken with them.
@@ -505,12 +514,14 @@ The slave takes a transfer in the address phase when ``ahb_hsel``, ``ahb_hready`
 ``ahb_htrans[1]`` (NONSEQ or SEQ) are high. IDLE and BUSY transfers get a zero wait state OKAY
 response. Every register lives in the core domain, so each access crosses to it and back: the data
 phase has wait states (``ahb_hreadyout`` low), normally 3 to 8 ``fabric_clk`` cycles, and up to
-80 ``core_clk`` cycles more for a ``CS_DATA`` read. Write data is taken from ``ahb_hwdata`` in the
+80 ``core_clk`` cycles more for a ``CS_DATA`` read (up to 200 while the lanes clear the
+channel-status store after a core reset). Write data is taken from ``ahb_hwdata`` in the
 first cycle of the data phase.
 
 A transfer with ``ahb_hsize`` other than 3'b010, or with ``ahb_haddr[1:0]`` not zero, gets an ERROR
 response and has no effect. So does every transfer while the core domain is in reset (see below).
 An ERROR response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
+It may follow wait states, after a fabric reset or when the core resets during the data phase.
 ``ahb_hrdata`` is zero except in the last cycle of a read's OKAY data phase, where it carries the
 register.
 

@@ -162,6 +162,7 @@ Cycle numbers below are ``round_cycle`` values.
 
 - ``sample_en`` is high in odd cycles; each sampler shifts its registered line into the gather
   register at the end of every odd cycle. Bit 0 of a word is the oldest sample, bit 7 the newest.
+  The gather register has 7 bits, since the eighth sample goes straight into the word.
 - ``word0_load`` is high in cycle 15 and ``word1_load`` in cycle 31; at the end of that cycle the
   sampler writes the word that the eighth shift completes (the gather register's next value).
 - In round r, word 0 holds the samples of cycles 1 to 15 of round r-1 (valid until the end of cycle
@@ -201,8 +202,9 @@ write-back, so no read of a context is issued while its own write-back is pendin
 
 Even cycles not used for context reads carry channel-status reads for AHB. Odd cycles not used for
 write-back carry channel-status writes (one C bit per completed subframe, by bit mask, from a queue
-of eight) and, after reset, the clearing of the channel-status words (48 full-mask writes, done in
-about three rounds). AHB channel-status reads wait until the clearing is done.
+of eight). After reset the lane clears the channel-status words with 48 full-mask writes in every
+free cycle, even or odd, which takes about three rounds at seven ports. AHB channel-status reads
+and capture wait until the clearing is done.
 
 The per-cycle update is a one-cycle recurrence: the edge positions in the next word depend on the
 phase that the current word leaves, and the swap-in mux sits in the same loop. The loop is kept
@@ -266,7 +268,8 @@ Context
      - slots 4 to 30 received so far (sample, V, U, C)
    * - ``cs_pos``
      - 8
-     - frame position in the channel-status block (0 to 191)
+     - frame position in the channel-status block (0 to 191, 255 while unknown, for example after
+       locking on X or Y)
    * - ``code_error``
      - 1
      - the subframe in progress has a line code error
@@ -277,6 +280,13 @@ Context
 The thresholds, from ``R = ui3``: one UI below ``R >> 1`` (1.5 UI), two UI below ``(27 R) >> 5``
 (2.53 UI), three UI up to ``R + (R >> 3) + (R >> 5)`` (3.47 UI). At 96 kHz, with ``R`` of 17 or 18,
 they are 8 to 9, 14 to 15 and 19 to 20 samples, against runs of 5 to 6, 11 to 12 and 17 to 18.
+
+A subframe is complete only when the preamble after it has been recognised, because a missing
+preamble marks the subframe before it with a line code error; the parity slot waits in ``half``
+until then. In acquire the run in progress at entry is counted but not measured, so an idle line
+before the signal starts does not inflate the estimate. The fourth state value marks a finished
+measurement, and the move to search happens at the port's next visit, so that search uses
+thresholds from the final estimate.
 
 The preamble run sequences, in UI, are X: 3, 3, 1, 1; Y: 3, 2, 1, 2; Z: 3, 1, 1, 3. The first
 three-UI run starts the preamble decoder; any other three-UI run is a code violation. A word of 8
@@ -302,7 +312,9 @@ MADI
 pair as sync, assembles 32-bit subframes and counts channels from the frame start bit. Each link
 has its own queue of eight entries toward the checker, with the same in-order markers: abort (the
 partial frame is discarded, the last complete frame stays) and loss of sync (the link's frames are
-cleared). A link delivers at most one subframe every 16 cycles.
+cleared). A marker that finds the queue full waits in a pending flag, and subframes arriving
+meanwhile are dropped and counted as overflow. A loss of sync replaces a waiting abort. A link
+delivers at most one subframe every 16 cycles.
 
 Checker
 -------
@@ -318,8 +330,10 @@ not valid reads as the reset state.
 
    * - cycle
      - step
+   * - -1 (odd)
+     - entry selected into the issue register
    * - 0 (even)
-     - entry selected, state read issued
+     - state read issued from registers
    * - 1
      - read data out of the SRAM, registered at the macro at the end of the cycle
    * - 2
@@ -332,7 +346,10 @@ not valid reads as the reset state.
 The write lands three cycles after its read, in an odd cycle, so it never meets a read. Up to two
 entries are in flight. Normal traffic never repeats a channel within that window, but a malformed
 MADI stream (frame start on consecutive subframes) during a backlog can, so an entry whose channel
-is still in flight waits one turn. Markers pass through in order without touching the SRAM.
+is still in flight waits one turn. Only the queue that supplied the entry in flight can hold the
+same channel, so its next head is compared when that entry moves on, which keeps the compare out of
+the arbitration path. Markers pass through in order without touching the SRAM, and a loss marker
+clears the valid flags of its port's two AES3 entries or its link's 64 MADI entries.
 
 Frame writer and router read
 ----------------------------
@@ -366,20 +383,24 @@ Register crossing
 -----------------
 
 The AHB slave and the register file meet through one four-phase request/acknowledge handshake. The
-fabric side raises ``xreq`` with address, write flag and write data in registers that have no
-functional reset and stay stable until ``xack`` falls again. The core side synchronizes ``xreq``
+fabric side loads address, write flag and write data into registers that have no functional reset
+before it raises ``xreq``, keeps them until ``xack`` rises, and never loads them while
+``rst_fabric_n`` is low. The core side synchronizes ``xreq``
 with ``afb_sync``, takes the access in the cycle that it first sees it high (only after it has seen
 it low since reset), raises ``xack`` with the read data held in a register without reset, and drops
 ``xack`` when ``xreq`` falls. The fabric side synchronizes ``xack`` and the core's alive flag. It
 raises a new request only when ``xack`` is seen low and the core alive. A fabric reset drops
-``xreq``; the core then finishes what it took and drops ``xack``. A core reset ends a waiting
+``xreq``; an access whose ``xreq`` falls before it finishes completes in the core without
+``xack``. Each side treats its synchronizers as valid only from the third cycle after its own
+reset, so a request left over from before a core reset is never taken. A core reset ends a waiting
 transfer with ERROR when the fabric sees the alive flag fall.
 
 Internal interfaces
 -------------------
 
 These are the signals between the units, all in the core domain unless named otherwise. A ``valid``
-/ ``ready`` pair transfers in a cycle in which both are high.
+/ ``ready`` pair transfers in a cycle in which both are high, and a queue head stays unchanged until
+it is taken.
 
 Timebase to samplers and lanes: ``round_cycle[4:0]``, ``sample_en``, ``word0_load``,
 ``word1_load``, all registered.
@@ -440,13 +461,18 @@ Checker to writer, with ``cw_valid`` and ``cw_ready``:
    * - ``cw_word[31:0]``
      - the sample word of the interface document
 
+``cw_ready`` comes from a register. It is low in the cycle after a MADI frame start word is taken,
+and for one further cycle for each zero word of the fill. A word that completes a frame updates the
+slot pointer on the same edge as its write, so a lookup in that cycle returns the previous frame.
+
 Writer to router read: ``aes_slot[63:0]`` (2 bits a port), ``aes_has_frame[31:0]``,
 ``madi_slot[3:0]``, ``madi_has_frame[1:0]``. Router read to writer: ``fb_rd_en[2:0]`` (aes3,
 madi0, madi1) and ``fb_rd_addr[7:0]``; writer to router read: ``fb_rd_data_aes3``,
 ``fb_rd_data_madi0``, ``fb_rd_data_madi1`` (registered at the macros).
 
 Register file to lanes: ``port_enable[31:0]``, ``cs_release[63:0]`` (one-cycle pulses, bit 2p+s),
-``cs_rd_req`` (level until acknowledged), ``cs_rd_port[4:0]``, ``cs_rd_sub``, ``cs_rd_word[2:0]``
+``cs_rd_req`` (level until acknowledged, sent by the top only to the lane that owns the port),
+``cs_rd_port[2:0]`` (local port), ``cs_rd_sub``, ``cs_rd_word[2:0]``
 (0 to 5). Lanes to register file: ``lock[31:0]``, ``cs_held[63:0]``, ``cs_count[127:0]``,
 ``lane_busy[LANES-1:0]`` (high in each visit cycle of a port), ``cs_rd_ack`` (one pulse from the
 owning lane) and ``cs_rd_data[31:0]`` (valid with the acknowledge; lanes drive zero otherwise, and

@@ -1,0 +1,299 @@
+`default_nettype none
+
+module afb_frame_writer (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        cw_valid,
+  output wire        cw_ready,
+  input  wire [1:0]  cw_kind,
+  input  wire [1:0]  cw_source,
+  input  wire [5:0]  cw_index,
+  input  wire        cw_frame_start,
+  input  wire [31:0] cw_word,
+  output wire [63:0] aes_slot,
+  output wire [31:0] aes_has_frame,
+  output wire [3:0]  madi_slot,
+  output wire [1:0]  madi_has_frame,
+  input  wire [2:0]  fb_rd_en,
+  input  wire [7:0]  fb_rd_addr,
+  output wire [31:0] fb_rd_data_aes3,
+  output wire [31:0] fb_rd_data_madi0,
+  output wire [31:0] fb_rd_data_madi1
+);
+
+  localparam [1:0] KIND_WORD  = 2'd0;
+  localparam [1:0] KIND_ABORT = 2'd1;
+  localparam [1:0] KIND_LOSS  = 2'd2;
+
+  localparam [1:0] SOURCE_AES3 = 2'd0;
+
+  function at_most_one;
+    input [7:0] bits;
+    integer i;
+    integer j;
+    begin
+      at_most_one = 1'b1;
+      for (i = 0; i < 8; i = i + 1) begin
+        for (j = i + 1; j < 8; j = j + 1) begin
+          if (bits[i] && bits[j]) begin
+            at_most_one = 1'b0;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function [2:0] lowest_set;
+    input [7:0] bits;
+    integer i;
+    begin
+      lowest_set = 3'd0;
+      for (i = 7; i >= 0; i = i - 1) begin
+        if (bits[i]) begin
+          lowest_set = i[2:0];
+        end
+      end
+    end
+  endfunction
+
+  reg         ready_q;
+  reg         entry_valid;
+  reg  [1:0]  entry_kind;
+  reg  [1:0]  entry_source;
+  reg  [5:0]  entry_index;
+  reg         entry_start;
+  reg  [31:0] entry_word;
+  wire        entry_clk;
+  wire [1:0]  link_fill;
+
+  // input stage
+  // A MADI frame start may need a zero fill first, so ready drops for the cycle after it is
+  // taken and stays low while the fill runs. The entry is held until its word is stored.
+  wire take = cw_valid & ready_q;
+  wire take_madi_start = take & (cw_kind == KIND_WORD) & cw_frame_start & (cw_source[0] ^ cw_source[1]);
+  wire filling = |link_fill;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      entry_valid <= 1'b0;
+    end else begin
+      ready_q <= ~(take_madi_start | filling);
+      entry_valid <= take | filling;
+    end
+  end
+
+  afb_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_kind <= KIND_WORD;
+      entry_source <= SOURCE_AES3;
+      entry_index <= 6'd0;
+      entry_start <= 1'b0;
+    end else begin
+      entry_kind <= cw_kind;
+      entry_source <= cw_source;
+      entry_index <= cw_index;
+      entry_start <= cw_frame_start;
+    end
+  end
+
+  always @(posedge entry_clk) begin
+    entry_word <= cw_word;
+  end
+
+  assign cw_ready = ready_q;
+
+  // aes3 slot lookup
+  // A Y word with no open frame is written too. It cannot complete its slot, so the slot is
+  // written again before it becomes readable, and the write enable needs no in-frame lookup.
+  wire [4:0] entry_port = entry_index[5:1];
+  wire       entry_aes = entry_valid & (entry_source == SOURCE_AES3);
+  wire       aes_write = entry_aes & (entry_kind == KIND_WORD);
+  wire [1:0] port_slot = aes_slot[2 * entry_port +: 2];
+  wire [7:0] aes_write_addr = {port_slot + 2'd1, entry_index};
+
+  // aes3 port state
+  // Four flops a port are too few for a clock gate of their own, so they use enables.
+  genvar port;
+  generate
+    for (port = 0; port < 32; port = port + 1) begin : g_port
+      localparam [4:0] PORT = port;
+      reg [1:0] latest;
+      reg       has_frame;
+      reg       open;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          latest <= 2'd0;
+          has_frame <= 1'b0;
+          open <= 1'b0;
+        end else if (entry_aes && entry_port == PORT) begin
+          case (entry_kind)
+            KIND_WORD: begin
+              if (entry_start) begin
+                open <= 1'b1;
+              end else if (open) begin
+                latest <= latest + 2'd1;
+                has_frame <= 1'b1;
+                open <= 1'b0;
+              end
+            end
+            KIND_ABORT: begin
+              open <= 1'b0;
+            end
+            KIND_LOSS: begin
+              has_frame <= 1'b0;
+              open <= 1'b0;
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+
+      assign aes_slot[2 * port +: 2] = latest;
+      assign aes_has_frame[port] = has_frame;
+    end
+  endgenerate
+
+  // madi links
+  wire [1:0]  madi_write;
+  wire [15:0] madi_write_addr;
+  wire [63:0] madi_write_data;
+
+  genvar link;
+  genvar group;
+  generate
+    for (link = 0; link < 2; link = link + 1) begin : g_link
+      localparam [1:0] SOURCE = link + 1;
+      reg  [1:0]  latest;
+      reg         has_frame;
+      reg         started;
+      reg  [63:0] written;
+      wire        link_clk;
+      wire [63:0] unwritten = ~written;
+      wire [7:0]  group_unwritten;
+      wire [7:0]  group_single;
+      wire [23:0] group_first;
+
+      // first unwritten index
+      for (group = 0; group < 8; group = group + 1) begin : g_group
+        assign group_unwritten[group] = |unwritten[8 * group +: 8];
+        assign group_single[group] = at_most_one(unwritten[8 * group +: 8]);
+        assign group_first[3 * group +: 3] = lowest_set(unwritten[8 * group +: 8]);
+      end
+
+      wire [2:0] first_group = lowest_set(group_unwritten);
+      wire [5:0] first_unwritten = {first_group, group_first[3 * first_group +: 3]};
+
+      // write decision
+      // A word is dropped unless it starts a frame or one is started. A frame start that finds
+      // a started frame writes one zero word into it instead and waits.
+      wire active = entry_valid & (entry_source == SOURCE);
+      wire word = active & (entry_kind == KIND_WORD);
+      wire in_frame = entry_start | started;
+      wire ends_frame = entry_start & started;
+      wire fill = word & ends_frame;
+      wire write = word & in_frame;
+      wire [5:0] write_index = ends_frame ? first_unwritten : entry_index;
+      wire [63:0] written_next = written | (64'd1 << write_index);
+
+      // frame completion
+      // Both cases are decided from the mask and the entry alone, beside the write index, to
+      // keep the slot pointer update short.
+      wire [63:0] entry_bit = 64'd1 << entry_index;
+      wire store_completes = ~|(unwritten & ~entry_bit);
+      wire fill_completes = at_most_one(group_unwritten) & |(group_unwritten & group_single);
+      wire complete = ends_frame ? fill_completes : store_completes;
+
+      assign link_fill[link] = fill;
+      assign madi_write[link] = write;
+      assign madi_write_addr[8 * link +: 8] = {latest + 2'd1, write_index};
+      assign madi_write_data[32 * link +: 32] = ends_frame ? 32'd0 : entry_word;
+
+      // link state update
+      // The clock runs only for a stored word, a fill, an abort or a loss, and also while reset
+      // is asserted. A simulation that starts with reset already low sees no falling edge, and
+      // these registers then take their reset at a gated edge instead.
+      wire discard = active & ((entry_kind == KIND_ABORT) | (entry_kind == KIND_LOSS));
+      wire keep = (entry_kind == KIND_WORD) & ~complete;
+      wire finish = (entry_kind == KIND_WORD) & complete;
+
+      afb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write | discard | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (link_clk)
+      );
+
+      always @(posedge link_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          latest <= 2'd0;
+          has_frame <= 1'b0;
+          started <= 1'b0;
+          written <= 64'd0;
+        end else begin
+          started <= keep;
+          written <= keep ? written_next : 64'd0;
+          if (finish) begin
+            latest <= latest + 2'd1;
+            has_frame <= 1'b1;
+          end else if (entry_kind == KIND_LOSS) begin
+            has_frame <= 1'b0;
+          end
+        end
+      end
+
+      assign madi_slot[2 * link +: 2] = latest;
+      assign madi_has_frame[link] = has_frame;
+    end
+  endgenerate
+
+  // frame buffers
+  afb_sram_frame u_fb_aes3 (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .a_enable (aes_write),
+    .a_addr   (aes_write_addr),
+    .a_wdata  (entry_word),
+    .b_enable (fb_rd_en[0]),
+    .b_addr   (fb_rd_addr),
+    .b_rdata  (fb_rd_data_aes3)
+  );
+
+  afb_sram_frame u_fb_madi0 (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .a_enable (madi_write[0]),
+    .a_addr   (madi_write_addr[7:0]),
+    .a_wdata  (madi_write_data[31:0]),
+    .b_enable (fb_rd_en[1]),
+    .b_addr   (fb_rd_addr),
+    .b_rdata  (fb_rd_data_madi0)
+  );
+
+  afb_sram_frame u_fb_madi1 (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .a_enable (madi_write[1]),
+    .a_addr   (madi_write_addr[15:8]),
+    .a_wdata  (madi_write_data[63:32]),
+    .b_enable (fb_rd_en[2]),
+    .b_addr   (fb_rd_addr),
+    .b_rdata  (fb_rd_data_madi1)
+  );
+
+endmodule
+
+`default_nettype wire
