@@ -27,11 +27,23 @@
   "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
   "bench": {
     "top": "afb_tb",
-    "files": ["model/afb_model.sv", "tb/afb_tb.sv"],
+    "files": ["model/afb_model.sv", "tb/afb_stimulus.sv", "tb/afb_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=rates32 +seed=2",
+      "+test=rates44 +seed=3",
+      "+test=rates48 +seed=4",
+      "+test=aes_errors +seed=5",
+      "+test=madi_errors +seed=6",
+      "+test=ahb +seed=7",
+      "+test=resets +seed=8",
+      "+test=resets +seed=9",
+      "+test=ahb +seed=10",
+      "+test=madi_errors +seed=11"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -184,10 +184,11 @@ The receiver of each port has three states.
        over 60 samples starts acquire again
    * - search
      - looks for a preamble
-     - a valid X, Y or Z preamble is seen (locked); 64 runs pass without one (acquire)
+     - a valid X, Y or Z preamble is seen (locked); 64 runs pass without one, a run longer than
+       3.47 UI, or the port is disabled (acquire)
    * - locked
      - decodes subframes and sends each one to the checker
-     - a run longer than 3.47 UI, a missing preamble (search), or the port is disabled (acquire)
+     - a missing preamble (search); a run longer than 3.47 UI, or the port is disabled (acquire)
 
 The port's lock bit in ``PORT_LOCK`` is set in search and locked, and clear in acquire. The port
 loses lock when it enters acquire from search or locked. Loss of lock clears the port's frames (both

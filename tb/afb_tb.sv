@@ -1,0 +1,1420 @@
+module afb_tb;
+  import afb_model_pkg::*;
+  import afb_stimulus_pkg::*;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+  localparam logic [2:0] WORD = 3'b010;
+
+  string test;
+  int seed;
+  bit verbose;
+  real period_ns;
+  real fabric_phase;
+  bit started;
+  int errors;
+  int router_answered;
+  int ahb_done;
+
+  logic core_clk;
+  logic fabric_clk;
+  logic rst_core_n;
+  logic rst_fabric_n;
+  logic [31:0] aes_line;
+  logic [4:0] madi0_symbol;
+  logic madi0_valid;
+  logic [4:0] madi1_symbol;
+  logic madi1_valid;
+  logic rtr_req_valid;
+  logic [7:0] rtr_req_channel;
+  wire rtr_rsp_valid;
+  wire [31:0] rtr_rsp_sample;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire ahb_irq;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  afb dut (
+    .core_clk(core_clk),
+    .fabric_clk(fabric_clk),
+    .rst_core_n(rst_core_n),
+    .rst_fabric_n(rst_fabric_n),
+    .aes_line(aes_line),
+    .madi0_symbol(madi0_symbol),
+    .madi0_valid(madi0_valid),
+    .madi1_symbol(madi1_symbol),
+    .madi1_valid(madi1_valid),
+    .rtr_req_valid(rtr_req_valid),
+    .rtr_req_channel(rtr_req_channel),
+    .rtr_rsp_valid(rtr_rsp_valid),
+    .rtr_rsp_sample(rtr_rsp_sample),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_irq(ahb_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  afb_model model;
+  afb_aes_encoder aes[32];
+  afb_madi_encoder madi[2];
+
+  string recent_q[$];
+
+  function void fail(string message);
+    string line;
+    errors++;
+    line = $sformatf("ERROR at %0.3f ns (core edge %0d): %s", $realtime, core_edge, message);
+    if (errors <= 40) $display("%s", line);
+    else begin
+      recent_q.push_back(line);
+      if (recent_q.size() > 4) void'(recent_q.pop_front());
+    end
+  endfunction
+
+  // clocks and reset tracking
+
+  int core_edge;
+  int fabric_edge;
+  int since_release;
+  int core_epoch;
+  bit core_up;
+  int fabric_since_up;
+  int since_hist[16];
+  int epoch_hist[16];
+  int core_fall_fabric;
+  int settle_until;
+
+  always @(posedge core_clk) begin
+    if (started) begin
+      core_edge = core_edge + 1;
+      if (!rst_core_n) since_release = 0;
+      else if (since_release < 1000) since_release = since_release + 1;
+      if (rst_core_n && since_release == 2 && !core_up) begin
+        core_up = 1;
+        model.core_release(core_edge);
+      end
+      since_hist[core_edge % 16] = since_release;
+      epoch_hist[core_edge % 16] = core_epoch;
+    end
+  end
+
+  task automatic core_reset_on();
+    rst_core_n = 0;
+    irq_quiet_until = fabric_edge + 6;
+    core_up = 0;
+    core_epoch++;
+    core_fall_fabric = fabric_edge;
+    model.core_reset(core_edge);
+  endtask
+
+  task automatic core_reset_off();
+    rst_core_n = 1;
+    settle_until = fabric_edge + 120;
+  endtask
+
+  // ahb-lite master
+
+  typedef struct {
+    int id;
+    bit sel;
+    logic [1:0] trans;
+    logic [11:0] addr;
+    bit write;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    bit garble;
+    int other_waits;
+  } ahb_command_t;
+
+  typedef struct {
+    bit error;
+    bit lost;
+    logic [31:0] rdata;
+    int ta;
+    int tb;
+    int waits;
+    int up;
+  } ahb_result_t;
+
+  ahb_command_t command_q[$];
+  ahb_result_t results[int];
+  int next_id;
+  ahb_command_t address_phase;
+  ahb_command_t data_phase;
+  bit data_on;
+  bit data_fresh;
+  bit next_ours;
+  bit bus_ours;
+  bit other_ready;
+  int other_left;
+  bit take_pending;
+  int data_ta;
+  int data_up;
+  int data_core_epoch;
+  int data_waits;
+  bit error_first;
+  int irq_holds;
+  int irq_quiet_until;
+  int max_wait_register;
+  int max_wait_status;
+  bit garble_hwdata_now;
+  bit address_taken_next;
+  bit presented_held;
+  bit other_fresh;
+  logic [31:0] other_data;
+
+  assign ahb_hready = bus_ours ? ahb_hreadyout : other_ready;
+
+  function ahb_command_t idle_command();
+    ahb_command_t c;
+    c.id = -1;
+    c.sel = 0;
+    c.trans = IDLE;
+    c.addr = 12'($urandom);
+    c.write = $urandom_range(1);
+    c.size = 3'($urandom);
+    c.wdata = $urandom;
+    c.garble = 0;
+    c.other_waits = 0;
+    return c;
+  endfunction
+
+  function bit irq_sensitive(logic [11:0] addr);
+    return addr == REG_PORT_IRQ_ENABLE || addr == REG_LINK_IRQ_ENABLE || addr == REG_PORT_ERROR ||
+           addr == REG_LINK_ERROR || addr == REG_PORT_ENABLE || addr == REG_LINK_ENABLE;
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    if (started) begin
+      fabric_edge = fabric_edge + 1;
+      if (!core_up) fabric_since_up = 0;
+      else if (fabric_since_up < 1000) fabric_since_up = fabric_since_up + 1;
+      if (take_pending) begin
+        take_pending = 0;
+        data_ta = core_edge;
+        data_up = fabric_since_up;
+        data_core_epoch = core_epoch;
+      end
+      bus_ours <= next_ours;
+    end
+  end
+
+  function void judge(ahb_command_t c, ref ahb_result_t r);
+    bit bad_form;
+    bit core_hit;
+    bit must_error;
+    bit may_error;
+    string s;
+    bad_form = c.size != WORD || c.addr[1:0] != 2'b00;
+    core_hit = core_epoch != data_core_epoch || !core_up;
+    must_error = bad_form || r.up == 0;
+    may_error = must_error || r.up < 5 || core_hit;
+    if (core_hit && !r.error && fabric_edge - core_fall_fabric > 4) begin
+      fail($sformatf("AHB %s %03h waiting at a core reset ended with OKAY", c.write ? "write" : "read", c.addr));
+    end
+    if (must_error && !r.error) begin
+      fail($sformatf("AHB %s %03h size %0d (up %0d) answered OKAY, expected ERROR", c.write ? "write" : "read",
+                     c.addr, c.size, r.up));
+    end
+    if (!may_error && r.error) begin
+      fail($sformatf("AHB %s %03h answered ERROR, expected OKAY", c.write ? "write" : "read", c.addr));
+    end
+    if (verbose) begin
+      $display("%0.1f ns AHB %s %03h %08h %s ta %0d tb %0d waits %0d", $realtime, c.write ? "write" : "read ", c.addr,
+               c.write ? c.wdata : r.rdata, r.error ? "ERROR" : "OKAY", r.ta, r.tb, r.waits);
+    end
+    if (r.error || core_hit) return;
+    if (c.write) begin
+      model.note_write(c.addr, c.wdata, r.ta, r.tb);
+    end else begin
+      s = model.check_read(c.addr, r.rdata, r.ta, r.tb);
+      if (s != "") fail($sformatf("AHB read %03h [%0d,%0d]:%s", c.addr, r.ta, r.tb, s));
+    end
+    if (fabric_edge > settle_until) begin
+      if (c.addr >= REG_CS_DATA) begin
+        if (r.waits > max_wait_status) max_wait_status = r.waits;
+        if (r.waits > 8 + 29) fail($sformatf("AHB read %03h took %0d wait states", c.addr, r.waits));
+      end else begin
+        if (r.waits > max_wait_register) max_wait_register = r.waits;
+        if (r.waits > 8) fail($sformatf("AHB %s %03h took %0d wait states", c.write ? "write" : "read", c.addr, r.waits));
+      end
+    end
+  endfunction
+
+  function void ahb_abandon();
+    ahb_result_t r;
+    if (data_on) begin
+      r.error = 0;
+      r.lost = 1;
+      r.rdata = 0;
+      r.ta = data_ta;
+      r.tb = core_edge;
+      r.waits = data_waits;
+      r.up = data_up;
+      if (data_phase.write && data_phase.size == WORD && data_phase.addr[1:0] == 0) begin
+        model.note_lost_write(data_phase.addr, data_phase.wdata, data_ta, core_edge + 400);
+      end
+      if (irq_sensitive(data_phase.addr)) begin
+        irq_holds--;
+        irq_quiet_until = fabric_edge + 40;
+      end
+      results[data_phase.id] = r;
+    end
+    if (address_phase.id >= 0) begin
+      r.error = 0;
+      r.lost = 1;
+      r.rdata = 0;
+      r.ta = core_edge;
+      r.tb = core_edge;
+      r.waits = 0;
+      r.up = 0;
+      results[address_phase.id] = r;
+    end
+    data_on = 0;
+    data_fresh = 0;
+    take_pending = 0;
+    error_first = 0;
+    next_ours = 0;
+    bus_ours = 0;
+    other_ready = 1;
+    other_left = 0;
+    address_phase = idle_command();
+    address_phase.sel = 0;
+    presented_held = 0;
+    ahb_hsel = 0;
+    ahb_htrans = IDLE;
+    ahb_hwdata = $urandom;
+  endfunction
+
+  function void ahb_cycle();
+    logic ready_out;
+    logic response;
+    logic [31:0] read_data;
+    bit ready;
+    ahb_result_t r;
+    int expect_irq;
+
+    if (data_on && data_fresh) begin
+      ahb_hwdata = data_phase.write ? data_phase.wdata : $urandom;
+      data_fresh = 0;
+    end else if (data_on && data_phase.garble) begin
+      ahb_hwdata = $urandom;
+    end else if (other_fresh) begin
+      ahb_hwdata = other_data;
+    end
+    other_fresh = 0;
+
+    ready_out = ahb_hreadyout;
+    response = ahb_hresp;
+    read_data = ahb_hrdata;
+
+    if (!rst_fabric_n) begin
+      if (ready_out !== 1'b1 || response !== 1'b0) fail("AHB outputs not idle in fabric reset");
+      if (ahb_irq !== 1'b0) fail("interrupt high in fabric reset");
+      if (read_data !== 32'h0) fail("read data not zero in fabric reset");
+      return;
+    end
+
+    if (!(bus_ours && data_on && !data_phase.write && ready_out && !response) && read_data !== 32'h0) begin
+      fail($sformatf("read data %08h outside the last cycle of a read", read_data));
+    end
+    if (bus_ours) begin
+      if (!data_on && (ready_out !== 1'b1 || response !== 1'b0)) fail("IDLE or BUSY not answered with a zero-wait OKAY");
+      if (response && !ready_out && error_first) fail("ERROR response longer than two cycles");
+      if (response && ready_out && !error_first) fail("ERROR response without its first cycle");
+      if (!response && error_first) fail("ERROR response cut after its first cycle");
+      error_first = response && !ready_out;
+    end else begin
+      error_first = 0;
+    end
+
+    if (fabric_edge > irq_quiet_until && irq_holds == 0) begin
+      expect_irq = model.irq_expected(core_edge - 12, core_edge);
+      if (expect_irq == 1 && ahb_irq !== 1'b1) fail("interrupt low while an enabled error bit is set");
+      if (expect_irq == 0 && ahb_irq !== 1'b0) fail("interrupt high with no enabled error bit set");
+    end
+
+    if (!bus_ours) begin
+      if (other_left > 0) begin
+        other_ready = 0;
+        other_left--;
+      end else begin
+        other_ready = 1;
+      end
+    end
+    ready = bus_ours ? ready_out : other_ready;
+
+    // the address phase presented at the coming edge is taken when hready is high there
+    if (!presented_held) begin
+      if (command_q.size() > 0) address_phase = command_q.pop_front();
+      else address_phase = idle_command();
+    end
+    address_taken_next = 0;
+    if (ready) begin
+      if (data_on) begin
+        r.error = response;
+        r.lost = 0;
+        r.rdata = read_data;
+        r.ta = data_ta;
+        r.tb = core_edge + 2;
+        r.waits = data_waits;
+        r.up = data_up;
+        judge(data_phase, r);
+        if (irq_sensitive(data_phase.addr)) begin
+          irq_holds--;
+          irq_quiet_until = fabric_edge + 6;
+        end
+        results[data_phase.id] = r;
+        ahb_done++;
+      end
+      data_on = 0;
+      next_ours = address_phase.sel;
+      if (address_phase.sel && address_phase.trans[1]) begin
+        data_phase = address_phase;
+        data_on = 1;
+        data_fresh = 1;
+        data_waits = 0;
+        take_pending = 1;
+        address_taken_next = 1;
+        if (irq_sensitive(data_phase.addr)) irq_holds++;
+      end else if (!address_phase.sel && address_phase.trans[1]) begin
+        other_left = address_phase.other_waits;
+        other_fresh = 1;
+        other_data = address_phase.wdata;
+      end
+      presented_held = 0;
+    end else begin
+      presented_held = 1;
+      if (data_on) data_waits++;
+      if (data_on && data_waits > 400) begin
+        fail($sformatf("AHB transfer to %03h never completes", data_phase.addr));
+        data_waits = -100000;
+      end
+    end
+
+    ahb_hsel = address_phase.sel;
+    ahb_haddr = address_phase.addr;
+    ahb_htrans = address_phase.trans;
+    ahb_hwrite = address_phase.write;
+    ahb_hsize = address_phase.size;
+  endfunction
+
+  always @(negedge fabric_clk) begin
+    if (started) ahb_cycle();
+  end
+
+  function int ahb_push(bit sel, logic [1:0] trans, logic [11:0] addr, bit write, logic [2:0] size,
+                        logic [31:0] wdata, bit garble, int other_waits);
+    ahb_command_t c;
+    c.id = (sel && trans[1]) ? next_id : -1;
+    if (sel && trans[1]) next_id++;
+    c.sel = sel;
+    c.trans = trans;
+    c.addr = addr;
+    c.write = write;
+    c.size = size;
+    c.wdata = wdata;
+    c.garble = garble;
+    c.other_waits = other_waits;
+    command_q.push_back(c);
+    return c.id;
+  endfunction
+
+  task automatic ahb_wait(int id);
+    int guard;
+    guard = 0;
+    while (!results.exists(id)) begin
+      @(negedge fabric_clk);
+      guard++;
+      if (guard > 3000) begin
+        fail($sformatf("AHB transfer %0d never finished", id));
+        finish_test();
+      end
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, output bit error);
+    int id;
+    id = ahb_push(1, NONSEQ, addr, 0, WORD, $urandom, 0, 0);
+    ahb_wait(id);
+    data = results[id].rdata;
+    error = results[id].error || results[id].lost;
+    results.delete(id);
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, output bit error);
+    int id;
+    id = ahb_push(1, NONSEQ, addr, 1, WORD, data, 0, 0);
+    ahb_wait(id);
+    error = results[id].error || results[id].lost;
+    results.delete(id);
+  endtask
+
+  // a read that must be served
+  task automatic read_ok(logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    reg_read(addr, data, error);
+    if (error) fail($sformatf("AHB read %03h failed", addr));
+  endtask
+
+  task automatic write_ok(logic [11:0] addr, logic [31:0] data);
+    bit error;
+    reg_write(addr, data, error);
+    if (error) fail($sformatf("AHB write %03h failed", addr));
+  endtask
+
+  task automatic peek(logic [11:0] addr);
+    logic [31:0] data;
+    read_ok(addr, data);
+  endtask
+
+  // router reader and line drivers
+
+  int request_mode;
+  int request_gap_pct;
+  int request_focus;
+  bit request_valid_hist[16];
+  logic [7:0] request_channel_hist[16];
+  int latency_probe;
+  int latency_seen;
+
+  function logic [7:0] pick_channel();
+    int r;
+    r = $urandom_range(99);
+    case (request_focus)
+      1: begin
+        if (r < 30) return {2'd1, 6'($urandom_range(9))};
+        if (r < 60) return {2'd2, 6'(48 + $urandom_range(15))};
+      end
+      default: ;
+    endcase
+    if (r < 50) return {2'd0, 6'($urandom)};
+    if (r < 72) return {2'd1, 6'($urandom)};
+    if (r < 94) return {2'd2, 6'($urandom)};
+    return {2'd3, 6'($urandom)};
+  endfunction
+
+  function void check_response(int e);
+    bit asked;
+    logic [7:0] channel;
+    bit hit;
+    int since;
+    logic valid;
+    logic [31:0] sample;
+    string s;
+    asked = request_valid_hist[e % 16];
+    channel = request_channel_hist[e % 16];
+    since = since_hist[e % 16];
+    hit = epoch_hist[e % 16] != core_epoch || !rst_core_n;
+    valid = rtr_rsp_valid;
+    sample = rtr_rsp_sample;
+    if (!asked) begin
+      if (valid !== 1'b0 || sample !== 32'h0) fail($sformatf("router response %b/%08h without a request", valid, sample));
+      return;
+    end
+    if (since == 0) begin
+      if (valid !== 1'b0) fail($sformatf("router answered channel %02h presented in reset", channel));
+      return;
+    end
+    if (since < 3 || hit) begin
+      if (valid !== 1'b1) return;
+    end else if (valid !== 1'b1) begin
+      fail($sformatf("router request for channel %02h at edge %0d not answered", channel, e));
+      return;
+    end
+    router_answered++;
+    s = model.router_check(channel, e, sample);
+    if (s != "") fail(s);
+  endfunction
+
+  function void core_cycle();
+    real t_sample;
+    logic [31:0] lines;
+    logic [5:0] symbol;
+    bit valid;
+    logic [7:0] channel;
+    int e;
+
+    e = core_edge - 3;
+    if (e >= 1) begin
+      check_response(e);
+    end
+    if (latency_probe > 0 && rtr_rsp_valid === 1'b1 && latency_seen == 0) latency_seen = core_edge - latency_probe + 1;
+
+    model.madi_tick(0, core_edge + 1);
+    model.madi_tick(1, core_edge + 1);
+    t_sample = $realtime + period_ns / 2.0;
+    for (int p = 0; p < 32; p++) lines[p] = aes[p].step(t_sample, core_edge + 1);
+    aes_line = lines;
+    symbol = madi[0].step(core_edge + 1);
+    madi0_valid = symbol[5];
+    madi0_symbol = symbol[4:0];
+    symbol = madi[1].step(core_edge + 1);
+    madi1_valid = symbol[5];
+    madi1_symbol = symbol[4:0];
+
+    valid = 0;
+    channel = 8'($urandom);
+    if (request_mode == 3) begin
+      valid = 1;
+      channel = 8'h00;
+      latency_probe = core_edge + 1;
+      latency_seen = 0;
+      request_mode = 0;
+    end
+    if (request_mode == 1) valid = 1;
+    if (request_mode == 2) valid = $urandom_range(99) >= request_gap_pct;
+    if (valid) channel = pick_channel();
+    request_valid_hist[(core_edge + 1) % 16] = valid;
+    request_channel_hist[(core_edge + 1) % 16] = channel;
+    rtr_req_valid = valid;
+    rtr_req_channel = channel;
+    if (core_edge % 1024 == 0) model.tidy(core_edge);
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (started) core_cycle();
+  end
+
+  // isolated request: edges from its registration to the response
+  task automatic measure_latency();
+    int saved;
+    saved = request_mode;
+    request_mode = 0;
+    repeat (8) @(negedge core_clk);
+    request_mode = 3;
+    repeat (10) @(negedge core_clk);
+    latency_probe = 0;
+    request_mode = saved;
+  endtask
+
+  // helpers
+
+  task automatic wait_core(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic wait_fabric(int n);
+    repeat (n) @(negedge fabric_clk);
+  endtask
+
+  task automatic wait_until_edge(int e);
+    while (core_edge < e) @(negedge core_clk);
+  endtask
+
+  task automatic wait_frame(int p, int f);
+    while (aes[p].frame < f) @(negedge core_clk);
+  endtask
+
+  function void start_port(int p, real rate, real ppm, real delay_ns, int position, int first_sub, real jitter);
+    aes[p].start(rate, ppm, $realtime + delay_ns, period_ns, core_edge + 1 + int'(delay_ns / period_ns), position,
+                 first_sub, jitter);
+  endfunction
+
+  function void start_madi(int l, int channels, int gap, int jitter, int delay, int frame_cycles);
+    madi[l].frame_cycles = frame_cycles;
+    madi[l].channels = channels;
+    madi[l].gap = gap;
+    madi[l].gap_jitter = jitter;
+    madi[l].next_edge = core_edge + delay;
+    madi[l].mode = MADI_FRAMES;
+  endfunction
+
+  function int latest_lock();
+    int t;
+    t = 0;
+    for (int p = 0; p < 32; p++) begin
+      if (model.aes_lock_by[p] != NEVER && model.aes_lock_by[p] > t) t = model.aes_lock_by[p];
+    end
+    return t;
+  endfunction
+
+  task automatic fabric_reset_on();
+    rst_fabric_n = 0;
+    ahb_abandon();
+  endtask
+
+  // released just after a rising edge, as the fabric does
+  task automatic fabric_reset_off();
+    @(posedge fabric_clk);
+    #0.5;
+    rst_fabric_n = 1;
+    settle_until = fabric_edge + 60;
+    irq_quiet_until = fabric_edge + 6;
+  endtask
+
+  task automatic power_up();
+    wait_fabric(4);
+    fabric_reset_off();
+    #(3.3 + real'($urandom_range(20000)) / 1000.0);
+    core_reset_off();
+    while (!core_up) @(negedge core_clk);
+    wait_fabric(6);
+  endtask
+
+  task automatic read_all_status();
+    for (int a = 'h000; a < 'h0A0; a += 4) peek(12'(a));
+  endtask
+
+  task automatic lane_snapshot(output longint busy[8], output longint cycles[8]);
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] last;
+    for (int l = 0; l < 8; l++) begin
+      read_ok(REG_CYCLE_COUNT, first);
+      read_ok(12'(REG_LANE_BUSY + 4 * l), value);
+      read_ok(REG_CYCLE_COUNT, last);
+      busy[l] = value;
+      cycles[l] = (longint'(first) + longint'(last)) / 2;
+    end
+  endtask
+
+  // count, block, count, then release, within one frame of the hold
+  task automatic quick_release(int c);
+    logic [31:0] held;
+    logic [31:0] count_first;
+    logic [31:0] count_last;
+    logic [31:0] word;
+    int guard;
+    int j;
+    guard = 0;
+    j = c / 16;
+    held = 0;
+    while (!held[c % 32] && guard < 300) begin
+      read_ok((c < 32) ? REG_CS_HELD_0 : REG_CS_HELD_1, held);
+      guard++;
+    end
+    if (!held[c % 32]) fail($sformatf("channel-status capture %0d never held", c));
+    read_ok(12'(REG_CS_COUNT + 4 * j), count_first);
+    for (int k = 0; k < 6; k++) read_ok(12'(REG_CS_DATA + 32 * c + 4 * k), word);
+    read_ok(12'(REG_CS_COUNT + 4 * j), count_last);
+    if (count_first[2 * (c % 16) +: 2] != count_last[2 * (c % 16) +: 2]) fail($sformatf("block count of %0d moved while held", c));
+    write_ok((c < 32) ? REG_CS_RELEASE_0 : REG_CS_RELEASE_1, 32'h1 << (c % 32));
+  endtask
+
+  task automatic read_status_block(int c);
+    for (int k = 0; k < 8; k++) peek(12'(REG_CS_DATA + 32 * c + 4 * k));
+  endtask
+
+  // workload: every input busy, the router reading every cycle
+
+  task automatic test_workload();
+    longint busy_start[8];
+    longint cycles_start[8];
+    longint busy_end[8];
+    longint cycles_end[8];
+    real load;
+    real best;
+    int missing;
+
+    request_mode = 1;
+    power_up();
+    for (int p = 0; p < 32; p++) start_port(p, 96000.0, 0.0, 50.0, 186, 0, 0.5);
+    start_madi(0, 64, 2, 0, 20, 1458);
+    start_madi(1, 64, 2, 0, 31, 1458);
+
+    wait_until_edge(latest_lock() + 600);
+    read_all_status();
+    lane_snapshot(busy_start, cycles_start);
+
+    while (model.cs_state[10] != 2) @(negedge core_clk);
+    quick_release(10);
+    quick_release(55);
+    for (int a = 'h080; a < 'h0A0; a += 4) peek(12'(a));
+    for (int c = 0; c < 64; c++) read_status_block(c);
+    peek(REG_PORT_ERROR);
+    peek(REG_LINK_ERROR);
+
+    wait_frame(0, 578);
+    wait_core(800);
+    peek(REG_CS_HELD_0);
+    peek(REG_CS_HELD_1);
+    for (int a = 'h090; a < 'h0A0; a += 4) peek(12'(a));
+    read_status_block(10);
+    read_status_block(55);
+    if (model.cs_counter[10].newest() != 2 || model.cs_counter[55].newest() != 2) begin
+      fail("the quick release came too late to capture the second block");
+    end
+    read_all_status();
+    lane_snapshot(busy_end, cycles_end);
+
+    missing = 0;
+    for (int c = 0; c < 192; c++) begin
+      if (model.verdicts[c] < 2) missing++;
+    end
+    if (missing > 0) fail($sformatf("%0d channels have fewer than two clean channel-status verdicts", missing));
+    $display("channel-status verdicts: %0d channels with two or more clean blocks", 192 - missing);
+
+    measure_latency();
+    best = 0.0;
+    for (int l = 0; l < 8; l++) begin
+      if (cycles_end[l] > cycles_start[l]) begin
+        load = 100.0 * real'(busy_end[l] - busy_start[l]) / real'(cycles_end[l] - cycles_start[l]);
+        $display("lane %0d load %0.2f%%", l, load);
+        if (load > best) best = load;
+      end
+    end
+    $display("FIGURE lane_load_pct %0.2f", best);
+    if (latency_seen == 0) fail("isolated router request not answered");
+    $display("FIGURE router_latency_cycles %0d", latency_seen);
+    if (latency_seen != 4) fail($sformatf("router latency %0d edges, expected 4", latency_seen));
+  endtask
+
+  // rates: a group of ports at one rate, the others mixed
+
+  task automatic test_rates(real rate);
+    real others[5];
+    real r;
+    int end_edge;
+    others[0] = 32000.0;
+    others[1] = 44100.0;
+    others[2] = 48000.0;
+    others[3] = 88200.0;
+    others[4] = 96000.0;
+    request_mode = 2;
+    request_gap_pct = 10;
+    power_up();
+    for (int p = 0; p < 30; p++) begin
+      r = (p % 4 < 2) ? rate : others[(p + seed) % 5];
+      start_port(p, r, real'($urandom_range(200)) - 100.0, real'($urandom_range(20000)), $urandom_range(191), 0, 2.0);
+    end
+    start_madi(0, 64, 5, 4, 10, 0);
+    start_madi(1, 56, 2, 0, 40, 1458);
+    end_edge = latest_lock() + 4 * 4400;
+    while (core_edge < latest_lock() + 400) begin
+      peek(REG_PORT_LOCK);
+      wait_fabric(40);
+    end
+    read_all_status();
+    while (core_edge < end_edge) begin
+      peek(REG_PORT_LOCK);
+      peek(REG_PORT_ERROR);
+      wait_fabric(200);
+    end
+    read_all_status();
+  endtask
+
+  // aes3 line faults and channel status
+
+  task automatic test_aes_errors();
+    logic [31:0] data;
+    request_mode = 2;
+    request_gap_pct = 5;
+    power_up();
+
+    peek(REG_CS_HELD_0);
+    peek(REG_CS_HELD_1);
+    for (int a = 'h090; a < 'h0A0; a += 4) peek(12'(a));
+    read_status_block(0);
+    read_status_block(27);
+    read_status_block(63);
+
+    aes[1].inject(200, 0, INJECT_PARITY, 0);
+    aes[1].inject(210, 1, INJECT_PARITY, 0);
+    aes[2].inject(205, 0, INJECT_VIOLATION, 10);
+    aes[3].bad_crc_block[0] = 1;
+    aes[4].bad_crc_block[1] = 1;
+    aes[5].inject(220, 0, INJECT_NO_PREAMBLE, 0);
+    aes[11].inject(225, 0, INJECT_LONG_RUN, 8);
+    aes[7].inject(230, 0, INJECT_CUT, 30);
+    aes[9].inject(200, 0, INJECT_CUT, 20);
+    for (int p = 0; p < 32; p++) begin
+      if (p == 9) start_port(p, 32000.0, 20.0, 300.0, 186, 0, 2.0);
+      else start_port(p, 96000.0, real'($urandom_range(100)) - 50.0, real'($urandom_range(2000)), 186, p == 6, 1.0);
+    end
+    start_madi(0, 64, 4, 0, 10, 0);
+
+    while (core_edge < latest_lock() + 400) begin
+      peek(REG_PORT_LOCK);
+      wait_fabric(50);
+    end
+    read_all_status();
+    read_status_block(0);
+    read_status_block(40);
+
+    wait_frame(5, 224);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+    wait_frame(0, 233);
+    wait_core(200);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+
+    write_ok(REG_PORT_ENABLE, 32'hFFFF_FEFF);
+    wait_core(3000);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+    write_ok(REG_PORT_ENABLE, 32'hFFFF_FFFF);
+
+    wait_frame(0, 262);
+    aes[7].replug($realtime + 7.0, core_edge + 2);
+    wait_core(5000);
+    peek(REG_PORT_LOCK);
+
+    wait_frame(0, 386);
+    wait_core(800);
+    read_all_status();
+    read_status_block(6);
+    read_status_block(9);
+    read_status_block(20);
+    read_status_block(21);
+    write_ok(REG_PORT_ERROR, 32'hFFFF_FFFF);
+    peek(REG_PORT_ERROR);
+    wait_core(3000);
+    peek(REG_PORT_ERROR);
+    peek(REG_PORT_LOCK);
+  endtask
+
+  // madi link faults
+
+  task automatic test_madi_errors();
+    request_mode = 2;
+    request_gap_pct = 5;
+    request_focus = 1;
+    power_up();
+    for (int p = 0; p < 32; p++) start_port(p, 96000.0, 0.0, 50.0, 10, 0, 0.5);
+    madi[0].bad_crc_channel = 3;
+    madi[0].bad_crc_block = 0;
+    madi[1].inactive[50] = 1;
+    madi[1].parity_frame = 20;
+    madi[1].parity_channel = 5;
+    madi[1].invalid_frame = 8;
+    madi[1].invalid_channel = 4;
+    madi[1].invalid_symbol = 3;
+    madi[1].long_frame = 14;
+    start_madi(0, 8, 2, 0, 10, 500);
+    start_madi(1, 56, 7, 0, 23, 0);
+
+    wait_until_edge(latest_lock() + 400);
+    read_all_status();
+
+    // frame starts on consecutive subframes, timed to meet the aligned aes3 subframes
+    for (int b = 0; b < 4; b++) begin
+      while (madi[0].frame < 20 + 40 * b) @(negedge core_clk);
+      while (aes[0].ui_index != 40 + 5 * b) @(negedge core_clk);
+      madi[0].burst_frame = madi[0].frame;
+      madi[0].burst_count = 5;
+    end
+
+    while (madi[1].frame < 10) @(negedge core_clk);
+    peek(REG_LINK_STATUS);
+    peek(REG_LINK_ERROR);
+    while (madi[1].frame < 16) @(negedge core_clk);
+    peek(REG_LINK_STATUS);
+    peek(REG_LINK_ERROR);
+    write_ok(REG_LINK_ERROR, 32'h0000_1F1F);
+    peek(REG_LINK_ERROR);
+
+    while (madi[1].frame < 18) @(negedge core_clk);
+    madi[1].mode = MADI_SYNC_ONLY;
+    wait_core(7000);
+    peek(REG_LINK_STATUS);
+    peek(REG_LINK_ERROR);
+    wait_core(2500);
+    peek(REG_LINK_STATUS);
+    peek(REG_LINK_ERROR);
+    madi[1].mode = MADI_FRAMES;
+    wait_core(4000);
+    peek(REG_LINK_STATUS);
+
+    madi[1].mode = MADI_STOPPED;
+    wait_core(700);
+    peek(REG_LINK_STATUS);
+    peek(REG_LINK_ERROR);
+    madi[1].mode = MADI_FRAMES;
+    wait_core(5000);
+    peek(REG_LINK_STATUS);
+    write_ok(REG_LINK_ERROR, 32'h0000_1F00);
+
+    write_ok(REG_LINK_ENABLE, 32'h0000_0001);
+    wait_core(1500);
+    peek(REG_LINK_STATUS);
+    peek(REG_LINK_ERROR);
+    write_ok(REG_LINK_ENABLE, 32'h0000_0003);
+    wait_core(5000);
+    read_all_status();
+
+    while (madi[0].frame < 215) @(negedge core_clk);
+    wait_core(600);
+    read_all_status();
+    if (model.verdicts[64] < 1) fail("link 0 channel 0 has no clean verdict over the frame-start bursts");
+    if (model.crc_flag[67] != 1) fail("link 0 channel 3 has no failed verdict");
+  endtask
+
+  // ahb-lite port
+
+  task automatic check_irq(bit expected, string what);
+    wait_fabric(8);
+    if (ahb_irq !== expected) fail($sformatf("interrupt %b after %s, expected %b", ahb_irq, what, expected));
+  endtask
+
+  task automatic test_ahb();
+    int id;
+    int ids[$];
+    logic [31:0] data;
+    request_mode = 2;
+    request_gap_pct = 30;
+    power_up();
+    for (int p = 0; p < 8; p++) start_port(p, 96000.0, 0.0, real'($urandom_range(5000)), 20, 0, 1.0);
+    start_madi(0, 64, 4, 0, 10, 0);
+    wait_until_edge(latest_lock() + 400);
+
+    for (int i = 0; i < 8; i++) begin
+      void'(ahb_push(1, IDLE, 12'($urandom), $urandom_range(1), 3'($urandom), $urandom, 0, 0));
+      void'(ahb_push(1, BUSY, 12'($urandom), $urandom_range(1), 3'($urandom), $urandom, 0, 0));
+    end
+    for (int a = 'h000; a < 'h100; a += 4) peek(12'(a));
+    for (int a = 'h100; a < 'h800; a += 'h44) peek(12'(a & 'hFFC));
+    peek(12'h7FC);
+    for (int c = 0; c < 4; c++) read_status_block(c);
+    peek(12'hFFC);
+
+    write_ok(REG_PORT_IRQ_ENABLE, 32'hA5A5_5A5A);
+    peek(REG_PORT_IRQ_ENABLE);
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h5A5A_A5A5);
+    peek(REG_PORT_IRQ_ENABLE);
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0);
+    peek(REG_PORT_IRQ_ENABLE);
+    write_ok(REG_LINK_IRQ_ENABLE, 32'hFFFF_FFFF);
+    peek(REG_LINK_IRQ_ENABLE);
+    write_ok(REG_LINK_IRQ_ENABLE, 32'h0000_0A15);
+    peek(REG_LINK_IRQ_ENABLE);
+    write_ok(REG_LINK_IRQ_ENABLE, 32'h0);
+    peek(REG_LINK_IRQ_ENABLE);
+
+    ids.delete();
+    ids.push_back(REG_ID);
+    ids.push_back(REG_PORT_LOCK);
+    ids.push_back(REG_LINK_STATUS);
+    ids.push_back(REG_CYCLE_COUNT);
+    ids.push_back(REG_CS_HELD_0);
+    ids.push_back(REG_CS_HELD_1);
+    for (int l = 0; l < 8; l++) ids.push_back(REG_LANE_BUSY + 4 * l);
+    for (int j = 0; j < 4; j++) ids.push_back(REG_CS_COUNT + 4 * j);
+    ids.push_back(REG_CS_DATA + 4);
+    ids.push_back(REG_CS_DATA + 64 * 31 + 32 + 20);
+    foreach (ids[i]) begin
+      write_ok(12'(ids[i]), 32'hFFFF_FFFF);
+      peek(12'(ids[i]));
+      write_ok(12'(ids[i]), $urandom);
+      peek(12'(ids[i]));
+    end
+
+    write_ok(REG_PORT_ENABLE, 32'hFFFF_FF7F);
+    wait_core(2000);
+    peek(REG_PORT_ENABLE);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+    write_ok(REG_PORT_ERROR, 32'h0);
+    peek(REG_PORT_ERROR);
+    write_ok(REG_PORT_ERROR, 32'hFFFF_FF7F);
+    peek(REG_PORT_ERROR);
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0000_0080);
+    check_irq(1, "enabling a set port error");
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0000_0040);
+    check_irq(0, "moving the port enable to a clear bit");
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0000_0080);
+    check_irq(1, "enabling the port error again");
+    write_ok(REG_PORT_ERROR, 32'h0000_0080);
+    check_irq(0, "clearing the port error");
+    peek(REG_PORT_ERROR);
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0);
+    write_ok(REG_PORT_ENABLE, 32'hFFFF_FFFF);
+
+    write_ok(REG_LINK_ENABLE, 32'h0000_0002);
+    wait_core(500);
+    peek(REG_LINK_ENABLE);
+    peek(REG_LINK_STATUS);
+    peek(REG_LINK_ERROR);
+    write_ok(REG_LINK_IRQ_ENABLE, 32'h0000_0002);
+    check_irq(1, "enabling a set link error");
+    write_ok(REG_LINK_ERROR, 32'h0000_0002);
+    check_irq(0, "clearing the link error");
+    peek(REG_LINK_ERROR);
+    write_ok(REG_LINK_IRQ_ENABLE, 32'h0);
+    write_ok(REG_LINK_ENABLE, 32'h0000_0003);
+
+    write_ok(REG_CS_RELEASE_0, 32'hFFFF_FFFF);
+    write_ok(REG_CS_RELEASE_1, 32'h0);
+    peek(REG_CS_RELEASE_0);
+    peek(REG_CS_RELEASE_1);
+    write_ok(12'h028, 32'hFFFF_FFFF);
+    write_ok(12'h03C, 32'hFFFF_FFFF);
+    write_ok(12'h060, 32'hFFFF_FFFF);
+    write_ok(12'h0A0, 32'hFFFF_FFFF);
+    write_ok(12'h7FC, 32'hFFFF_FFFF);
+    for (int a = 'h004; a <= 'h020; a += 4) peek(12'(a));
+    peek(12'h028);
+
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      id = ahb_push(1, NONSEQ, REG_PORT_IRQ_ENABLE, 1, 3'(size), 32'hFFFF_FFFF, 0, 0);
+      ahb_wait(id);
+      id = ahb_push(1, NONSEQ, REG_ID, 0, 3'(size), 0, 0, 0);
+      ahb_wait(id);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      id = ahb_push(1, NONSEQ, 12'(REG_PORT_IRQ_ENABLE + offset), 1, WORD, 32'hFFFF_FFFF, 0, 0);
+      ahb_wait(id);
+      id = ahb_push(1, NONSEQ, 12'(REG_ID + offset), 0, WORD, 0, 0, 0);
+      ahb_wait(id);
+    end
+    peek(REG_PORT_IRQ_ENABLE);
+
+    void'(ahb_push(1, NONSEQ, REG_ID, 0, WORD, 0, 0, 0));
+    void'(ahb_push(1, SEQ, REG_PORT_ENABLE, 0, WORD, 0, 0, 0));
+    void'(ahb_push(1, BUSY, REG_LINK_ENABLE, 0, WORD, 0, 0, 0));
+    void'(ahb_push(1, SEQ, REG_LINK_ENABLE, 0, WORD, 0, 0, 0));
+    void'(ahb_push(1, SEQ, REG_PORT_IRQ_ENABLE, 1, WORD, 32'h0000_0011, 0, 0));
+    void'(ahb_push(1, SEQ, REG_PORT_IRQ_ENABLE, 0, WORD, 0, 0, 0));
+    void'(ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 1, WORD, 32'h0000_0101, 1, 0));
+    void'(ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 0, WORD, 0, 0, 0));
+    void'(ahb_push(1, NONSEQ, REG_PORT_IRQ_ENABLE, 1, 3'b000, 32'hFFFF_FFFF, 0, 0));
+    void'(ahb_push(1, SEQ, REG_PORT_IRQ_ENABLE, 0, WORD, 0, 0, 0));
+    void'(ahb_push(0, NONSEQ, REG_PORT_IRQ_ENABLE, 1, WORD, 32'hDEAD_BEEF, 0, 0));
+    void'(ahb_push(0, NONSEQ, REG_LINK_IRQ_ENABLE, 1, WORD, 32'hDEAD_BEEF, 0, 3));
+    void'(ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 1, WORD, 32'h0000_1E02, 0, 0));
+    void'(ahb_push(0, NONSEQ, REG_PORT_IRQ_ENABLE, 1, WORD, 32'hBAD0_BAD0, 0, 5));
+    void'(ahb_push(1, NONSEQ, REG_PORT_IRQ_ENABLE, 0, WORD, 0, 0, 0));
+    id = ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 0, WORD, 0, 0, 0);
+    ahb_wait(id);
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0);
+    write_ok(REG_LINK_IRQ_ENABLE, 32'h0);
+
+    for (int i = 0; i < 40; i++) begin
+      id = ahb_push(1, ($urandom_range(1) == 1) ? SEQ : NONSEQ, 12'(REG_CS_DATA + 4 * $urandom_range(511)), 0, WORD,
+                    0, 0, 0);
+      if ($urandom_range(3) == 0) void'(ahb_push(1, IDLE, 0, 0, WORD, 0, 0, 0));
+    end
+    ahb_wait(id);
+    read_all_status();
+  endtask
+
+  // resets
+
+  // returns just after the edge that samples the address phase of 'id'
+  task automatic wait_taken(int id);
+    @(negedge fabric_clk);
+    #1.0;
+    while (!(data_on && data_phase.id == id) && !results.exists(id)) begin
+      @(negedge fabric_clk);
+      #1.0;
+    end
+    @(posedge fabric_clk);
+  endtask
+
+  task automatic wait_all(int id);
+    ahb_wait(id);
+    while (command_q.size() > 0 || data_on) @(negedge fabric_clk);
+  endtask
+
+  task automatic wait_core_up();
+    while (!core_up) @(negedge core_clk);
+    wait_fabric(6);
+  endtask
+
+  // both resets at their minimum low times, in either order
+  task automatic reset_both(bit core_first, real offset_ns);
+    real core_low;
+    core_low = 60.0 + real'($urandom_range(3000)) / 1000.0;
+    if (core_first) begin
+      core_reset_on();
+      #(offset_ns);
+      fabric_reset_on();
+    end else begin
+      fabric_reset_on();
+      #(offset_ns);
+      core_reset_on();
+    end
+    fork
+      begin
+        if (core_first) #(core_low - offset_ns);
+        else #(core_low);
+        core_reset_off();
+      end
+      begin
+        #(40.0);
+        fabric_reset_off();
+      end
+    join
+  endtask
+
+  task automatic test_resets();
+    int id;
+    int first;
+    logic [31:0] data;
+    real start_time;
+    request_mode = 2;
+    request_gap_pct = 10;
+    power_up();
+    for (int p = 0; p < 16; p++) begin
+      start_port(p, 96000.0, real'($urandom_range(100)) - 50.0, real'($urandom_range(10000)), $urandom_range(191), 0, 1.0);
+    end
+    start_madi(0, 64, 3, 1, 10, 0);
+    start_madi(1, 56, 3, 1, 17, 2000);
+    wait_until_edge(latest_lock() + 400);
+    read_all_status();
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h1234_5678);
+    write_ok(REG_LINK_IRQ_ENABLE, 32'h0000_0101);
+
+    // core reset alone, during a channel-status read, with the router reading every cycle
+    request_mode = 1;
+    first = ahb_push(1, NONSEQ, 12'(REG_CS_DATA + 64 * 3 + 8), 0, WORD, 0, 0, 0);
+    for (int i = 0; i < 60; i++) id = ahb_push(1, NONSEQ, (i % 2) ? REG_ID : REG_PORT_IRQ_ENABLE, 0, WORD, 0, 0, 0);
+    wait_taken(first);
+    wait_fabric(2);
+    #(real'($urandom_range(20000)) / 1000.0);
+    start_time = $realtime;
+    core_reset_on();
+    #(60.0);
+    @(negedge fabric_clk);
+    #1.0;
+    while (!address_taken_next) begin
+      @(negedge fabric_clk);
+      #1.0;
+    end
+    #(8.0);
+    core_reset_off();
+    wait_all(id);
+    wait_core_up();
+    read_all_status();
+
+    // fabric reset alone, during a write; transfers in the first cycle after it
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0000_00FF);
+    id = ahb_push(1, NONSEQ, REG_PORT_IRQ_ENABLE, 1, WORD, 32'hAAAA_0000, 0, 0);
+    wait_taken(id);
+    #(real'($urandom_range(19000)) / 1000.0);
+    fabric_reset_on();
+    #(40.0);
+    void'(ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 1, WORD, 32'h0000_1E1E, 0, 0));
+    void'(ahb_push(1, NONSEQ, REG_PORT_IRQ_ENABLE, 0, WORD, 0, 0, 0));
+    id = ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 0, WORD, 0, 0, 0);
+    fabric_reset_off();
+    wait_all(id);
+    fabric_reset_on();
+    #(45.0);
+    id = ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 0, WORD, 0, 0, 0);
+    fabric_reset_off();
+    wait_all(id);
+    request_mode = 2;
+
+    // both resets at their minimum lengths from a random state
+    for (int i = 0; i < 3; i++) begin
+      wait_core(1000 + $urandom_range(20000));
+      write_ok(REG_PORT_IRQ_ENABLE, $urandom);
+      write_ok(REG_LINK_IRQ_ENABLE, $urandom);
+      for (int j = 0; j < 6; j++) id = ahb_push(1, NONSEQ, 12'(4 * $urandom_range(40)), $urandom_range(1), WORD, $urandom, 0, 0);
+      wait_fabric($urandom_range(12));
+      #(real'($urandom_range(19999)) / 1000.0);
+      reset_both($urandom_range(1), real'($urandom_range(30000)) / 1000.0);
+      wait_core_up();
+      read_all_status();
+      for (int c = 0; c < 64; c += 21) read_status_block(c);
+    end
+    wait_until_edge(latest_lock() + 400);
+
+    // fabric reset in each cycle of a transfer between the clocks
+    for (int k = 0; k < 12; k++) begin
+      write_ok(REG_PORT_IRQ_ENABLE, 32'h0101_0000 * (k + 1));
+      write_ok(REG_LINK_IRQ_ENABLE, 32'h0000_0100 + k);
+      if (k % 2 == 0) begin
+        first = ahb_push(1, NONSEQ, REG_PORT_IRQ_ENABLE, 1, WORD, 32'h0000_0F0F + k, 0, 0);
+        id = ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 1, WORD, 32'h0000_1000 + k, 0, 0);
+      end else begin
+        first = ahb_push(1, NONSEQ, REG_ID, 0, WORD, 0, 0, 0);
+        id = ahb_push(1, NONSEQ, REG_CYCLE_COUNT, 0, WORD, 0, 0, 0);
+      end
+      wait_taken(first);
+      repeat (k) @(posedge fabric_clk);
+      #(real'($urandom_range(19500)) / 1000.0);
+      fabric_reset_on();
+      #(40.0);
+      void'(ahb_push(1, NONSEQ, REG_PORT_IRQ_ENABLE, 0, WORD, 0, 0, 0));
+      void'(ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 0, WORD, 0, 0, 0));
+      id = ahb_push(1, NONSEQ, REG_ID, 0, WORD, 0, 0, 0);
+      fabric_reset_off();
+      wait_all(id);
+    end
+
+    // core reset in each core cycle of a transfer between the clocks
+    request_mode = 1;
+    for (int k = 0; k < 27; k++) begin
+      write_ok(REG_PORT_IRQ_ENABLE, 32'h0000_0100 + k);
+      write_ok(REG_LINK_IRQ_ENABLE, 32'h0000_0001);
+      if (k % 3 == 2) first = ahb_push(1, NONSEQ, 12'(REG_CS_DATA + 4 * k), 0, WORD, 0, 0, 0);
+      else first = ahb_push(1, NONSEQ, REG_PORT_IRQ_ENABLE, 1, WORD, 32'hFFFF_0000 + k, 0, 0);
+      id = ahb_push(1, NONSEQ, REG_LINK_IRQ_ENABLE, 1, WORD, 32'h0000_1F00, 0, 0);
+      wait_taken(first);
+      repeat (k) @(posedge core_clk);
+      #(real'($urandom_range(7000)) / 1000.0);
+      core_reset_on();
+      #(60.0 + real'($urandom_range(10000)) / 1000.0);
+      core_reset_off();
+      wait_all(id);
+      wait_core_up();
+      peek(REG_PORT_IRQ_ENABLE);
+      peek(REG_LINK_IRQ_ENABLE);
+      peek(REG_ID);
+    end
+    request_mode = 2;
+    wait_until_edge(latest_lock() + 400);
+    read_all_status();
+  endtask
+
+  // run control
+
+  real watchdog_ns;
+
+  task automatic finish_test();
+    if (errors > 40) begin
+      $display("... %0d more errors, the last of them:", errors - 40);
+      foreach (recent_q[i]) $display("%s", recent_q[i]);
+    end
+    $display("router responses checked: %0d, AHB transfers: %0d", router_answered, ahb_done);
+    $display("longest OKAY data phase: %0d wait states for registers, %0d for channel status", max_wait_register,
+             max_wait_status);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    started = 0;
+    errors = 0;
+    router_answered = 0;
+    ahb_done = 0;
+    core_edge = 0;
+    fabric_edge = 0;
+    since_release = 0;
+    core_epoch = 0;
+    core_up = 0;
+    fabric_since_up = 0;
+    core_fall_fabric = 0;
+    settle_until = 0;
+    foreach (since_hist[i]) since_hist[i] = 0;
+    foreach (epoch_hist[i]) epoch_hist[i] = 0;
+    foreach (request_valid_hist[i]) request_valid_hist[i] = 0;
+    foreach (request_channel_hist[i]) request_channel_hist[i] = 0;
+    next_id = 0;
+    data_on = 0;
+    data_fresh = 0;
+    next_ours = 0;
+    bus_ours = 0;
+    other_ready = 1;
+    other_left = 0;
+    take_pending = 0;
+    data_ta = 0;
+    data_up = 0;
+    data_core_epoch = 0;
+    data_waits = 0;
+    error_first = 0;
+    irq_holds = 0;
+    irq_quiet_until = 0;
+    max_wait_register = 0;
+    max_wait_status = 0;
+    address_taken_next = 0;
+    presented_held = 0;
+    other_fresh = 0;
+    other_data = 0;
+    request_mode = 0;
+    request_gap_pct = 0;
+    request_focus = 0;
+    latency_probe = 0;
+    latency_seen = 0;
+
+    core_clk = 0;
+    fabric_clk = 0;
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+    aes_line = 32'h0;
+    madi0_symbol = 5'h0;
+    madi0_valid = 0;
+    madi1_symbol = 5'h0;
+    madi1_valid = 0;
+    rtr_req_valid = 0;
+    rtr_req_channel = 8'h0;
+    ahb_hsel = 0;
+    ahb_haddr = 12'h0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 0;
+    ahb_hsize = WORD;
+    ahb_hwdata = 32'h0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 8'h0;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.142;
+    void'($urandom(seed));
+    fabric_phase = real'($urandom_range(19999)) / 1000.0;
+
+    model = new();
+    for (int p = 0; p < 32; p++) aes[p] = new(p, model);
+    for (int l = 0; l < 2; l++) madi[l] = new(l, model);
+    address_phase = idle_command();
+    data_phase = idle_command();
+    core_epoch = 1;
+    model.core_reset(0);
+
+    case (test)
+      "workload": watchdog_ns = 4.6e6;
+      "aes_errors": watchdog_ns = 2.6e6;
+      default: watchdog_ns = 1.5e6;
+    endcase
+    $display("test %s, seed %0d, core period %0.3f ns, fabric phase %0.3f ns", test, seed, period_ns, fabric_phase);
+    started = 1;
+
+    fork
+      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(fabric_phase);
+        forever #10.0 fabric_clk = ~fabric_clk;
+      end
+      begin
+        #(watchdog_ns);
+        fail("watchdog: the test did not finish in time");
+        finish_test();
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "rates32": test_rates(32000.0);
+      "rates44": test_rates(44100.0);
+      "rates48": test_rates(48000.0);
+      "aes_errors": test_aes_errors();
+      "madi_errors": test_madi_errors();
+      "ahb": test_ahb();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_test();
+  end
+
+endmodule
