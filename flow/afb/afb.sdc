@@ -1,0 +1,18 @@
+source $::env(AFB_HOME)/constraints/afb_func.sdc
+
+# The flow leaves the test ports live, so that shift paths get hold repair. Each gets a
+# quarter of the core period on its chain's clock; the two static enables count as core inputs.
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+set core_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay {*}$core -max 1.785 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 1.785 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+set_input_delay {*}$fabric -max 1.785 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 1.785 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]

@@ -1,0 +1,57 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at the slow corner for setup
+and the fast corner for hold, in ns; area is the standard-cell area, SRAMs aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - lane_standalone
+     - lane synthesis
+     - 0.000
+     - 0.000
+     -
+     -
+     -
+     -
+   * - trial_placement, run 1
+     - detailed placement
+     - -0.428
+     - -3.59
+     - -0.639
+     - 0.099
+     -
+     -
+   * - trial_placement, run 2
+     - detailed placement
+     - -0.427
+     - -2.88
+     - -0.639
+     -
+     -
+     -
+   * - trial_placement, run 3
+     - clock tree
+     - -0.206
+     - -2.87
+     - 0.012
+     - 0.099
+     -
+     - 967,790
+   * - trial_placement, run 4
+     - clock tree
+     - -0.365
+     - -5.87
+     - 0.019
+     - 0.099
+     -
+     - 976,751
