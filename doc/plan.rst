@@ -288,6 +288,14 @@ before the signal starts does not inflate the estimate. The fourth state value m
 measurement, and the move to search happens at the port's next visit, so that search uses
 thresholds from the final estimate.
 
+Each lane keeps its own copy of the round count, loaded from ``round_cycle`` in the first cycle
+after reset, so that flat synthesis keeps one set of schedule registers per lane instead of merging
+them into one that drives every lane across the die. The loop registers only the send and loss
+flags of its two run steps, and the queue event is formed from them in the next cycle.
+
+Clock gates in front of flip-flops with an asynchronous reset are open while the reset is asserted,
+so that a reset asserted from power-up reaches them in simulation, where it acts only on its edge.
+
 The preamble run sequences, in UI, are X: 3, 3, 1, 1; Y: 3, 2, 1, 2; Z: 3, 1, 1, 3. The first
 three-UI run starts the preamble decoder; any other three-UI run is a code violation. A word of 8
 samples holds at most two transitions at 96 kHz, so the loop handles two run ends a cycle; a word
@@ -330,8 +338,10 @@ not valid reads as the reset state.
 
    * - cycle
      - step
+   * - -2 (even)
+     - next pick made from the queue heads of that cycle, registered as a one-hot grant
    * - -1 (odd)
-     - entry selected into the issue register
+     - granted head taken into the issue register, the queue's ready high
    * - 0 (even)
      - state read issued from registers
    * - 1
@@ -348,7 +358,9 @@ entries are in flight. Normal traffic never repeats a channel within that window
 MADI stream (frame start on consecutive subframes) during a backlog can, so an entry whose channel
 is still in flight waits one turn. Only the queue that supplied the entry in flight can hold the
 same channel, so its next head is compared when that entry moves on, which keeps the compare out of
-the arbitration path. Markers pass through in order without touching the SRAM, and a loss marker
+the arbitration path. The queue granted last comes last in the round robin, so the compare only
+decides whether it takes a turn that no other queue wants. A head that arrives in an odd cycle waits
+for the next turn. Markers pass through in order without touching the SRAM, and a loss marker
 clears the valid flags of its port's two AES3 entries or its link's 64 MADI entries.
 
 Frame writer and router read

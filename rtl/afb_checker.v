@@ -46,7 +46,8 @@ module afb_checker #(
 
   reg                   phase_q;
   reg  [QUEUES-1:0]     last_grant_q;
-  reg  [QUEUES-1:0]     in_flight_q;
+  reg  [QUEUES-1:0]     grant_q;
+  reg                   last_blocked_q;
   reg                   issue_valid_q;
   reg  [ENTRY-1:0]      issue_entry_q;
   reg                   fetch_valid_q;
@@ -66,7 +67,7 @@ module afb_checker #(
   reg  [31:0]           out_word_q;
 
   reg  [QUEUES-1:0]     after_last;
-  reg  [QUEUES-1:0]     grant;
+  reg  [QUEUES-1:0]     grant_other;
   reg                   found;
   reg  [ENTRY-1:0]      selected;
   reg  [191:0]          valid_set;
@@ -75,8 +76,15 @@ module afb_checker #(
   wire [ENTRY*QUEUES-1:0] head_bus;
   wire [QUEUES-1:0]     head_valid;
   wire [QUEUES-1:0]     request;
-  wire [QUEUES-1:0]     in_flight_next;
+  wire [QUEUES-1:0]     request_other;
+  wire [QUEUES-1:0]     same_channel;
+  wire [QUEUES-1:0]     grant_next;
+  wire                  last_valid;
+  wire                  last_same;
+  wire                  last_blocked_next;
+  wire                  last_blocked;
   wire                  issue_word;
+  wire                  issue_free;
   wire                  turn;
   wire                  granted;
   wire                  advance;
@@ -156,36 +164,51 @@ module afb_checker #(
   end
 
   assign advance = ~phase_q & ~out_valid_q;
-  assign turn = phase_q & ~issue_valid_q;
+
+  // The pick for the next odd cycle is made in the even cycle before it, from
+  // the heads of that cycle, and registered as a one-hot grant. A head stays
+  // until it is taken, so the odd cycle only muxes the granted head into the
+  // issue register. A head that arrives in the odd cycle waits for the next
+  // turn.
+  assign issue_free = ~issue_valid_q | advance;
+  assign turn = ~phase_q & issue_free;
 
   // in-flight check
   // An entry for the channel whose state is still being updated would read
   // the old state, so it waits one turn. Only the queue that gave the entry
   // now moving to the fetch stage can hold the same channel. Its next head is
-  // compared when the entry moves, ahead of the arbitration, and the result
-  // holds until the next move. A queue that is empty then waits one turn too,
-  // because its head may arrive only later.
+  // compared when the entry moves, and the result holds until the next move.
+  // A queue that is empty then waits one turn too, because its head may
+  // arrive only later.
   assign fetch_addr = fetch_entry_q[KIND_LOW-1:INDEX_LOW];
   assign fetch_kind = fetch_entry_q[ENTRY-1:KIND_LOW];
   assign issue_word = issue_valid_q & (issue_entry_q[ENTRY-1:KIND_LOW] == KIND_WORD);
 
   generate
     for (queue = 0; queue < QUEUES; queue = queue + 1) begin : g_request
-      wire same_channel;
-      assign same_channel = head_bus[ENTRY*queue+INDEX_LOW +: 8] == issue_entry_q[KIND_LOW-1:INDEX_LOW];
-      assign in_flight_next[queue] = last_grant_q[queue] & issue_word & (~head_valid[queue] | same_channel);
-      assign request[queue] = turn & head_valid[queue] & ~in_flight_q[queue];
+      assign same_channel[queue] = head_bus[ENTRY*queue+INDEX_LOW +: 8] == issue_entry_q[KIND_LOW-1:INDEX_LOW];
     end
   endgenerate
 
+  assign last_valid = |(last_grant_q & head_valid);
+  assign last_same = |(last_grant_q & same_channel);
+  assign last_blocked_next = issue_word & (~last_valid | last_same);
+  assign last_blocked = advance ? last_blocked_next : last_blocked_q;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      in_flight_q <= {QUEUES{1'b0}};
+      last_blocked_q <= 1'b0;
     else if (advance)
-      in_flight_q <= in_flight_next;
+      last_blocked_q <= last_blocked_next;
   end
 
+  assign request = {QUEUES{turn}} & head_valid & ~(last_grant_q & {QUEUES{last_blocked}});
+  assign request_other = request & ~last_grant_q;
+
   // round robin
+  // The queue granted last comes last in the order, so the in-flight check
+  // only decides whether it takes a turn that no other queue wants. This keeps
+  // the compare out of the priority chain.
   always @(*) begin
     after_last[0] = 1'b0;
     for (q = 1; q < QUEUES; q = q + 1)
@@ -193,37 +216,47 @@ module afb_checker #(
   end
 
   always @(*) begin
-    grant = {QUEUES{1'b0}};
+    grant_other = {QUEUES{1'b0}};
     found = 1'b0;
     for (q = 0; q < QUEUES; q = q + 1) begin
-      if (request[q] & after_last[q] & ~found) begin
-        grant[q] = 1'b1;
+      if (request_other[q] & after_last[q] & ~found) begin
+        grant_other[q] = 1'b1;
         found = 1'b1;
       end
     end
     for (q = 0; q < QUEUES; q = q + 1) begin
-      if (request[q] & ~found) begin
-        grant[q] = 1'b1;
+      if (request_other[q] & ~found) begin
+        grant_other[q] = 1'b1;
         found = 1'b1;
       end
     end
+  end
+
+  assign grant_next = found ? grant_other : (request & last_grant_q);
+
+  // the grant is high in the odd cycle only
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      grant_q <= {QUEUES{1'b0}};
+    else
+      grant_q <= grant_next;
   end
 
   always @(*) begin
     selected = {ENTRY{1'b0}};
     for (q = 0; q < QUEUES; q = q + 1)
-      selected = selected | (head_bus[ENTRY*q +: ENTRY] & {ENTRY{grant[q]}});
+      selected = selected | (head_bus[ENTRY*q +: ENTRY] & {ENTRY{grant_q[q]}});
   end
 
-  assign granted = |grant;
-  assign sf_ready = grant[LANES-1:0];
-  assign mq_ready = grant[QUEUES-1:LANES];
+  assign granted = |grant_q;
+  assign sf_ready = grant_q[LANES-1:0];
+  assign mq_ready = grant_q[QUEUES-1:LANES];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       last_grant_q <= {1'b1, {(QUEUES-1){1'b0}}};
     else if (granted)
-      last_grant_q <= grant;
+      last_grant_q <= grant_q;
   end
 
   // issue stage

@@ -86,7 +86,7 @@ module afb_frame_writer (
 
   afb_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );

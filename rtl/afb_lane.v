@@ -265,8 +265,28 @@ module afb_lane #(
     end
   endfunction
 
+  // own round count
+  // Every lane keeps its own copy of the round count, because flat synthesis
+  // merges registers that are decoded from round_cycle alone, and one set of
+  // schedule registers would then drive the swap-in select of every lane. The
+  // copy is taken from round_cycle in the first cycle after reset and counts
+  // on its own from then on.
+  reg        cycle_started;
+  reg  [4:0] cycle_q;
+  wire [4:0] lane_cycle = cycle_started ? cycle_q : round_cycle;
+  wire [4:0] next_cycle = lane_cycle + 5'd1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_started <= 1'b0;
+      cycle_q <= 5'd0;
+    end else begin
+      cycle_started <= 1'b1;
+      cycle_q <= next_cycle;
+    end
+  end
+
   // round schedule, decoded a cycle ahead
-  wire [4:0] next_cycle = round_cycle + 5'd1;
   wire [3:0] next_slot = next_cycle[4:1];
   wire [3:0] read_slot = next_slot + 4'd2;
   wire [3:0] fetch_slot = next_slot + 4'd1;
@@ -403,9 +423,11 @@ module afb_lane #(
   wire [6:0]  ui3_long = {1'b0, fetched_ui3} + {4'd0, fetched_ui3[5:3]} + {6'd0, fetched_ui3[5]};
   wire [5:0]  threshold_three = (ui3_long > 7'd62) ? 6'd62 : ui3_long[5:0];
 
+  // The gate is open during reset, so that a reset asserted from power-up reaches the
+  // gated flops in simulation, where an asynchronous reset acts only on its edge.
   afb_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(fetch_q),
+    .enable(fetch_q | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(stage_clk)
   );
@@ -480,7 +502,7 @@ module afb_lane #(
 
   afb_clock_gate u_decode_gate (
     .clk(clk),
-    .enable(decode_q),
+    .enable(decode_q | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(decode_clk)
   );
@@ -619,7 +641,7 @@ module afb_lane #(
 
   afb_clock_gate u_loop_gate (
     .clk(clk),
-    .enable(busy),
+    .enable(busy | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(loop_clk)
   );
@@ -634,22 +656,19 @@ module afb_lane #(
   wire [1:0] loop_state = loop_ctx[14:13];
 
   // subframe and loss events
-  wire        event_loss = busy & (first_loss | second_loss | (swap_q & stage_lost));
-  wire        event_send = busy & (first_send | second_send);
-  wire        payload_half = second_send ? first_half : current_half;
-  wire [1:0]  payload_kind = second_send ? first_kind : current_kind;
-  wire        payload_z_frame = second_send ? first_z_frame : current_z_frame;
-  wire [26:0] payload_shift = second_send ? first_shift : current_shift;
-  wire [7:0]  payload_cs_pos = second_send ? first_cs_pos : current_cs_pos;
-  wire        payload_error = second_send ? (first_code_error | second_missing)
-                                          : (current_code_error | first_missing);
-
-  reg         event_valid;
+  // The loop registers only the step flags and both candidates for the error
+  // flag, and the event is formed from them in the next cycle. The second run
+  // end sends only after a preamble step or the parity slot in the first, and
+  // neither changes the shift, parity, block position, kind or frame flag, so
+  // those are taken from the context at the start of the cycle.
   reg         event_marker;
+  reg         event_send;
+  reg         event_second;
   reg  [2:0]  event_slot;
   reg         event_sub;
   reg         event_block_start;
-  reg         event_error;
+  reg         event_error_first;
+  reg         event_error_second;
   reg         event_parity;
   reg  [26:0] event_shift;
   reg  [7:0]  event_cs_pos;
@@ -657,11 +676,11 @@ module afb_lane #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_valid <= 1'b0;
       event_marker <= 1'b0;
+      event_send <= 1'b0;
     end else begin
-      event_valid <= event_loss | event_send;
-      event_marker <= event_loss;
+      event_marker <= busy & (first_loss | second_loss | (swap_q & stage_lost));
+      event_send <= busy & (first_send | second_send);
     end
   end
 
@@ -674,13 +693,18 @@ module afb_lane #(
 
   always @(posedge event_clk) begin
     event_slot <= visit_slot_q;
-    event_sub <= payload_kind == KIND_Y;
-    event_block_start <= (payload_kind == KIND_Z) | ((payload_kind == KIND_Y) & payload_z_frame);
-    event_error <= payload_error;
-    event_parity <= payload_half;
-    event_shift <= payload_shift;
-    event_cs_pos <= payload_cs_pos;
+    event_second <= second_send;
+    event_sub <= current_kind == KIND_Y;
+    event_block_start <= (current_kind == KIND_Z) | ((current_kind == KIND_Y) & current_z_frame);
+    event_error_first <= current_code_error | first_missing;
+    event_error_second <= first_code_error | second_missing;
+    event_parity <= current_half;
+    event_shift <= current_shift;
+    event_cs_pos <= current_cs_pos;
   end
+
+  wire event_valid = event_marker | event_send;
+  wire event_error = event_second ? event_error_second : event_error_first;
 
   wire [4:0] event_port = BASE_PORT + {2'd0, event_slot};
 

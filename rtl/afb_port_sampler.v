@@ -39,9 +39,11 @@ module afb_port_sampler (
   end
 
   // two-word buffer
+  // The gate is open during reset, so that a reset asserted from power-up reaches the
+  // gated flops in simulation, where an asynchronous reset acts only on its edge.
   afb_clock_gate u_word0_gate (
     .clk(clk),
-    .enable(word0_load),
+    .enable(word0_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(word0_clk)
   );
@@ -55,7 +57,7 @@ module afb_port_sampler (
 
   afb_clock_gate u_word1_gate (
     .clk(clk),
-    .enable(word1_load),
+    .enable(word1_load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(word1_clk)
   );

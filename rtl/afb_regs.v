@@ -229,9 +229,11 @@ module afb_regs #(
   assign write_release1 = write_en & (access_addr == 10'h023);
 
   // control registers
+  // The gate is open during reset, so that a reset asserted from power-up reaches the
+  // gated flops in simulation, where an asynchronous reset acts only on its edge.
   afb_clock_gate u_port_enable_gate (
     .clk(clk),
-    .enable(write_port_enable),
+    .enable(write_port_enable | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(port_enable_clk)
   );
@@ -245,7 +247,7 @@ module afb_regs #(
 
   afb_clock_gate u_port_irq_gate (
     .clk(clk),
-    .enable(write_port_irq),
+    .enable(write_port_irq | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(port_irq_clk)
   );
