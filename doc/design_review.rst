@@ -135,3 +135,13 @@ writing the lane (P1) went through the same review.
        registered in the prefetch cycle. Reads stay in even cycles and write-backs in odd ones, and
        the read for a slot still comes 29 cycles after that port's write-back.
      - lane schedule in every bench run; runs/lane_standalone.rst
+   * - P2
+     - MADI link 0 sends five frame starts on consecutive subframes. The writer fills up to 63 zero
+       words after each, holding the checker for about 320 cycles, and link 1's queue of eight
+       overflows at the full symbol rate, so link 1 loses subframes although its own stream is
+       clean.
+     - low
+     - None yet: the stream that causes it breaks the AES10 framing, and the loss is reported in
+       ``LINK_ERROR`` (queue overflow). Filling from a second write path, or bounding the fill per
+       malformed frame, would remove it. Listed as open.
+     - ``test=madi_errors`` runs link 1 slower during the burst, so the case itself is not tested

@@ -555,4 +555,12 @@ grid fed where the chip's TopMetal2 straps cross the TopMetal1 pins.
 Cell count
 ----------
 
-Filled in from the first synthesis.
+The first synthesis of the whole block, flat at ``LANES`` = 5, gave 31,177 logic cells (buffers and
+ties aside), of which 7,887 are flip-flops and 208 clock gates, and 38,580 cells in all with the
+7,392 buffers that ABC leaves and the nine SRAMs (runs/trial_placement.rst). The standard cells take
+596,017 um2 without those buffers and the SRAMs 590,500 um2. The planned size is 32,000 cells, and
+one lane is about 3,000 cells, so four lanes (about 28,200) and six (about 34,200) lie further from it
+than five, which stays. After the timing edits of the lane and the checker the count is 32,022.
+
+At 54% utilization and 2.2:1 the synthesized area gives a core of 2,199 by 994 um, close to the
+plan's estimate. Scan replacement raises the utilization to 61% before placement.
