@@ -33,7 +33,7 @@ package afb_model_pkg;
   localparam logic [31:0] ID_VALUE = 32'hAFB1_0005;
   localparam int LANES = 5;
 
-  // unused bits of these registers are not specified, so they are not compared
+  // unlisted bits read as zero
   localparam logic [31:0] LINK_ENABLE_BITS = 32'h0000_0003;
   localparam logic [31:0] LINK_IRQ_BITS = 32'h0000_1F1F;
 
@@ -304,6 +304,8 @@ package afb_model_pkg;
     int madi_last_start[2];
     int madi_sync_after[2];
     bit madi_sure[2];
+    bit madi_live[2];
+    int madi_live_since[2];
 
     // register views
     afb_timeline lock_line[32];
@@ -375,6 +377,8 @@ package afb_model_pkg;
         madi_last_start[l] = t;
         madi_sync_after[l] = NEVER;
         madi_sure[l] = 0;
+        madi_live[l] = 0;
+        madi_live_since[l] = t;
         for (int b = 0; b < 5; b++) link_error[l][b].reset_to(0, t);
         link_aligned[l].reset_to(0, t);
         link_frame[l].reset_to(0, t);
@@ -418,10 +422,15 @@ package afb_model_pkg;
       madi_sync_after[1] = t;
       for (int p = 0; p < 32; p++) begin
         if (aes_running[p] && port_enable[p]) begin
-          lock_line[p].push(1, t + 60 * aes_ui[p], t + 256 * aes_ui[p] + 64, 1);
-          aes_lock_by[p] = t + 256 * aes_ui[p] + 64;
+          lock_line[p].push(1, t + 60 * aes_ui[p], lock_late(t, aes_ui[p]), 1);
+          aes_lock_by[p] = lock_late(t, aes_ui[p]);
         end
       end
+    endfunction
+
+    // a valid signal locks within 5 subframe times of its start
+    function int lock_late(int t, int ui);
+      return t + 320 * ui + 64;
     endfunction
 
     // checker
@@ -452,14 +461,20 @@ package afb_model_pkg;
       crc_flag[channel] = 2;
     endfunction
 
+    // loss of lock or sync returns the channel to its reset state
+    function void clear_crc(int channel);
+      block_in[channel] = 0;
+      crc_flag[channel] = 0;
+    endfunction
+
     // aes3
 
     function void aes_start(int p, int t, int ui_cycles);
       aes_running[p] = 1;
       aes_ui[p] = ui_cycles;
       if (!in_reset && port_enable[p]) begin
-        lock_line[p].push(1, t + 60 * ui_cycles, t + 256 * ui_cycles + 64, 1);
-        aes_lock_by[p] = t + 256 * ui_cycles + 64;
+        lock_line[p].push(1, t + 60 * ui_cycles, lock_late(t, ui_cycles), 1);
+        aes_lock_by[p] = lock_late(t, ui_cycles);
       end
     endfunction
 
@@ -470,7 +485,7 @@ package afb_model_pkg;
       source[p].push_zero(early, late + latency, 1);
       if (was_locked) port_error[p].push(1, early, late + 16, must);
       for (int s = 0; s < 2; s++) begin
-        forget_crc(2 * p + s);
+        clear_crc(2 * p + s);
         cs_state[2 * p + s] = 0;
         cs_release_pending[2 * p + s] = 0;
         cs_count[2 * p + s] = 0;
@@ -494,8 +509,8 @@ package afb_model_pkg;
       ui = aes_ui[p];
       if (in_reset || !aes_running[p] || !port_enable[p]) return;
       aes_lose(p, t + 3 * ui, t + 4 * ui + 64, 1, 1);
-      lock_line[p].push(1, t + 60 * ui, t + 256 * ui + 64, 1);
-      aes_lock_by[p] = t + 256 * ui + 64;
+      lock_line[p].push(1, t + 60 * ui, lock_late(t, ui), 1);
+      aes_lock_by[p] = lock_late(t, ui);
     endfunction
 
     // the lane leaves locked inside an x or z subframe, so it is never sent
@@ -506,14 +521,13 @@ package afb_model_pkg;
       cs_sure[2 * p] = 0;
     endfunction
 
-    function void cs_subframe(int channel, bit block_start, bit c_bit, bit sure, int t);
-      int early;
+    // sent to the checker in [early, t], captured by the lane within lane_latency of that
+    function void cs_subframe(int channel, bit block_start, bit c_bit, bit sure, int early, int t);
       int late;
-      early = t;
       late = t + lane_latency;
       if (block_start) begin
         if (cs_state[channel] == 2 && cs_release_pending[channel]) begin
-          if (cs_release_late[channel] + 4 < t) begin
+          if (cs_release_late[channel] + 4 < early) begin
             cs_state[channel] = 0;
             cs_release_pending[channel] = 0;
           end else if (cs_release_early[channel] <= t + lane_latency) begin
@@ -552,11 +566,13 @@ package afb_model_pkg;
       end
     endfunction
 
-    // one subframe, slot 31 started at edge t_slot31 and the next preamble at t_end
-    // missing_next: no preamble follows, so the subframe carries the line code error flag
+    // one subframe, the next preamble started at edge t_end and was complete at t_sent
+    // missing_next: no preamble follows, so the subframe carries the line code error flag and may
+    // be sent as soon as the preamble is found missing
     function void aes_subframe(int p, int kind, logic [27:0] slots, bit code_error, int t_begin,
-                               int t_slot31, int t_end, bit disturbed, bit missing_next);
+                               int t_end, int t_sent, bit disturbed, bit missing_next);
       int sub;
+      int early;
       int channel;
       bit block_start;
       bit sure;
@@ -578,16 +594,17 @@ package afb_model_pkg;
       end
       block_start = aes_zframe[p];
       if (code_error) sure = 0;
+      early = missing_next ? t_end : t_sent;
       flag = check_channel(channel, block_start, slots[26], sure);
-      cs_subframe(channel, block_start, slots[26], sure, t_end);
+      cs_subframe(channel, block_start, slots[26], sure, early, t_sent);
 
       word = {1'b1, block_start, flag == 1, code_error || missing_next, ^slots, slots[26:0]};
       care = 32'hFFFF_FFFF;
       if (flag == 2) care[29] = 0;
       if (code_error) care = 32'h9000_0000;
 
-      if (code_error || missing_next || ^slots || flag == 1) port_error[p].push(1, t_slot31, t_end + latency, sure || code_error);
-      else if (flag == 2) port_error[p].push(1, t_slot31, t_end + latency, 0);
+      if (code_error || missing_next || ^slots || flag == 1) port_error[p].push(1, early, t_sent + latency, sure || code_error);
+      else if (flag == 2) port_error[p].push(1, early, t_sent + latency, 0);
 
       if (sub == 0) begin
         aes_next[p] = new(aes_frames[p]);
@@ -597,7 +614,7 @@ package afb_model_pkg;
       end else if (aes_have_x[p]) begin
         aes_next[p].word[2 * p + 1] = word;
         aes_next[p].care[2 * p + 1] = care;
-        source[p].push(aes_next[p], t_slot31, t_end + latency, sure);
+        source[p].push(aes_next[p], early, t_sent + latency, sure);
         aes_frames[p]++;
         aes_have_x[p] = 0;
       end
@@ -611,12 +628,15 @@ package afb_model_pkg;
       if (error != 0) link_error[l][1].push(1, early, late + 16, error == 1);
       madi_state[l] = MADI_UNALIGNED;
       madi_complete[l] = 1;
+      madi_live[l] = 0;
       source[32 + l].push_zero(early, late + latency, 1);
       link_frame[l].push(0, early, late + 16, 1);
+      for (int c = 0; c < 64; c++) clear_crc(64 + 64 * l + c);
     endfunction
 
+    // an unaligned decoder only looks for a jk pair
     function void madi_invalid(int l, int t);
-      if (in_reset || !madi_enabled[l]) return;
+      if (in_reset || !madi_enabled[l] || madi_state[l] == MADI_UNALIGNED) return;
       link_error[l][0].push(1, t, t + 64, 1);
       if (madi_state[l] != MADI_UNALIGNED) link_aligned[l].push(0, t, t + 16, 1);
       madi_state[l] = MADI_UNALIGNED;
@@ -629,14 +649,20 @@ package afb_model_pkg;
       madi_last_symbol[l] = t_k;
       if (madi_state[l] == MADI_UNALIGNED) begin
         madi_state[l] = MADI_ALIGNED;
-        madi_last_start[l] = t_k;
         madi_sure[l] = 1;
         link_aligned[l].push(1, t_k, t_k + 16, 1);
       end
     endfunction
 
+    // the frame-start timer of a link runs from the symbol that makes it live
     function void madi_symbol(int l, int t);
+      if (in_reset || !madi_enabled[l] || t <= madi_sync_after[l]) return;
       madi_last_symbol[l] = t;
+      if (!madi_live[l]) begin
+        madi_live[l] = 1;
+        madi_live_since[l] = t;
+        madi_last_start[l] = t;
+      end
     endfunction
 
     function void madi_close(int l, int early, int late);
@@ -687,9 +713,9 @@ package afb_model_pkg;
     // called every cycle: the decoder's own timers
     function void madi_tick(int l, int t);
       if (in_reset || !madi_enabled[l]) return;
-      if (madi_state[l] != MADI_UNALIGNED && t - madi_last_symbol[l] >= 256) begin
+      if (madi_live[l] && t - madi_last_symbol[l] >= 256) begin
         madi_lose(l, madi_last_symbol[l] + 252, madi_last_symbol[l] + 272, 1);
-      end else if (madi_state[l] != MADI_UNALIGNED && t - madi_last_start[l] >= 8192) begin
+      end else if (madi_live[l] && t - madi_last_start[l] >= 8192) begin
         madi_lose(l, madi_last_start[l] + 8168, madi_last_start[l] + 8216, 1);
       end
     endfunction
@@ -758,18 +784,18 @@ package afb_model_pkg;
       logic [31:0] mask;
       logic [31:0] value;
       mask = rw_bits(slot);
-      value = rw_value(slot);
-      if (((observed ^ value) & mask) == 0) begin
+      value = rw_value(slot) & mask;
+      if (observed == value) begin
         rw_open[slot] = 0;
         return "";
       end
-      if (rw_open[slot] && ((observed ^ rw_other[slot]) & mask) == 0) begin
+      if (rw_open[slot] && observed == (rw_other[slot] & mask)) begin
         rw_open[slot] = 0;
         set_rw(slot, rw_other[slot], now, now);
         return "";
       end
-      if (rw_open[slot]) return $sformatf(" read %08h, expected %08h or %08h", observed, value, rw_other[slot]);
-      return $sformatf(" read %08h, expected %08h (mask %08h)", observed, value, mask);
+      if (rw_open[slot]) return $sformatf(" read %08h, expected %08h or %08h", observed, value, rw_other[slot] & mask);
+      return $sformatf(" read %08h, expected %08h", observed, value);
     endfunction
 
     // a read whose address phase was sampled at core edge ta and whose data arrived at edge tb
@@ -868,8 +894,8 @@ package afb_model_pkg;
                        lock_line[p].possible(1, ta, tb));
             end
             if (!old[p] && value[p] && aes_running[p] && !in_reset) begin
-              lock_line[p].push(1, ta + 60 * aes_ui[p], tb + 256 * aes_ui[p] + 64, 1);
-              aes_lock_by[p] = tb + 256 * aes_ui[p] + 64;
+              lock_line[p].push(1, ta + 60 * aes_ui[p], lock_late(tb, aes_ui[p]), 1);
+              aes_lock_by[p] = lock_late(tb, aes_ui[p]);
             end
           end
         end
@@ -877,7 +903,7 @@ package afb_model_pkg;
           link_enable = value;
           for (int l = 0; l < 2; l++) begin
             if (old[l] && !value[l]) begin
-              madi_lose(l, ta, tb + 8, (madi_state[l] == MADI_IN_FRAME) ? 1 : 2);
+              madi_lose(l, ta, tb + 8, !madi_live[l] ? 0 : ((madi_live_since[l] < ta) ? 1 : 2));
               madi_enabled[l] = 0;
             end
             if (!old[l] && value[l]) begin

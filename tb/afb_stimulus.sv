@@ -66,7 +66,6 @@ package afb_stimulus_pkg;
     int long_run_ui;
     bit started;
     int t_begin;
-    int t_slot31;
     int disturb_until;
     logic [191:0] cs[2];
     int bad_crc_block[2];
@@ -75,6 +74,18 @@ package afb_stimulus_pkg;
     int inject_what[$];
     int inject_arg[$];
     int cut_ui;
+
+    // a subframe waits for the preamble after it
+    bit held_on;
+    bit held_dropped;
+    bit held_long_run;
+    int held_kind;
+    logic [27:0] held_slots;
+    bit held_code_error;
+    int held_t_begin;
+    int held_t_end;
+    bit held_disturbed;
+    bit held_missing_next;
 
     function new(int port_in, afb_model model_in);
       port = port_in;
@@ -88,6 +99,7 @@ package afb_stimulus_pkg;
       bad_crc_block[1] = -1;
       disturb_until = -1;
       cut_ui = -1;
+      held_on = 0;
     endfunction
 
     // rate in Hz, start at time t (ns), first subframe at frame position 'position_in'
@@ -105,6 +117,7 @@ package afb_stimulus_pkg;
       sub = first_sub;
       started = 0;
       cut_ui = -1;
+      held_on = 0;
       cs[0] = cs_block(0, 2 * port, block, bad_crc_block[0] == block);
       cs[1] = cs_block(0, 2 * port + 1, block, bad_crc_block[1] == block);
       on = 1;
@@ -231,11 +244,28 @@ package afb_stimulus_pkg;
     endfunction
 
     function void finish_subframe(int at_edge);
-      if (dropped) begin
-        if (!long_run) model.aes_drop(port);
+      held_on = 1;
+      held_dropped = dropped;
+      held_long_run = long_run;
+      held_kind = kind;
+      held_slots = slots;
+      held_code_error = code_error;
+      held_t_begin = t_begin;
+      held_t_end = at_edge;
+      held_disturbed = disturbed;
+      held_missing_next = next_unmarked();
+    endfunction
+
+    // the preamble after the held subframe ends with the transition that starts slot 4
+    function void send_subframe(int at_edge);
+      if (!held_on) return;
+      held_on = 0;
+      if (held_dropped) begin
+        if (!held_long_run) model.aes_drop(port);
         return;
       end
-      model.aes_subframe(port, kind, slots, code_error, t_begin, t_slot31, at_edge, disturbed, next_unmarked());
+      model.aes_subframe(port, held_kind, held_slots, held_code_error, held_t_begin, held_t_end, at_edge,
+                         held_disturbed, held_missing_next);
     endfunction
 
     // line level at time t_sample; at_edge is the core edge that samples it
@@ -246,13 +276,13 @@ package afb_stimulus_pkg;
           if (started) finish_subframe(at_edge);
           next_subframe(at_edge);
         end
+        if (ui_index == 8 || ui_index == cut_ui) send_subframe(at_edge);
         if (ui_index == cut_ui) begin
           on = 0;
           cut_ui = -1;
           model.aes_cut(port, at_edge);
           return level;
         end
-        if (ui_index == 62) t_slot31 = at_edge;
         if (long_run && ui_index == long_run_ui) model.aes_long_run(port, at_edge);
         if (toggles[ui_index]) level = ~level;
         ui_index = (ui_index + 1) % 64;
@@ -267,6 +297,7 @@ package afb_stimulus_pkg;
       ideal = t;
       ui_index = 0;
       started = 0;
+      held_on = 0;
       sub = 0;
       frame++;
       position = (position + 1) % 192;

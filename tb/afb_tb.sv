@@ -179,6 +179,7 @@ module afb_tb;
   bit error_first;
   int irq_holds;
   int irq_quiet_until;
+  int irq_lag;
   int max_wait_register;
   int max_wait_status;
   bit garble_hwdata_now;
@@ -353,7 +354,7 @@ module afb_tb;
     end
 
     if (fabric_edge > irq_quiet_until && irq_holds == 0) begin
-      expect_irq = model.irq_expected(core_edge - 12, core_edge);
+      expect_irq = model.irq_expected(core_edge - irq_lag, core_edge);
       if (expect_irq == 1 && ahb_irq !== 1'b1) fail("interrupt low while an enabled error bit is set");
       if (expect_irq == 0 && ahb_irq !== 1'b0) fail("interrupt high with no enabled error bit set");
     end
@@ -731,9 +732,10 @@ module afb_tb;
     real best;
     int missing;
 
+    // the ports lock within 5 subframes, so three frames before the first block start are enough
     request_mode = 1;
     power_up();
-    for (int p = 0; p < 32; p++) start_port(p, 96000.0, 0.0, 50.0, 186, 0, 0.5);
+    for (int p = 0; p < 32; p++) start_port(p, 96000.0, 0.0, 50.0, 189, 0, 0.5);
     start_madi(0, 64, 2, 0, 20, 1458);
     start_madi(1, 64, 2, 0, 31, 1458);
 
@@ -749,8 +751,9 @@ module afb_tb;
     peek(REG_PORT_ERROR);
     peek(REG_LINK_ERROR);
 
-    wait_frame(0, 578);
-    wait_core(800);
+    // the last y subframe of the second block is sent early in frame 576
+    wait_frame(0, 576);
+    wait_core(250);
     peek(REG_CS_HELD_0);
     peek(REG_CS_HELD_1);
     for (int a = 'h090; a < 'h0A0; a += 4) peek(12'(a));
@@ -1372,6 +1375,7 @@ module afb_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.142;
     void'($urandom(seed));
+    irq_lag = int'($ceil((4.0 * 20.0 + 2.0 * period_ns) / period_ns)) + 1;
     fabric_phase = real'($urandom_range(19999)) / 1000.0;
 
     model = new();
