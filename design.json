@@ -40,7 +40,7 @@
       "+test=madi_errors +seed=6",
       "+test=ahb +seed=7",
       "+test=resets +seed=8",
-      "+test=resets +seed=9",
+      "+test=resets +seed=9 +test_mode",
       "+test=ahb +seed=10",
       "+test=madi_errors +seed=11"
     ],

@@ -276,7 +276,8 @@ package afb_stimulus_pkg;
           if (started) finish_subframe(at_edge);
           next_subframe(at_edge);
         end
-        if (ui_index == 8 || ui_index == cut_ui) send_subframe(at_edge);
+        // a subframe with no preamble after it may go out as soon as the preamble fails
+        if (ui_index == 8 || ui_index == cut_ui || (ui_index == 0 && held_missing_next)) send_subframe(at_edge);
         if (ui_index == cut_ui) begin
           on = 0;
           cut_ui = -1;

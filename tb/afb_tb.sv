@@ -113,7 +113,7 @@ module afb_tb;
       core_edge = core_edge + 1;
       if (!rst_core_n) since_release = 0;
       else if (since_release < 1000) since_release = since_release + 1;
-      if (rst_core_n && since_release == 2 && !core_up) begin
+      if (rst_core_n && since_release == (test_mode ? 1 : 2) && !core_up) begin
         core_up = 1;
         model.core_release(core_edge);
       end
@@ -560,6 +560,8 @@ module afb_tb;
     logic [7:0] channel;
     int e;
 
+    if (!test_mode && core_up && scan_out !== 8'h00) fail($sformatf("scan_out %02h with test_mode low", scan_out));
+
     e = core_edge - 3;
     if (e >= 1) begin
       check_response(e);
@@ -845,6 +847,17 @@ module afb_tb;
     aes[11].inject(225, 0, INJECT_LONG_RUN, 8);
     aes[7].inject(230, 0, INJECT_CUT, 30);
     aes[9].inject(200, 0, INJECT_CUT, 20);
+    aes[14].inject(250, 0, INJECT_NO_PREAMBLE, 0);
+    aes[14].inject(250, 0, INJECT_CUT, 20);
+    aes[19].inject(240, 0, INJECT_NO_PREAMBLE, 0);
+    aes[19].inject(300, 0, INJECT_NO_PREAMBLE, 0);
+    aes[25].inject(240, 0, INJECT_NO_PREAMBLE, 0);
+    aes[27].inject(240, 0, INJECT_NO_PREAMBLE, 0);
+    aes[22].inject(240, 0, INJECT_NO_PREAMBLE, 0);
+    aes[29].inject(240, 0, INJECT_NO_PREAMBLE, 0);
+    aes[3].inject(388, 0, INJECT_CUT, 30);
+    aes[10].bad_crc_block[1] = 1;
+    aes[10].inject(388, 1, INJECT_CUT, 40);
     for (int p = 0; p < 32; p++) begin
       if (p == 9) start_port(p, 32000.0, 20.0, 300.0, 186, 0, 2.0);
       else start_port(p, 96000.0, real'($urandom_range(100)) - 50.0, real'($urandom_range(2000)), 186, p == 6, 1.0);
@@ -873,12 +886,24 @@ module afb_tb;
     peek(REG_PORT_ERROR);
     write_ok(REG_PORT_ENABLE, 32'hFFFF_FFFF);
 
+    // captures left running with the block position lost, and a port cut while in search
+    wait_frame(0, 244);
+    peek(REG_CS_HELD_0);
+    peek(REG_CS_HELD_1);
+    for (int a = 'h090; a < 'h0A0; a += 4) peek(12'(a));
+    wait_frame(0, 253);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+
     wait_frame(0, 262);
     aes[7].replug($realtime + 7.0, core_edge + 2);
+    aes[14].replug($realtime + 11.0, core_edge + 2);
     wait_core(5000);
     peek(REG_PORT_LOCK);
+    peek(REG_CS_HELD_1);
 
     wait_frame(0, 386);
+    if (model.crc_flag[6] != 1 || model.crc_flag[21] != 1) fail("the failed blocks of ports 3 and 10 were not checked");
     wait_core(800);
     read_all_status();
     read_status_block(6);
@@ -890,6 +915,20 @@ module afb_tb;
     wait_core(3000);
     peek(REG_PORT_ERROR);
     peek(REG_PORT_LOCK);
+
+    // ports 3 and 10 lost lock with a failed block behind them, so their words carry no crc error after relock
+    wait_frame(0, 392);
+    aes[3].replug($realtime + 5.0, core_edge + 2);
+    aes[10].replug($realtime + 9.0, core_edge + 2);
+    wait_until_edge(((model.aes_lock_by[3] > model.aes_lock_by[10]) ? model.aes_lock_by[3] : model.aes_lock_by[10]) + 3000);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+    for (int c = 52; c < 62; c += 4) begin
+      read_status_block(c);
+      read_status_block(c + 1);
+    end
+    peek(REG_CS_HELD_1);
+    for (int a = 'h090; a < 'h0A0; a += 4) peek(12'(a));
   endtask
 
   // madi link faults
@@ -1373,6 +1412,7 @@ module afb_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
+    test_mode = $test$plusargs("test_mode");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.142;
     void'($urandom(seed));
     irq_lag = int'($ceil((4.0 * 20.0 + 2.0 * period_ns) / period_ns)) + 1;
@@ -1388,10 +1428,11 @@ module afb_tb;
 
     case (test)
       "workload": watchdog_ns = 4.6e6;
-      "aes_errors": watchdog_ns = 2.6e6;
+      "aes_errors": watchdog_ns = 3.0e6;
       default: watchdog_ns = 1.5e6;
     endcase
-    $display("test %s, seed %0d, core period %0.3f ns, fabric phase %0.3f ns", test, seed, period_ns, fabric_phase);
+    $display("test %s, seed %0d, core period %0.3f ns, fabric phase %0.3f ns, test mode %0d", test, seed, period_ns,
+             fabric_phase, test_mode);
     started = 1;
 
     fork
