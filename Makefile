@@ -11,11 +11,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early views clean-flow
+.PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early views clean-flow \
+  signoff power-sources lane-standalone own-cases
 
 ci:
-	signoff run signoff/afb.toml --only lock,design,bench
-	$(MAKE) --no-print-directory ci-flow
+	scripts/ci.sh
 
 synth floorplan place cts route:
 	@test -n "$(AFB_VERILOG_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
@@ -65,3 +65,46 @@ views:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
+
+# feed points of the [power] table in signoff/afb.toml, from the grid of the built floorplan
+power-sources:
+	cd $(BUILD) && AFB_ODB=$(RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit $(AFB_HOME)/flow/afb/power_sources.tcl
+
+# From a clean build to GDS, then the sign-off command and the project's own checks. Every
+# check runs even when an earlier one fails, and the target fails if any of them did.
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory gds
+	failed=0; \
+	signoff run signoff/afb.toml || failed=1; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb || failed=1; \
+	scripts/four_state.sh || failed=1; \
+	scripts/layout_figures.sh $(RESULTS)/6_final.odb || failed=1; \
+	$(PYTHON_EXE) scripts/topmetal2.py $(RESULTS)/6_final.gds || failed=1; \
+	exit $$failed
+
+# the recovery lane synthesized and timed alone at the slow corner
+lane-standalone:
+	yosys -c flow/lane_standalone/synth.tcl
+	sta -no_init -exit flow/lane_standalone/time.tcl
+
+# each of the project's own checks fails on its bad input
+CHECKS := $(AFB_HOME)/build/checks
+own-cases:
+	rm -rf $(CHECKS)/four_state_case $(CHECKS)/scan_case
+	mkdir -p $(CHECKS)/four_state_case $(CHECKS)/scan_case
+	cp -r rtl $(CHECKS)/four_state_case/
+	patch -s -d $(CHECKS)/four_state_case -p1 < tests/cases/four_state_link_error_reset.patch
+	! AFB_CHECK_DIR=$(CHECKS)/four_state_case/sim scripts/four_state.sh $(CHECKS)/four_state_case
+	AFB_CHECK_DIR=$(CHECKS)/scan_shift scripts/scan_shift.sh $(RESULTS)/6_final.odb
+	python3 tests/cases/scan_edit.py $(CHECKS)/scan_shift/netlist.v $(CHECKS)/scan_case/enable.v enable
+	! AFB_CHECK_DIR=$(CHECKS)/scan_case/enable scripts/scan_shift.sh $(CHECKS)/scan_case/enable.v
+	python3 tests/cases/scan_edit.py $(CHECKS)/scan_shift/netlist.v $(CHECKS)/scan_case/break.v break
+	! AFB_CHECK_DIR=$(CHECKS)/scan_case/break scripts/scan_shift.sh $(CHECKS)/scan_case/break.v
+	mkdir -p $(CHECKS)/layout_case
+	AFB_ODB=$(RESULTS)/6_final.odb AFB_CASE_ODB=$(CHECKS)/layout_case/faults.odb \
+	  openroad -no_init -no_splash -exit tests/cases/layout_faults.tcl
+	! AFB_CHECK_DIR=$(CHECKS)/layout_case/figures scripts/layout_figures.sh $(CHECKS)/layout_case/faults.odb
+	mkdir -p $(CHECKS)/topmetal2
+	$(PYTHON_EXE) tests/cases/topmetal2_straps.py $(CHECKS)/topmetal2/straps.gds
+	! $(PYTHON_EXE) scripts/topmetal2.py $(CHECKS)/topmetal2/straps.gds

@@ -97,8 +97,10 @@ Power
 
 The block's supplies are VDD and VSS, on TopMetal1 straps that run the full height of the block. The
 chip's TopMetal2 straps cross them and feed the block through TopVia2 at the crossings. The block's
-static IR drop figure assumes those crossings at the pitch named in the sign-off configuration's
-``[power]`` table, which is the pitch the chip must keep. The specification shares its 3% limit per
+static IR drop figure assumes TopMetal2 straps running west to east with VDD and VSS alternating every
+75 um from the die's south edge, so that each rail feeds each of its TopMetal1 straps every 150 um.
+The chip must keep that pitch or a finer one. On the workload at the typical corner the block then
+drops 0.90 mV on VDD and 0.92 mV on VSS (0.08%), from the first full pass (runs/route.rst). The specification shares its 3% limit per
 rail between the levels, so the chip's own drop down to the TopMetal1 pins adds to the block's.
 
 Views

@@ -2,7 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Slack is at the slow corner for setup
-and the fast corner for hold, in ns; area is the standard-cell area, SRAMs aside.
+and the fast corner for hold, in ns; area is the standard-cell area, SRAMs aside. Up to the global
+route the slack is the flow's own, on estimated parasitics. The last row is sign-off's, on
+extracted parasitics, and its DRC column is the router's check.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,35 @@ and the fast corner for hold, in ns; area is the standard-cell area, SRAMs aside
      - 0.099
      -
      - 976,751
+   * - clock_tree, kept run
+     - clock tree
+     - -0.002
+     - -0.002
+     - 0.038
+     -
+     -
+     - 944,092
+   * - global_route, run 1
+     - global route (stopped)
+     -
+     -
+     -
+     - 162
+     -
+     -
+   * - global_route, run 2
+     - global route, repaired
+     - 0.000
+     -
+     - -0.146
+     - 0
+     -
+     - 958,257
+   * - route
+     - GDS, sign-off run
+     - -1.506
+     - -104.9
+     - -0.061
+     - 0
+     - 0
+     - 958,355

@@ -1,3 +1,7 @@
+# branches over the kit's fanout limit
+source $::env(AFB_HOME)/flow/afb/clock_fanout.tcl
+detailed_placement
+
 # port budgets follow the built tree: read the constraints again, then repair
 set ::clock_tree_built 1
 read_sdc $::env(AFB_HOME)/flow/afb/afb.sdc
@@ -8,4 +12,14 @@ estimate_parasitics -placement
 repair_timing_helper -hold
 repair_timing_helper -setup
 detailed_placement
+
+# Legalizing the repaired cells moved some by over 100 um and cost up to 0.36 ns, so
+# setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3

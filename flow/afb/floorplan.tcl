@@ -40,7 +40,8 @@ foreach macro [afb_macros] {
       afb_place $inst $lane_x [expr {$y0 + ($key + 1) * $band - $height}] R0
     }
     state {
-      afb_place $inst [expr {$column_right - $width}] [expr {$y1 - $height}] R0
+      set state_left [expr {$column_right - $width}]
+      afb_place $inst $state_left [expr {$y1 - $height}] R0
     }
     frame {
       set x [expr {$column_right - $width}]
@@ -100,10 +101,12 @@ afb_pins $madi west [expr {$y0 + 5.0}] [expr {$y0 + 0.4 * $band}]
 set router [concat rtr_req_valid [afb_bus rtr_req_channel 8] rtr_rsp_valid [afb_bus rtr_rsp_sample 32]]
 afb_pins $router east [expr {$y0 + 10.0}] [expr {$y0 + 3 * 136.97 + $writer_channel + 40.0}]
 
-# north: ahb over the east third
+# North: ahb over the east third, west of the state SRAM. Above the SRAM a pin has no way
+# down, since the macro blocks Metal1 to Metal4 up to 15 um from the edge, and global
+# routing overflowed there.
 set ahb [concat ahb_hsel [afb_bus ahb_haddr 12] [afb_bus ahb_htrans 2] ahb_hwrite [afb_bus ahb_hsize 3] \
   [afb_bus ahb_hwdata 32] ahb_hready ahb_hreadyout ahb_hresp [afb_bus ahb_hrdata 32] ahb_irq]
-afb_pins $ahb north [expr {$x0 + 2.0 * ($x1 - $x0) / 3.0}] [expr {$x1 - 10.0}]
+afb_pins $ahb north [expr {$x0 + 2.0 * ($x1 - $x0) / 3.0 + 2.0}] [expr {$state_left - 30.0}]
 
 # south: clocks, resets and scan about the middle
 set middle [expr {($x0 + $x1) / 2.0}]
