@@ -333,10 +333,13 @@ module afb_tb;
     response = ahb_hresp;
     read_data = ahb_hrdata;
 
+    // judged from the first rising edge on: a netlist started from all ones sees no reset edge before it
     if (!rst_fabric_n) begin
-      if (ready_out !== 1'b1 || response !== 1'b0) fail("AHB outputs not idle in fabric reset");
-      if (ahb_irq !== 1'b0) fail("interrupt high in fabric reset");
-      if (read_data !== 32'h0) fail("read data not zero in fabric reset");
+      if (fabric_edge > 0) begin
+        if (ready_out !== 1'b1 || response !== 1'b0) fail("AHB outputs not idle in fabric reset");
+        if (ahb_irq !== 1'b0) fail("interrupt high in fabric reset");
+        if (read_data !== 32'h0) fail("read data not zero in fabric reset");
+      end
       return;
     end
 
