@@ -46,6 +46,10 @@ domain uses it directly and its release is timed against ``fabric_clk`` with the
 A local synchronizer would hold the slave in reset for two cycles after the master leaves it, and
 the master's first transfer would be lost.
 
+The core's alive flag is the second stage of ``afb_reset_sync`` itself. A register of its own that
+goes high in the first cycle after reset would equal every other such register in the core, and flat
+synthesis merges equal registers, which would move the crossing's source into a lane.
+
 The minimum low time of ``rst_core_n`` is three ``fabric_clk`` cycles. The core's alive flag, which
 the reset clears, must stay low for at least two fabric edges to pass the fabric side's two-flop
 synchronizer; three cycles leave one cycle for the asynchronous phase. ``rst_fabric_n`` needs two
@@ -202,7 +206,9 @@ write-back, so no read of a context is issued while its own write-back is pendin
 
 Even cycles not used for context reads carry channel-status reads for AHB. Odd cycles not used for
 write-back carry channel-status writes (one C bit per completed subframe, by bit mask, from a queue
-of eight). After reset the lane clears the channel-status words with 48 full-mask writes in every
+of eight). The queue's head entry is also held in a register that is loaded with the entry that is
+head after each cycle, so the write data and mask of a C bit start from a flip-flop rather than the
+eight-way entry select. After reset the lane clears the channel-status words with 48 full-mask writes in every
 free cycle, even or odd, which takes about three rounds at seven ports. AHB channel-status reads
 and capture wait until the clearing is done.
 
@@ -498,7 +504,8 @@ for the error flags of ``PORT_ERROR`` and ``LINK_ERROR``, and the falling edges 
 loss of lock.
 
 Register file to bridge (fabric domain, crossing): ``xreq``, ``xaddr[11:2]``, ``xwrite``,
-``xwdata[31:0]`` in; ``xack``, ``xrdata[31:0]``, ``core_alive``, ``irq_core`` out.
+``xwdata[31:0]`` in; ``xack``, ``xrdata[31:0]``, ``irq_core`` out. Reset synchronizer to bridge
+(crossing): ``core_alive``.
 
 Timing budget
 -------------

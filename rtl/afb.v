@@ -108,7 +108,8 @@ module afb #(
     .clk(core_clk),
     .rst_n_in(rst_core_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_n),
+    .released(core_alive)
   );
 
   // round timing
@@ -335,7 +336,6 @@ module afb #(
     .xwdata(xwdata),
     .xack(xack),
     .xrdata(xrdata),
-    .core_alive(core_alive),
     .irq_core(irq_core),
     .port_enable(port_enable),
     .link_enable(link_enable),

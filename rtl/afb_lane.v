@@ -879,7 +879,26 @@ module afb_lane #(
     end
   endgenerate
 
-  wire [12:0] bits_head_entry = bits_entries[13 * bits_head +: 13];
+  // The head entry is held in a register of its own, so that the write data of a C bit
+  // starts from a flip-flop instead of the eight-way entry select. It is loaded with the
+  // entry that is head after this cycle: the next one on a pop, the same one otherwise,
+  // and the incoming entry when the queue is empty after this cycle (if nothing is
+  // pushed, the queue is empty and the value is never used).
+  reg  [12:0] bits_head_entry;
+  wire [2:0]  bits_next_head = bits_head + 3'd1;
+  wire [12:0] bits_head_same = bits_entries[13 * bits_head +: 13];
+  wire [12:0] bits_head_after = bits_entries[13 * bits_next_head +: 13];
+  wire        bits_empty_next = (bits_count == 4'd0) | ((bits_count == 4'd1) & bits_pop);
+
+  always @(posedge clk) begin
+    if (bits_empty_next)
+      bits_head_entry <= bit_entry;
+    else if (bits_pop)
+      bits_head_entry <= bits_head_after;
+    else
+      bits_head_entry <= bits_head_same;
+  end
+
   wire [5:0]  bits_head_word = bits_head_entry[12:7];
   wire [5:0]  bits_head_index = bits_head_entry[6:1];
   wire        bits_head_value = bits_head_entry[0];

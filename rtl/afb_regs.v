@@ -13,7 +13,6 @@ module afb_regs #(
   input  wire [31:0]           xwdata,
   output wire                  xack,
   output reg  [31:0]           xrdata,
-  output wire                  core_alive,
   output wire                  irq_core,
 
   output reg  [31:0]           port_enable,
@@ -137,8 +136,6 @@ module afb_regs #(
       ready <= ready | (primed & ~request_sync);
     end
   end
-
-  assign core_alive = alive_q;
 
   // access sequence
   // an access whose request falls before it finishes was abandoned by a fabric
