@@ -7,12 +7,13 @@ BUILD := $(AFB_HOME)/build/flow
 export AFB_VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join("$(AFB_HOME)/" + f for f in json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(AFB_HOME)/flow/afb/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
+  DESIGN_CONFIG=$(AFB_HOME)/flow/afb/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+  RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early views clean-flow \
-  signoff power-sources lane-standalone own-cases
+  signoff power-sources lane-standalone own-cases rc-fit
 
 ci:
 	scripts/ci.sh
@@ -72,16 +73,28 @@ power-sources:
 
 # From a clean build to GDS, then the sign-off command and the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails if any of them did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory gds
 	failed=0; \
-	signoff run signoff/afb.toml || failed=1; \
+	signoff run signoff/afb.toml $(SIGNOFF_ARGS) || failed=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb || failed=1; \
 	scripts/four_state.sh || failed=1; \
 	scripts/layout_figures.sh $(RESULTS)/6_final.odb || failed=1; \
 	$(PYTHON_EXE) scripts/topmetal2.py $(RESULTS)/6_final.gds || failed=1; \
 	exit $$failed
+
+# flow/afb/rc.tcl from a routed build and its sign-off extraction at the slow corner
+# (RC_SPEF, by default the last whole sign-off run's)
+RC_SPEF ?= $(AFB_HOME)/build/signoff/afb/parasitics/slow_1p08V_125C.spef
+RC_RUN ?= first full pass, build afb_pass1
+rc-fit:
+	python3 scripts/rc_fit.py $(RESULTS)/6_final.def $(RC_SPEF) \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --platform-rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  --signal-detour 1.10 --clock-detour 1.08 --corner slow=1.12 --corner fast=0.88 \
+	  --run "$(RC_RUN)" --output flow/afb/rc.tcl
 
 # the recovery lane synthesized and timed alone at the slow corner
 lane-standalone:

@@ -524,7 +524,7 @@ Floorplan
 
 The core is about 2,180 by 990 um (2.2:1, long west to east), from an estimated 0.57 mm2 of cells
 and 0.59 mm2 of SRAM at 54% utilization. The outline is fixed at RTL freeze from the synthesized
-area. The west strip is about 230 um wide, for each band's samplers, the MADI decoder at the south
+area (2,216.16 by 1,001.70 um, see RTL freeze below). The west strip is about 230 um wide, for each band's samplers, the MADI decoder at the south
 end and the vertical routes beside the context SRAMs.
 
 ::
@@ -571,3 +571,31 @@ than five, which stays. After the timing edits of the lane and the checker the c
 
 At 54% utilization and 2.2:1 the synthesized area gives a core of 2,199 by 994 um, close to the
 plan's estimate. Scan replacement raises the utilization to 61% before placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e86064c ("Alive flag from the core reset synchronizer; C-bit queue head
+in its own register"), after the first full pass called for its last two changes: the core's alive
+flag is taken from the reset synchronizer, because flat synthesis had merged its own register into a
+lane, and the C-bit queue's head entry is a register, which takes the eight-way entry select out of
+the worst setup path. From here on an RTL change needs a reason from a report, a review or a failing
+test.
+
+Synthesis of the frozen RTL (flat, ``LANES`` = 5) gives 33,002 logic cells (buffers and ties aside),
+of which 8,031 are flip-flops and 208 clock gates, and 41,231 cells in all with the 8,218 buffers
+that ABC leaves, two ties and the nine SRAMs. Without those buffers the standard cells take
+613,692 um2 and the SRAMs 590,734 um2, 1,204,426 um2 in all.
+
+At 54% utilization and 2.2:1 that area gives the fixed outline:
+
+========  ==============================================  =====================
+outline   corners (um)                                    size
+========  ==============================================  =====================
+core      (10.08, 11.34) to (2,226.24, 1,013.04)          2,216.16 x 1,001.70 um,
+                                                          2,219,927 um2, 2.21:1
+die       (0, 0) to (2,236.485, 1,026.285)                2,295,271 um2
+========  ==============================================  =====================
+
+The flow takes the outline from ``DIE_AREA`` and ``CORE_AREA``, no longer from the utilization, and
+the sign-off configuration bounds ``die_area_um2`` by it as a goal.

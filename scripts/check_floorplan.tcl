@@ -26,9 +26,11 @@ set y1 [afb_um [$core yMax]]
 set width [expr {$x1 - $x0}]
 set height [expr {$y1 - $y0}]
 
-# outline and utilization: 2.2 to 1, 54% of the synthesized area
-set utilization [setting flow/afb/config.mk CORE_UTILIZATION]
-if {$utilization != 54} { fail "CORE_UTILIZATION is $utilization, not 54" }
+# outline and utilization: the outline fixed at RTL freeze, 2.2 to 1, 54% of the synthesized area
+set outline [setting flow/afb/config.mk CORE_AREA]
+foreach name {x0 y0 x1 y1} want $outline {
+  if {abs([set $name] - $want) > 0.01} { fail "core $name is [set $name] um, not $want as CORE_AREA sets it" }
+}
 set aspect [expr {$width / $height}]
 if {abs($aspect - 2.2) > 0.05} { fail [format "core is %.2f to 1, not 2.2" $aspect] }
 set stat [read [open $::env(AFB_SYNTH_STAT)]]

@@ -16,13 +16,24 @@ export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cel
 export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 export CORNERS = slow fast
 
-# The platform folder carries an older copy of the standard cells' Liberty (0.1.3), which times
-# these paths about 0.3 ns faster than the kit's own (0.1.4) that sign-off reads.
+# The kit's own Liberty (0.1.4) is read at every corner. Sign-off reads the platform folder's older
+# copy (0.1.3), whose delay tables are the same; 0.1.4 gives many input pins a capacitance range
+# where 0.1.3 has one value, so the flow's loads are at least those that sign-off sees.
 CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES = $(TYP_LIB_FILES)
+
+# Parasitics. Wire and via RC fitted to the sign-off extraction of a routed build
+# (flow/afb/rc.tcl, written by scripts/rc_fit.py, see 'make rc-fit'); the platform's values were
+# about half the extracted loads. Extraction after routing uses the kit's OpenRCX rules (the
+# platform's rcx_patterns.rules differ; the Makefile passes RCX_RULES on the command line, since
+# the platform sets it unconditionally), with the capacitance of the interconnect corners that
+# sign-off extracts: 1.12 times nominal at the slow corner and 0.88 times at the fast one.
+export LAYER_PARASITICS_FILE = $(AFB_HOME)/flow/afb/rc.tcl
+export AFB_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export AFB_CAP_SCALE = slow=1.12 fast=0.88
 
 # synthesis
 export SYNTH_HIERARCHICAL = 0
@@ -31,9 +42,10 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(AFB_HOME)/flow/afb/size.tcl
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.454
-export CORE_MARGIN = 10
+# The outline fixed at RTL freeze: 54% utilization of the frozen RTL's synthesized area at 2.2:1,
+# as CORE_UTILIZATION = 54, CORE_ASPECT_RATIO = 0.454 and CORE_MARGIN = 10 gave it (doc/plan.rst).
+export DIE_AREA = 0 0 2236.485 1026.285
+export CORE_AREA = 10.08 11.34 2226.24 1013.04
 export MAKE_TRACKS = $(AFB_HOME)/flow/afb/tracks.tcl
 export FASTROUTE_TCL = $(AFB_HOME)/flow/afb/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(AFB_HOME)/flow/afb/floorplan.tcl
@@ -68,6 +80,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(AFB_HOME)/flow/afb/fastroute.tcl
 export SKIP_REPORT_METRICS = 1
+
+# repair on the extracted routed design, then route the changed nets again (ahead of the filler)
+export PRE_FILLCELL_TCL = $(AFB_HOME)/flow/afb/eco_route.tcl
+export AFB_ECO_ROUNDS ?= 2
 
 # finishing: filler only, decaps would break the Metal1 rules once routed
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -65,3 +65,48 @@ proc afb_keepout {inst} {
   return [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $below}] \
                [expr {[$box xMax] + $near}] [expr {[$box yMax] + $above}]]
 }
+
+# Chains of at least $min buffers named $prefix*, each driving only the next: repair_timing can
+# string dozens of them on one side path and then fail on it. Returns their names.
+proc afb_buffer_chains {prefix min} {
+  set next [dict create]
+  set fed [dict create]
+  foreach inst [[afb_block] getInsts] {
+    if {![string match "${prefix}*" [$inst getName]]} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set net [$out getNet]
+    if {[llength [$net getBTerms]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    set load [[lindex $loads 0] getInst]
+    if {![string match "${prefix}*" [$load getName]]} continue
+    dict set next [$inst getName] [$load getName]
+    dict set fed [$load getName] 1
+  }
+  set names {}
+  dict for {first second} $next {
+    if {[dict exists $fed $first]} continue
+    set chain [list $first]
+    set name $first
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] >= $min} { lappend names {*}$chain }
+  }
+  return $names
+}
+
+# remove_buffers with no names strips every buffer, the clock tree too: never call it so
+proc afb_remove_buffer_chains {prefix min} {
+  set names [afb_buffer_chains $prefix $min]
+  puts "buffer chains: [llength $names] $prefix buffers in chains of $min or more"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}

@@ -1,0 +1,154 @@
+# Repair on extracted parasitics, after detailed routing and before the filler (PRE_FILLCELL_TCL).
+#
+# The flow repairs timing and slew against estimated wires until global routing. The routed
+# wires carry more load than those estimates, so this stage extracts the routed design with the
+# kit's OpenRCX rules (the rules sign-off extracts with), reads the result at every corner, and
+# repairs slew, capacitance, setup and hold on it. Cells that were there before stay where they
+# are; new and resized cells are legalized around them, the nets whose pins changed lose their
+# wires, and those nets alone are routed again, globally and then in detail.
+#
+# Rounds: AFB_ECO_ROUNDS (default 2). A round that leaves nothing to repair ends the stage.
+
+source $::env(AFB_HOME)/flow/afb/setup.tcl
+
+set ::afb_eco_rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO_ROUNDS) : 2}]
+set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
+
+# the same routing limits as the route stage
+source $::env(AFB_HOME)/flow/afb/fastroute.tcl
+
+# Extract the routed database in a session of its own (flow/afb/extract.tcl), then read the
+# result at each corner with the capacitance scale of AFB_CAP_SCALE (corner=factor, written into
+# the SPEF's C_UNIT): the interconnect corners that sign-off extracts.
+proc afb_eco_extract {odb} {
+  set ::env(AFB_EXTRACT_ODB) $odb
+  set ::env(AFB_EXTRACT_SPEF) $::afb_eco_spef
+  exec openroad -no_init -no_splash -exit $::env(AFB_HOME)/flow/afb/extract.tcl \
+    > $::env(LOG_DIR)/5_2_eco_extract.log 2>@1
+  set handle [open $::afb_eco_spef]
+  set spef [read $handle]
+  close $handle
+  foreach item $::env(AFB_CAP_SCALE) {
+    lassign [split $item =] corner scale
+    if {![regsub {\n\*C_UNIT 1 PF\n} $spef "\n*C_UNIT $scale PF\n" scaled]} {
+      error "eco: $::afb_eco_spef has no C_UNIT of 1 PF"
+    }
+    set file [file rootname $::afb_eco_spef]_$corner.spef
+    set handle [open $file w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $file
+  }
+}
+
+proc afb_eco_report {tag} {
+  puts "eco $tag:"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+}
+
+# instance master and location, and each net's pins, to find what a repair touched
+proc afb_eco_snapshot {} {
+  set insts [dict create]
+  foreach inst [[afb_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[afb_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# nets whose pins changed, or whose cells moved or changed master
+proc afb_eco_touched {before} {
+  lassign $before insts nets
+  set touched [dict create]
+  foreach net [[afb_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set iname [$inst getName]
+      lappend pins "$iname/[[$iterm getMTerm] getName]"
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $insts $iname] || [dict get $insts $iname] ne $now} { set moved 1 }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {$moved || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      dict set touched $name $net
+    }
+  }
+  return [dict values $touched]
+}
+
+# legalize the new and resized cells alone: every other cell is locked where it is
+proc afb_eco_legalize {before} {
+  lassign $before insts nets
+  set locked {}
+  foreach inst [[afb_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $insts $name]} continue
+    if {[lindex [dict get $insts $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
+
+set_propagated_clock [all_clocks]
+afb_eco_extract $::env(RESULTS_DIR)/5_2_route.odb
+afb_eco_report "routed"
+
+for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
+  set before [afb_eco_snapshot]
+  global_route -start_incremental -allow_congestion
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  afb_eco_legalize $before
+  set touched [afb_eco_touched $before]
+  puts "eco round $round: [llength $touched] nets to route again"
+  if {![llength $touched]} {
+    global_route -end_incremental
+    break
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  global_connect
+  detailed_route {*}$route_args
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  afb_eco_extract $::env(RESULTS_DIR)/5_2_eco.odb
+  afb_eco_report "round $round"
+}
+
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
