@@ -42,7 +42,8 @@
       "+test=resets +seed=8",
       "+test=resets +seed=9 +test_mode",
       "+test=ahb +seed=10",
-      "+test=madi_errors +seed=11"
+      "+test=madi_errors +seed=11",
+      "+test=aes_backlog +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

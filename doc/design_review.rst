@@ -102,8 +102,10 @@ writing the lane (P1) went through the same review.
      - Loss of lock travels through the lane's queue as an in-order marker, and through the checker
        to the writer. A marker that finds the queue full waits in a pending flag; the port cannot
        send a newer subframe before it.
-     - ``test=aes_errors`` (cut lines, after which every read of the port must be a zero word); a
-       run that cuts a line exactly while its Y subframe waits behind a backlog is not written yet
+     - ``test=aes_backlog`` (all 32 lines aligned, both links at full rate; the last port of each
+       lane, then both seven-port lanes, cut so that the loss is seen one round after the Y subframe
+       is queued and while it still waits, the lane's markers filling its queue; a cut port's reads
+       must turn to zero words and stay so until it relocks); ``test=aes_errors`` (cut lines)
    * - C3
      - A 64-channel MADI frame has an invalid symbol at channel 10. The writer cannot tell the
        following frame start from the end of an 11-channel frame and would fill 11 to 63 with zeros.

@@ -501,6 +501,7 @@ module afb_tb;
   int request_mode;
   int request_gap_pct;
   int request_focus;
+  int focus_ports[$];
   bit request_valid_hist[16];
   logic [7:0] request_channel_hist[16];
   int latency_probe;
@@ -514,12 +515,49 @@ module afb_tb;
         if (r < 30) return {2'd1, 6'($urandom_range(9))};
         if (r < 60) return {2'd2, 6'(48 + $urandom_range(15))};
       end
+      2: begin
+        if (r < 60) return {2'd0, 5'(focus_ports[$urandom_range(focus_ports.size() - 1)]), 1'($urandom_range(1))};
+      end
       default: ;
     endcase
     if (r < 50) return {2'd0, 6'($urandom)};
     if (r < 72) return {2'd1, 6'($urandom)};
     if (r < 94) return {2'd2, 6'($urandom)};
     return {2'd3, 6'($urandom)};
+  endfunction
+
+  // router reads of a port around a cut line
+  int watch_from[32];
+  int watch_cut[32];
+  int watch_end[32];
+  int watch_deadline[32];
+  int watch_before[32];
+  int watch_zeros[32];
+  int watch_first_zero[32];
+  int watch_late[32];
+  int watch_after[32];
+
+  function void watch_read(int p, logic [7:0] channel, int e, logic [31:0] sample);
+    if (watch_from[p] == NEVER || e < watch_from[p]) return;
+    if (e < watch_cut[p]) begin
+      if (sample[31]) watch_before[p]++;
+      return;
+    end
+    if (e >= watch_end[p]) begin
+      if (sample[31]) watch_after[p]++;
+      return;
+    end
+    if (sample == 32'h0) begin
+      if (watch_zeros[p] == 0) watch_first_zero[p] = e - watch_cut[p];
+      watch_zeros[p]++;
+      if (e > watch_deadline[p]) watch_late[p]++;
+    end else if (watch_zeros[p] > 0) begin
+      fail($sformatf("port %0d channel %02h read %08h at edge %0d, after reading as a zero word since its cut at %0d",
+                     p, channel, sample, e, watch_cut[p]));
+    end else if (e > watch_deadline[p]) begin
+      fail($sformatf("port %0d channel %02h still read %08h at edge %0d, %0d edges after its cut", p, channel, sample, e,
+                     e - watch_cut[p]));
+    end
   endfunction
 
   function void check_response(int e);
@@ -551,6 +589,7 @@ module afb_tb;
       return;
     end
     router_answered++;
+    if (channel[7:6] == 2'd0) watch_read(channel[5:1], channel, e, sample);
     s = model.router_check(channel, e, sample);
     if (s != "") fail(s);
   endfunction
@@ -932,6 +971,159 @@ module afb_tb;
     end
     peek(REG_CS_HELD_1);
     for (int a = 'h090; a < 'h0A0; a += 4) peek(12'(a));
+  endtask
+
+  // loss of lock behind a queue backlog
+
+  real stream_start;
+  real stream_ui;
+
+  function int sampling_edge(real t);
+    return int'($ceil(t / period_ns + 0.5));
+  endfunction
+
+  function real next_frame_start(real t);
+    real frame_ns;
+    frame_ns = 128.0 * stream_ui;
+    return stream_start + frame_ns * $ceil((t - stream_start) / frame_ns);
+  endfunction
+
+  function void watch_arm(int ports[$]);
+    foreach (ports[i]) begin
+      watch_from[ports[i]] = core_edge;
+      watch_cut[ports[i]] = NEVER;
+      watch_end[ports[i]] = NEVER;
+      watch_deadline[ports[i]] = NEVER;
+      watch_before[ports[i]] = 0;
+      watch_zeros[ports[i]] = 0;
+      watch_first_zero[ports[i]] = 0;
+      watch_late[ports[i]] = 0;
+      watch_after[ports[i]] = 0;
+    end
+    focus_ports = ports;
+  endfunction
+
+  // The streams share one start, so every port queues its Y subframe in the same round, in slots 0
+  // to 6. The checker takes one entry every two cycles in turn over five lane queues and two MADI
+  // queues with both links at full rate, so the 32 entries take about three rounds to drain, and the
+  // last port of a lane waits 60 to 90 cycles behind its lane's other entries. Its line is cut just
+  // after the transition that opens slot 4 of the next X subframe, which completes the preamble that
+  // sends the Y. With R of 17 or 18 samples the loss threshold is 19 or 20 samples, so the loss is
+  // seen 40 to 42 cycles after that transition, more than the 32 cycles of samples that one visit
+  // covers. With the transition sampled in round cycles 7 to 14, the loss lies in the next visit's
+  // samples, and the marker enters the queue one round (32 cycles) behind the Y while the Y still
+  // waits 30 or more cycles. No line cut brings the loss closer, a port disable cannot be placed to
+  // the cycle through the register crossing, and the overlap itself is not visible at the ports.
+  task automatic cut_aligned(int ports[$]);
+    real t_x;
+    int sample_edge;
+    int p;
+    bit running;
+    int guard;
+    t_x = next_frame_start($realtime + 40.0 * stream_ui);
+    sample_edge = sampling_edge(t_x + 8.0 * stream_ui);
+    while ((sample_edge - model.core_leave) % 32 < 7 || (sample_edge - model.core_leave) % 32 > 14) begin
+      t_x = t_x + 128.0 * stream_ui;
+      sample_edge = sampling_edge(t_x + 8.0 * stream_ui);
+    end
+
+    // injected while the y subframe before it is on the line
+    while ($realtime < t_x - 32.0 * stream_ui) @(negedge core_clk);
+    foreach (ports[i]) begin
+      p = ports[i];
+      if (!aes[p].on || aes[p].sub != 1) fail($sformatf("port %0d is not aligned with the others", p));
+      aes[p].inject(aes[p].frame + 1, 0, INJECT_CUT, 9);
+      watch_cut[p] = sampling_edge(t_x + 9.0 * stream_ui);
+      watch_deadline[p] = watch_cut[p] + 4 * aes[p].ui_cycles + 64 + model.latency;
+    end
+    $display("%0d lines cut at edge %0d, last transition at round cycle %0d", ports.size(), watch_cut[ports[0]],
+             (sample_edge - model.core_leave) % 32);
+
+    running = 1;
+    guard = 0;
+    while (running && guard < 2000) begin
+      @(negedge core_clk);
+      guard++;
+      running = 0;
+      foreach (ports[i]) if (aes[ports[i]].on) running = 1;
+    end
+    if (running) fail("the cut lines never stopped");
+  endtask
+
+  task automatic replug_aligned(int ports[$]);
+    real t_r;
+    int start_edge;
+    t_r = next_frame_start($realtime + 4.0 * stream_ui);
+    start_edge = sampling_edge(t_r);
+    foreach (ports[i]) begin
+      aes[ports[i]].replug(t_r, start_edge);
+      watch_end[ports[i]] = start_edge;
+    end
+  endtask
+
+  function void watch_summary(int ports[$]);
+    int p;
+    foreach (ports[i]) begin
+      p = ports[i];
+      $display("port %0d: %0d valid reads before the cut, first zero word %0d edges after it, %0d zero words %s",
+               p, watch_before[p], watch_first_zero[p], watch_zeros[p],
+               $sformatf("(%0d past %0d edges), %0d valid reads after relock", watch_late[p],
+                         watch_deadline[p] - watch_cut[p], watch_after[p]));
+      if (watch_before[p] == 0) fail($sformatf("port %0d gave no valid read before its cut", p));
+      if (watch_late[p] == 0) fail($sformatf("port %0d gave no zero word after its cut and deadline", p));
+      if (watch_after[p] == 0) fail($sformatf("port %0d gave no valid read after it locked again", p));
+    end
+  endfunction
+
+  task automatic test_aes_backlog();
+    int last_ports[$];
+    int lane_ports[$];
+    last_ports = '{5, 11, 18, 24, 31};
+    for (int p = 12; p < 19; p++) lane_ports.push_back(p);
+    for (int p = 25; p < 32; p++) lane_ports.push_back(p);
+    focus_ports = last_ports;
+    request_mode = 1;
+    request_focus = 2;
+    power_up();
+
+    stream_start = $realtime + 50.0;
+    for (int p = 0; p < 32; p++) start_port(p, 96000.0, 0.0, 50.0, 100, 0, 0.0);
+    stream_ui = aes[0].ui;
+    start_madi(0, 64, 2, 0, 20, 0);
+    start_madi(1, 64, 2, 0, 31, 0);
+    wait_until_edge(latest_lock() + 2000);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+
+    // the last port of every lane
+    watch_arm(last_ports);
+    wait_core(1500);
+    cut_aligned(last_ports);
+    wait_core(1200);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+    peek(REG_LINK_ERROR);
+    replug_aligned(last_ports);
+    wait_until_edge(latest_lock() + 2000);
+    peek(REG_PORT_LOCK);
+    watch_summary(last_ports);
+
+    // Cutting a whole seven-port lane sends seven markers into a queue that still holds four or five
+    // Y entries, so the last markers, port 31's among them, find the queue full and wait in their
+    // pending flags.
+    watch_arm(lane_ports);
+    wait_core(1500);
+    cut_aligned(lane_ports);
+    wait_core(1200);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+    peek(REG_LINK_ERROR);
+    replug_aligned(lane_ports);
+    wait_until_edge(latest_lock() + 2000);
+    peek(REG_PORT_LOCK);
+    peek(REG_PORT_ERROR);
+    peek(REG_LINK_ERROR);
+    watch_summary(lane_ports);
   endtask
 
   // madi link faults
@@ -1388,6 +1580,7 @@ module afb_tb;
     request_mode = 0;
     request_gap_pct = 0;
     request_focus = 0;
+    foreach (watch_from[i]) watch_from[i] = NEVER;
     latency_probe = 0;
     latency_seen = 0;
 
@@ -1457,6 +1650,7 @@ module afb_tb;
       "rates44": test_rates(44100.0);
       "rates48": test_rates(48000.0);
       "aes_errors": test_aes_errors();
+      "aes_backlog": test_aes_backlog();
       "madi_errors": test_madi_errors();
       "ahb": test_ahb();
       "resets": test_resets();
