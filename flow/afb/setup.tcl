@@ -67,7 +67,9 @@ proc afb_keepout {inst} {
 }
 
 # Chains of at least $min buffers named $prefix*, each driving only the next: repair_timing can
-# string dozens of them on one side path and then fail on it. Returns their names.
+# string dozens of them on one side path and then fail on it. Returns the names of all but the
+# last buffer of each chain: the last one drives the chain's loads, which can be many (removed
+# with the rest on a global-route database, it left a weak gate driving them: -9.3 ns).
 proc afb_buffer_chains {prefix min} {
   set next [dict create]
   set fed [dict create]
@@ -96,7 +98,7 @@ proc afb_buffer_chains {prefix min} {
       set name [dict get $next $name]
       lappend chain $name
     }
-    if {[llength $chain] >= $min} { lappend names {*}$chain }
+    if {[llength $chain] >= $min} { lappend names {*}[lrange $chain 0 end-1] }
   }
   return $names
 }
