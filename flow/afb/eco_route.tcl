@@ -125,9 +125,9 @@ afb_eco_report "routed"
 for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   set before [afb_eco_snapshot]
   global_route -start_incremental -allow_congestion
-  # chains of rebuffer cells left by earlier setup repair (flow/afb/cts.tcl) go first, and setup
-  # is repaired without new buffering, which is what strings them
-  afb_remove_buffer_chains rebuffer 4
+  # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
+  # flow/afb/cts.tcl). Chains are not removed here: on the routed database the incremental
+  # global route then found no segment at a merged net's pin (GRT-0703).
   repair_design_helper
   repair_timing_helper -setup -skip_buffering
   repair_timing_helper -hold
