@@ -1,5 +1,6 @@
-# branches over the kit's fanout limit
+# branches over the kit's fanout limit, and the SRAMs' clocks taken early
 source $::env(AFB_HOME)/flow/afb/clock_fanout.tcl
+afb_advance_sram_clocks
 detailed_placement
 
 # port budgets follow the built tree: read the constraints again, then repair
@@ -9,20 +10,13 @@ estimate_parasitics -placement
 
 # Hold goes first, so that setup repair sees the hold buffers. In one pass the hold
 # buffers came last and took back about 0.2 ns of setup.
+# Setup repair with buffering strings dozens of rebuffer cells in a row on one side path here:
+# after the tree of the frozen RTL, 40 on a MADI link 1 path made the worst path (-0.86 ns), and a
+# second repair with buffering strung 50 more on the same path. Setup repair after the tree only
+# sizes, swaps, clones and removes buffers; the global route's repair buffers long nets.
 repair_timing_helper -hold
-repair_timing_helper -setup
+repair_timing_helper -setup -skip_buffering
 detailed_placement
-
-# Setup repair can string dozens of buffers on one side path and then fail on it: after the
-# tree of the frozen RTL, 40 rebuffer cells in a row made the worst path (-0.86 ns), and a
-# second repair with buffering strung 50 new ones on the same MADI path (-2.96 ns). Chains of
-# four or more go, hold is repaired again, and the later setup repairs only size, swap, clone
-# and remove buffers.
-estimate_parasitics -placement
-if {[afb_remove_buffer_chains rebuffer 4]} {
-  estimate_parasitics -placement
-  repair_timing_helper -hold
-}
 
 # Legalizing the repaired cells moved some by over 100 um and cost up to 0.36 ns, so
 # setup is repaired once more on the legal placement.

@@ -126,8 +126,7 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   set before [afb_eco_snapshot]
   global_route -start_incremental -allow_congestion
   # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
-  # flow/afb/cts.tcl). Chains are not removed here: on the routed database the incremental
-  # global route then found no segment at a merged net's pin (GRT-0703).
+  # flow/afb/cts.tcl).
   repair_design_helper
   repair_timing_helper -setup -skip_buffering
   repair_timing_helper -hold

@@ -1,7 +1,8 @@
 source $::env(AFB_HOME)/flow/afb/setup.tcl
 source $::env(AFB_HOME)/flow/afb/scan.tcl
 
-# chains in placed order
+# read-data registers at their SRAM pins, then chains in placed order
+afb_place_read_registers
 afb_scan_stitch
 
 # supplies of the cells added since the grid

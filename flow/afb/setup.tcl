@@ -66,49 +66,123 @@ proc afb_keepout {inst} {
                [expr {[$box xMax] + $near}] [expr {[$box yMax] + $above}]]
 }
 
-# Chains of at least $min buffers named $prefix*, each driving only the next: repair_timing can
-# string dozens of them on one side path and then fail on it. Returns the names of all but the
-# last buffer of each chain: the last one drives the chain's loads, which can be many (removed
-# with the rest on a global-route database, it left a weak gate driving them: -9.3 ns).
-proc afb_buffer_chains {prefix min} {
-  set next [dict create]
-  set fed [dict create]
-  foreach inst [[afb_block] getInsts] {
-    if {![string match "${prefix}*" [$inst getName]]} continue
-    set out [$inst findITerm X]
-    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
-    set net [$out getNet]
-    if {[llength [$net getBTerms]]} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+# Each SRAM wrapper registers the read data at the macro's pins (doc/plan.rst). Global placement
+# pulled a frame buffer's read register 370 um from its pin toward the router, and the extracted
+# read path then missed by 0.65 ns with 0.5 pF on the pin's net. Each flop whose D is an SRAM
+# output goes next to that pin, just outside the keep-out, for legalization to settle.
+proc afb_place_read_registers {} {
+  set moved 0
+  foreach macro [afb_macros] {
+    set inst [lindex $macro 2]
+    set edge [afb_pin_edge $inst]
+    set keepout [afb_keepout $inst]
+    set y [expr {$edge eq "bottom" ? [lindex $keepout 1] - [afb_dbu 2] : [lindex $keepout 3] + [afb_dbu 2]}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getIoType] ne "INPUT" || [[$load getMTerm] getName] ne "D"} continue
+        set flop [$load getInst]
+        if {[$flop getPlacementStatus] ni {PLACED}} continue
+        $flop setLocation $x $y
+        incr moved
+      }
     }
-    if {[llength $loads] != 1} continue
-    set load [[lindex $loads 0] getInst]
-    if {![string match "${prefix}*" [$load getName]]} continue
-    dict set next [$inst getName] [$load getName]
-    dict set fed [$load getName] 1
   }
-  set names {}
-  dict for {first second} $next {
-    if {[dict exists $fed $first]} continue
-    set chain [list $first]
-    set name $first
-    while {[dict exists $next $name]} {
-      set name [dict get $next $name]
-      lappend chain $name
-    }
-    if {[llength $chain] >= $min} { lappend names {*}[lrange $chain 0 end-1] }
-  }
-  return $names
+  puts "read registers: $moved moved to their SRAM pins"
+  return $moved
 }
 
-# remove_buffers with no names strips every buffer, the clock tree too: never call it so
-proc afb_remove_buffer_chains {prefix min} {
-  set names [afb_buffer_chains $prefix $min]
-  puts "buffer chains: [llength $names] $prefix buffers in chains of $min or more"
-  if {[llength $names]} {
-    remove_buffers {*}$names
+# The tree builder balances each SRAM's clock pin with the registers by strings of delay
+# buffers (5 or 6 of about 0.11 ns each at the slow corner), which put the frame buffers' clocks
+# 0.78 ns after their read registers' clocks, on the path that binds. An SRAM's inputs have
+# several ns to spare and its read data goes straight into a register, so its clock is better
+# early: delay buffers whose branch clocks nothing but SRAM clock pins are taken out, and the
+# top of each SRAM's own branch is hung above the delay and leaf buffers over it.
+proc afb_clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set out [$inst findITerm X]
+    if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend sinks {*}[afb_clock_sinks [$out getNet]]
+    } else {
+      lappend sinks $iterm
+    }
   }
-  return [llength $names]
+  return $sinks
+}
+
+proc afb_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc afb_is_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc afb_advance_sram_clocks {} {
+  # the macro-only branch above each SRAM clock pin: its delay buffers and its top
+  set removable [dict create]
+  set tops [dict create]
+  foreach macro [afb_macros] {
+    set inst [lindex $macro 2]
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set top $iterm
+      while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set buffer [$driver getInst]
+        if {![afb_is_buffer $buffer]} break
+        set macro_only 1
+        foreach sink [afb_clock_sinks $net] {
+          if {![[[$sink getInst] getMaster] isBlock]} { set macro_only 0 }
+        }
+        if {!$macro_only} break
+        if {[string match {delaybuf_*} [$buffer getName]] && [llength [afb_net_loads $net]] == 1} {
+          dict set removable [$buffer getName] $buffer
+        } else {
+          set top [$buffer findITerm A]
+        }
+        set net [[$buffer findITerm A] getNet]
+      }
+      dict set tops "[[$top getInst] getName]/[[$top getMTerm] getName]" $top
+    }
+  }
+  dict for {name buffer} $removable {
+    set in [[$buffer findITerm A] getNet]
+    set out [[$buffer findITerm X] getNet]
+    foreach load [afb_net_loads $out] {
+      $load disconnect
+      $load connect $in
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  # each top climbs over the delay and leaf buffers above it, within the fanout limit
+  set moved 0
+  dict for {name top} $tops {
+    set net [$top getNet]
+    set target $net
+    while {[set driver [$target getFirstOutput]] ne "NULL"} {
+      set buffer [$driver getInst]
+      if {![afb_is_buffer $buffer] || ![regexp {^(delaybuf|clkbuf_leaf)_} [$buffer getName]]} break
+      set above [[$buffer findITerm A] getNet]
+      if {[llength [afb_net_loads $above]] >= 8} break
+      set target $above
+    }
+    if {$target ne $net} {
+      $top disconnect
+      $top connect $target
+      incr moved
+    }
+  }
+  puts "SRAM clocks: [dict size $removable] delay buffers taken out, $moved branches hung higher"
+  return [dict size $removable]
 }
