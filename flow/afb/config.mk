@@ -79,7 +79,6 @@ export SETUP_SLACK_MARGIN = 0.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(AFB_HOME)/flow/afb/fastroute.tcl
-export POST_GLOBAL_ROUTE_TCL = $(AFB_HOME)/flow/afb/grt_chains.tcl
 export SKIP_REPORT_METRICS = 1
 
 # repair on the extracted routed design, then route the changed nets again (ahead of the filler)
