@@ -16,3 +16,10 @@ set_input_delay {*}$fabric -max 1.785 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric -max 1.785 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
+
+# scan_en and test_mode change only while the tester runs both clocks at 25 MHz, and sign-off
+# holds them constant in both modes (case analysis), so their setup paths are never timed
+# there. Here they get 20 ns, half the test period, instead of a core or crossing budget at
+# 140 MHz, which had repair spend buffers on them and the route ECO report the crossing group
+# (scan_en to the bridge's scan enables) at -1.12 ns. Hold stays as it is.
+set_max_delay 20.0 -from [get_ports {scan_en test_mode}]

@@ -118,6 +118,9 @@ proc afb_eco_legalize {before} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
 
+# the flow's constraints as they stand, with port budgets that follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(AFB_HOME)/flow/afb/afb.sdc
 set_propagated_clock [all_clocks]
 afb_eco_extract $::env(RESULTS_DIR)/5_2_route.odb
 afb_eco_report "routed"
