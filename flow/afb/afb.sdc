@@ -23,3 +23,9 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 # 140 MHz, which had repair spend buffers on them and the route ECO report the crossing group
 # (scan_en to the bridge's scan enables) at -1.12 ns. Hold stays as it is.
 set_max_delay 20.0 -from [get_ports {scan_en test_mode}]
+
+# In shift mode the tester drives rst_core_n straight to the synchronizer's stages, and sign-off
+# checks their removal against an input delay of 0. The functional constraints have no hold
+# relation on it, so it is put back here for hold repair.
+unset_path_exceptions -hold -from [get_ports rst_core_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
