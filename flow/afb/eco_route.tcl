@@ -130,6 +130,10 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   global_route -start_incremental -allow_congestion
   # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
   # flow/afb/cts.tcl).
+  # Slew and capacitance get a margin here: sign-off reads its own Liberty copy, and the third
+  # pass left two pins within 1.5% over their limits
+  set ::env(SLEW_MARGIN) 10
+  set ::env(CAP_MARGIN) 10
   repair_design_helper
   repair_timing_helper -setup -skip_buffering
   repair_timing_helper -hold
