@@ -13,6 +13,7 @@ source $::env(AFB_HOME)/flow/afb/setup.tcl
 
 set ::afb_eco_rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO_ROUNDS) : 2}]
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
+set ::afb_sram_pin_slew [expr {[info exists ::env(AFB_SRAM_PIN_SLEW)] ? $::env(AFB_SRAM_PIN_SLEW) : 0.5}]
 
 # the same routing limits as the route stage
 source $::env(AFB_HOME)/flow/afb/fastroute.tcl
@@ -97,6 +98,54 @@ proc afb_eco_touched {before} {
 }
 
 # legalize the new and resized cells alone: every other cell is locked where it is
+# A tie cell stays where global placement put it when its flop is moved later (the SRAM read
+# registers), and the third pass's sign-off found 1.217 ns of slew on one such reset tie 410 um
+# long. A tie cell whose load sees over 1 ns goes next to that load.
+proc afb_eco_ties {} {
+  set moved 0
+  foreach inst [[afb_block] getInsts] {
+    if {![string match {sg13g2_tie*} [[$inst getMaster] getName]]} continue
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL"} continue
+    set loads [afb_net_loads $net]
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if {[get_property $pin slew_max] <= 1.0} continue
+    $inst setLocation {*}[[$load getInst] getLocation]
+    incr moved
+  }
+  puts "eco: $moved tie cells moved to their loads"
+}
+
+# The SRAM's timing tables end at an input slew of 0.595 ns, which sign-off takes as the pin's
+# limit while the Liberty's max_transition says 1 ns, so the repairs above never see it. A pin
+# over AFB_SRAM_PIN_SLEW gets a buffer of its own beside it.
+proc afb_eco_sram_pins {limit} {
+  set added 0
+  foreach macro [afb_macros] {
+    set inst [lindex $macro 2]
+    set keepout [afb_keepout $inst]
+    set edge [afb_pin_edge $inst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $name]
+      if {[get_property $pin slew_max] <= $limit} continue
+      set box [$iterm getBBox]
+      set x [afb_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [afb_um [expr {$edge eq "bottom" ? [lindex $keepout 1] - [afb_dbu 2] : [lindex $keepout 3] + [afb_dbu 2]}]]
+      incr added
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list $x $y] \
+        -buffer_name afb_sram_pin_buf_$added -net_name afb_sram_pin_net_$added
+    }
+  }
+  puts "eco: $added SRAM input pins over $limit ns given a buffer"
+}
+
 proc afb_eco_legalize {before} {
   lassign $before insts nets
   set locked {}
@@ -104,7 +153,7 @@ proc afb_eco_legalize {before} {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
     if {![dict exists $insts $name]} continue
-    if {[lindex [dict get $insts $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[dict get $insts $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -137,6 +186,8 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   repair_design_helper
   repair_timing_helper -setup -skip_buffering
   repair_timing_helper -hold
+  afb_eco_ties
+  afb_eco_sram_pins $::afb_sram_pin_slew
   afb_eco_legalize $before
   set touched [afb_eco_touched $before]
   puts "eco round $round: [llength $touched] nets to route again"

@@ -87,6 +87,13 @@ proc afb_place_read_registers {} {
         if {[$flop getPlacementStatus] ni {PLACED}} continue
         $flop setLocation $x $y
         incr moved
+        # the flop's own tie cells (an unused reset) go with it
+        foreach input [$flop getITerms] {
+          if {[$input getIoType] ne "INPUT" || [$input getNet] eq "NULL"} continue
+          set driver [[$input getNet] getFirstOutput]
+          if {$driver eq "NULL" || ![string match {sg13g2_tie*} [[[$driver getInst] getMaster] getName]]} continue
+          if {[llength [afb_net_loads [$input getNet]]] == 1} { [$driver getInst] setLocation $x $y }
+        }
       }
     }
   }
