@@ -519,13 +519,23 @@ and setup (0.34 ns, its scan mux included) and the derate. The lane is synthesiz
 first; if its loop does not fit 5.5 ns at the slow corner, it takes the two-port interleave before
 the other units are integrated. Trial placement must come within 5% of the period (0.357 ns).
 
+The 0.75 to 1.1 ns left after an SRAM's read data holds only if the macro is clocked no later than
+its read register, and the clock tree builder balances every SRAM clock pin with the registers by
+strings of delay buffers, which put a frame buffer 0.78 ns behind its read register. After the tree,
+delay buffers that clock only SRAM pins are removed and each SRAM's branch is taken higher up the
+tree (on the second pass's tree this clocked the aes3 frame buffer 1.2 ns earlier). That time comes
+out of the address, data and enable paths into the SRAMs, which start from registers and kept at
+least 0.16 ns of slack at sign-off in the third pass (runs/closure.rst). Each read register is
+placed beside its data pin, just outside the keep-out, after global placement.
+
 Floorplan
 ---------
 
 The core is about 2,180 by 990 um (2.2:1, long west to east), from an estimated 0.57 mm2 of cells
 and 0.59 mm2 of SRAM at 54% utilization. The outline is fixed at RTL freeze from the synthesized
-area (2,216.16 by 1,001.70 um, see RTL freeze below). The west strip is about 230 um wide, for each band's samplers, the MADI decoder at the south
-end and the vertical routes beside the context SRAMs.
+area (2,216.16 by 1,001.70 um, see RTL freeze below). The west strip is about 230 um wide, for
+each band's samplers, the MADI decoder at the south end and the vertical routes beside the context
+SRAMs.
 
 ::
 

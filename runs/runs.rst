@@ -89,3 +89,19 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 958,355
+   * - closure, second pass
+     - GDS, sign-off run
+     - -0.599
+     - -2.11
+     - -0.070 (removal, shift)
+     - 0
+     - 0
+     - 994,551
+   * - closure, third pass
+     - GDS, sign-off run (recorded)
+     - +0.162
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 950,452
