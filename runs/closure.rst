@@ -90,6 +90,12 @@ corners, before its first repair.
      - +0.109
      - +0.162
      - +0.038
+   * - fourth (third's routed database, route ECO of 0e38cb2)
+     - -0.015
+     - 684
+     - +0.109
+     - +0.171
+     - +0.041
 
 The second pass is the first ``make signoff`` in a clean clone (commit 850e6ee). Its tree step
 removed buffer chains, and the later flow scripts (the antenna loop of the route ECO, no chain
@@ -120,3 +126,28 @@ The project's own checks passed on the final database: the scan shift through al
 (8,031 flip-flops, 0 wrong bits), the four-state reset run, the layout figures (911 hold buffers,
 1.57% of the cell area, 69.4% utilization, ``core_clk`` register latency 1.423 ns mean and
 1.615 ns latest at the slow corner) and the TopMetal2 check (no shape).
+
+Fourth run
+----------
+
+The route ECO of commit 0e38cb2 moves a tie cell whose load sees over 1 ns of slew next to that
+load, and gives each SRAM input over 0.5 ns a buffer of its own beside the pin. It was run with the
+stages after it (``make gds``) on the third pass's routed database, in a clone of that commit::
+
+    eco: 2 tie cells moved to their loads
+    eco: 9 SRAM input pins over 0.5 ns given a buffer
+    eco round 1: 139 nets to route again
+    eco round 2: 2 nets to route again
+    worst slack max 0.112
+
+``signoff run signoff/afb.toml --record`` then gave::
+
+    SIGNOFF PASS afb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.171 ns (slow corner, func), hold +0.041 ns (fast corner), 0 DRC markers, LVS passed,
+IR drop 0.097%, 57.6 mW on the workload, and the figures in ``runs/signoff.csv``. The project's
+own checks passed on this database as on the third pass's (911 hold buffers, 1.56% of the cell
+area). The stages before the route ECO come from commit 36e8e9b (with the constraints of 72a4e75
+from the route ECO on), not from the final commit, whose placement and tree steps were changed
+since (tie cells moved with the read registers, the ``rst_core_n`` hold relation in the tree
+step's repair). A clean ``make signoff`` of the final commit has not been run.

@@ -105,3 +105,11 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 950,452
+   * - closure, fourth run
+     - GDS, sign-off run (recorded, SIGNOFF PASS)
+     - +0.171
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 950,795

@@ -11,43 +11,44 @@ about 32,000 logic cells and nine kit SRAMs.
 
 ## Targets and results
 
-Measured on the first full pass (RTL of commit 0f0bb07, routed and signed off as recorded in
-`runs/route.rst`), unless the row names another run. The block is not signed off: that run's verdict
-is SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+Measured by `signoff run signoff/afb.toml --record` on the fourth run (`runs/closure.rst`), whose
+verdict is SIGNOFF PASS, with the project's own checks passing. Its database was built by `make
+signoff` in a clean clone of commit 36e8e9b through detailed routing, and by the route ECO and the
+stages after it at commit 0e38cb2. The RTL is frozen at commit e86064c. A single `make signoff` of
+the final commit has not been run: its placement (tie cells moved with the read registers) and its
+clock-tree repair (the `rst_core_n` hold relation) differ from the signed-off database's.
 
-| target | limit | measured | met | run |
-|---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.142 ns, setup uncertainty 0.21 ns | WNS -1.506 ns, 384 endpoints | no | route |
-| core clock after the tree, flow estimate | WNS no worse than -0.357 ns (trial) | +0.001 ns | yes | clock_tree |
-| fabric clock | 20 ns, setup uncertainty 0.60 ns | met (shift and func) | yes | route |
-| hold, fast corner (A stepping) | 0.04 ns uncertainty | -0.061 ns on 4 scan inputs | no | route |
-| core-net max transition (A) | 1.2 ns | 295 pins over, worst 2.46 ns | no | route |
-| clock-tree slew | 1.2 ns (150 ps at typical for signoff's clock check) | 0.232 ns worst; 614 ps typical on 5 pins | partly | route |
-| hold buffers | under 8% of cell area | 5.12% | yes | route |
-| router latency | at most 4 cycles | 4 | yes | bench `test=workload` |
-| lane load | at most 50% | 43.75% | yes | bench `test=workload` |
-| outline | about 2.2:1, 54% at start | core 2,207.5 x 997.9 um (2.21:1); 54% of synthesized area, 70.3% placed and routed | yes | route |
-| size | about 32,000 cells, nine SRAMs | 32,050 logic cells, nine SRAMs | yes | route |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passed; no TopMetal2 shape | yes | route |
-| static IR drop | 3% per rail | 0.08% (0.92 mV) | yes | route |
-| DRC and LVS | clean | 0 DRC markers, LVS passed | yes | route |
-| B stepping (hold 60 ps, transition 0.9 ns) | by ECO, at most 3% of instances | not started | no | |
+| target | limit | measured | met |
+|---|---|---|---|
+| core clock, slow corner, 5% OCV | 7.142 ns, setup uncertainty 0.21 ns | WNS +0.171 ns | yes |
+| fabric clock and shift mode | 20 ns and 40 ns | WNS +5.53 ns (shift, slow) | yes |
+| hold, fast corner | 0.04 ns uncertainty | WNS +0.041 ns | yes |
+| max transition | 1.2 ns, and each SRAM pin's own | passed | yes |
+| clock pin slew at typical, port skew | 150 ps, 0.5 ns | passed | yes |
+| hold buffers | under 8% of cell area | 911 cells, 1.56% | yes |
+| router latency | at most 4 cycles | 4 | yes |
+| lane load | at most 50% | 43.75% | yes |
+| outline (goal at RTL freeze) | die 2,295,271 um2, 2.2:1 | core 2,216.16 x 1,001.70 um, 69.4% used after routing | yes |
+| size | about 32,000 cells, nine SRAMs | 33,002 logic cells, nine SRAMs | yes |
+| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passed, no TopMetal2 shape | yes |
+| static IR drop | 3% per rail | 0.097% (1.16 mV) | yes |
+| power, workload | | 57.6 mW (clock 20.3 mW) | |
+| DRC and LVS | clean | 0 DRC markers, LVS passed | yes |
+| bench | 90% lines and branches, mutants | 97.8% and 96.2%, 26 of 30 mutants (19 of 20 in control) | yes |
+| B stepping (hold 60 ps, transition 0.9 ns) | by ECO, at most 3% of instances | not started | no |
 
 ## Status
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table and the integration
-  notes are written. The RTL of every unit is at full size with five lanes.
-- The testbench passes all eleven runs, with 97.1% line and 95.5% branch coverage and 26 of 30
-  mutants caught (19 of 20 in control logic). Surviving mutants and why they survive are listed
-  in `runs/mutants.rst`.
-- Trial placement met its gate: slow-corner WNS +0.001 ns after the clock tree on the flow's
-  estimates, against -0.357 ns allowed (`runs/clock_tree.rst`).
-- The first full pass reached GDS and a whole sign-off run. Setup misses by 1.51 ns after
-  extraction, because the flow repaired against wire estimates about a third under the extracted
-  load; the slew and capacitance misses share that cause. Other open items: 17 clock buffers over
-  the kit's fanout of 8, four hold misses on scan inputs, a merged register on a crossing
-  (`u_regs.alive_q`), and the gate-level bench's all-ones start. The RTL is not frozen yet.
-- The B-stepping ECO has not been started.
+- RTL is frozen at commit e86064c with the outline that 54% utilization at 2.2:1 gives
+  (`doc/plan.rst`, RTL freeze). The die area is a goal of the sign-off configuration.
+- The testbench passes all twelve runs at RTL and at gate level (from all zeros and all ones).
+  Surviving mutants and why they survive are listed in `runs/mutants.rst`.
+- The A stepping is signed off on the fourth run (`runs/signoff.csv`). The flow's wire RC is fitted
+  to the sign-off extraction, a route ECO repairs on the extracted design, the SRAM clocks are taken
+  early after the clock tree, and the SRAM read registers sit at their pins (`runs/closure.rst`).
+- Open: one `make signoff` of the final commit from a clean checkout, the hand-off views (LEF,
+  Liberty per corner, netlist, SPEF, SDC), the B-stepping ECO, and the weaknesses listed in
+  `doc/design_review.rst`.
 
 ## Documents
 
@@ -56,7 +57,8 @@ is SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 - `doc/interface.rst`: ports, registers, resets and what happens where requests meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: what the chip needs to know to place the block.
-- `runs/`: the run table and a record of each run that decided something.
+- `runs/`: the run table, a record of each run that decided something, and `signoff.csv`, the
+  figures of the recorded sign-off run.
 
 ## Tools
 
@@ -78,8 +80,10 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, under `build/flow` |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run signoff/afb.toml` and the project's own checks |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, under `build/flow`; `route` ends with the route ECO on extracted parasitics |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run signoff/afb.toml` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); it took 109 minutes with `NUM_CORES=7` |
+| `make rc-fit` | `flow/afb/rc.tcl` from a routed build and its sign-off extraction |
+| `make own-cases` | each of the project's own checks on its bad input, where it must fail |
 | `make lane-standalone` | the recovery lane synthesized and timed alone |
 
 `build/` is a scratch folder; nothing in it is committed.
