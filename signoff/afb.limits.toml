@@ -71,3 +71,7 @@ max = 50
 [[goal]]
 figure = "bench_router_latency_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 2295272
