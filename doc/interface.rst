@@ -327,9 +327,22 @@ MADI frames
 
 A link's frame is written into its next slot, channel k at index k. It is complete when every
 index of its slot has been written in that frame (normally when index 63 is written), or at the
-next frame start, after the indices not written in the frame that ends are filled with zero words. The router's reads of the link move
-to the new frame when it is complete. The first frame after alignment is complete only when it
-was started by a frame start bit, so partial frames never become readable.
+next frame start. The indices that a frame ended by a frame start did not write read as zero
+words. The router's reads of the link move to the new frame when it is complete. The first frame
+after alignment is complete only when it was started by a frame start bit, so partial frames never
+become readable.
+
+Completing a frame takes no extra cycles, so the two links and the AES3 ports never hold one
+another. A malformed stream on one link, even one with a frame start in every subframe, costs the
+other link no subframe while that link runs at the full symbol rate.
+
+Each link passes its subframes and its abort and loss markers to the checker through a queue of
+eight entries. The checker serves the queues in turn and takes an entry every two ``core_clk``
+cycles, so at the rates of this specification a queue never overflows. Should one overflow anyway
+(a transceiver that strobes faster than specified), the subframe that finds the queue full is
+dropped and the link's queue overflow bit is set in ``LINK_ERROR``. The link's partial frame is
+then discarded as after an invalid symbol, so the last complete frame stays readable, and its
+subframes are dropped up to the next frame start. The decoder stays aligned.
 
 Checker
 -------
@@ -504,6 +517,9 @@ clears it leaves it set.
 
 ``ahb_irq`` is high while any bit of ``PORT_ERROR & PORT_IRQ_ENABLE`` or ``LINK_ERROR &
 LINK_IRQ_ENABLE`` is set, delayed by at most 4 ``fabric_clk`` cycles and 2 ``core_clk`` cycles.
+After a fabric reset, ``ahb_irq`` stays low up to the third rising ``fabric_clk`` edge after
+``rst_fabric_n`` rises. An interrupt condition that is set in the core before the release raises
+``ahb_irq`` at exactly that edge.
 
 The lane load is the difference of two ``LANE_BUSY`` readings over the difference of the
 ``CYCLE_COUNT`` readings taken with them.

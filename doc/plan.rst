@@ -328,7 +328,9 @@ has its own queue of eight entries toward the checker, with the same in-order ma
 partial frame is discarded, the last complete frame stays) and loss of sync (the link's frames are
 cleared). A marker that finds the queue full waits in a pending flag, and subframes arriving
 meanwhile are dropped and counted as overflow. A loss of sync replaces a waiting abort. A link
-delivers at most one subframe every 16 cycles.
+delivers at most one subframe every 16 cycles. A subframe dropped at a full queue clears the
+in-frame flag and leaves an abort pending, unless a marker is already pending, so the frame that
+lost it is discarded and the rest of it is dropped at the decoder.
 
 Checker
 -------
@@ -375,9 +377,12 @@ Frame writer and router read
 Each frame buffer holds four 64-channel frames at address ``{slot[1:0], index[5:0]}``. The writer
 uses port A for writes and the router read path port B. AES3 keeps a slot pointer, a has-frame flag
 and an in-frame flag for each port, and each MADI link one set for the link and a 64-bit mask of
-the indices written in the frame in progress. At a MADI frame start the writer fills the unwritten
-indices of the ending frame with zero words, one per cycle, holding the checker until it is done
-(at most 64 cycles, once a frame).
+the indices written in the frame in progress, and a 64-bit mask of the indices that its latest
+complete frame holds. A MADI frame start that ends a frame copies the mask of the frame in progress
+into the complete frame's mask, moves the slot pointer and writes the start word into the slot after
+the new latest one, all in one cycle. The router read path gates each MADI read enable with the
+mask bit of its index, so an index that the frame did not write reads as a zero word without being
+written. The writer never holds the checker.
 
 .. list-table::
    :header-rows: 1
@@ -479,12 +484,12 @@ Checker to writer, with ``cw_valid`` and ``cw_ready``:
    * - ``cw_word[31:0]``
      - the sample word of the interface document
 
-``cw_ready`` comes from a register. It is low in the cycle after a MADI frame start word is taken,
-and for one further cycle for each zero word of the fill. A word that completes a frame updates the
-slot pointer on the same edge as its write, so a lookup in that cycle returns the previous frame.
+``cw_ready`` is high, since the writer takes a word in every cycle. A word that completes a frame
+updates the slot pointer and the mask on the same edge as its write, so a lookup in that cycle
+returns the previous frame.
 
 Writer to router read: ``aes_slot[63:0]`` (2 bits a port), ``aes_has_frame[31:0]``,
-``madi_slot[3:0]``, ``madi_has_frame[1:0]``. Router read to writer: ``fb_rd_en[2:0]`` (aes3,
+``madi_slot[3:0]``, ``madi_has_frame[1:0]``, ``madi_readable[127:0]`` (64 bits a link). Router read to writer: ``fb_rd_en[2:0]`` (aes3,
 madi0, madi1) and ``fb_rd_addr[7:0]``; writer to router read: ``fb_rd_data_aes3``,
 ``fb_rd_data_madi0``, ``fb_rd_data_madi1`` (registered at the macros).
 

@@ -85,6 +85,7 @@ module afb #(
   wire [31:0]          aes_has_frame;
   wire [3:0]           madi_slot;
   wire [1:0]           madi_has_frame;
+  wire [127:0]         madi_readable;
   wire [2:0]           fb_rd_en;
   wire [7:0]           fb_rd_addr;
   wire [31:0]          fb_rd_data_aes3;
@@ -270,6 +271,7 @@ module afb #(
     .aes_has_frame(aes_has_frame),
     .madi_slot(madi_slot),
     .madi_has_frame(madi_has_frame),
+    .madi_readable(madi_readable),
     .fb_rd_en(fb_rd_en),
     .fb_rd_addr(fb_rd_addr),
     .fb_rd_data_aes3(fb_rd_data_aes3),
@@ -288,6 +290,7 @@ module afb #(
     .aes_has_frame(aes_has_frame),
     .madi_slot(madi_slot),
     .madi_has_frame(madi_has_frame),
+    .madi_readable(madi_readable),
     .fb_rd_en(fb_rd_en),
     .fb_rd_addr(fb_rd_addr),
     .fb_rd_data_aes3(fb_rd_data_aes3),

@@ -15,6 +15,7 @@ module afb_frame_writer (
   output wire [31:0] aes_has_frame,
   output wire [3:0]  madi_slot,
   output wire [1:0]  madi_has_frame,
+  output wire [127:0] madi_readable,
   input  wire [2:0]  fb_rd_en,
   input  wire [7:0]  fb_rd_addr,
   output wire [31:0] fb_rd_data_aes3,
@@ -28,36 +29,6 @@ module afb_frame_writer (
 
   localparam [1:0] SOURCE_AES3 = 2'd0;
 
-  function at_most_one;
-    input [7:0] bits;
-    integer i;
-    integer j;
-    begin
-      at_most_one = 1'b1;
-      for (i = 0; i < 8; i = i + 1) begin
-        for (j = i + 1; j < 8; j = j + 1) begin
-          if (bits[i] && bits[j]) begin
-            at_most_one = 1'b0;
-          end
-        end
-      end
-    end
-  endfunction
-
-  function [2:0] lowest_set;
-    input [7:0] bits;
-    integer i;
-    begin
-      lowest_set = 3'd0;
-      for (i = 7; i >= 0; i = i - 1) begin
-        if (bits[i]) begin
-          lowest_set = i[2:0];
-        end
-      end
-    end
-  endfunction
-
-  reg         ready_q;
   reg         entry_valid;
   reg  [1:0]  entry_kind;
   reg  [1:0]  entry_source;
@@ -65,22 +36,15 @@ module afb_frame_writer (
   reg         entry_start;
   reg  [31:0] entry_word;
   wire        entry_clk;
-  wire [1:0]  link_fill;
 
   // input stage
-  // A MADI frame start may need a zero fill first, so ready drops for the cycle after it is
-  // taken and stays low while the fill runs. The entry is held until its word is stored.
-  wire take = cw_valid & ready_q;
-  wire take_madi_start = take & (cw_kind == KIND_WORD) & cw_frame_start & (cw_source[0] ^ cw_source[1]);
-  wire filling = |link_fill;
+  wire take = cw_valid;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
       entry_valid <= 1'b0;
     end else begin
-      ready_q <= ~(take_madi_start | filling);
-      entry_valid <= take | filling;
+      entry_valid <= take;
     end
   end
 
@@ -109,7 +73,7 @@ module afb_frame_writer (
     entry_word <= cw_word;
   end
 
-  assign cw_ready = ready_q;
+  assign cw_ready = 1'b1;
 
   // aes3 slot lookup
   // A Y word with no open frame is written too. It cannot complete its slot, so the slot is
@@ -167,10 +131,8 @@ module afb_frame_writer (
   // madi links
   wire [1:0]  madi_write;
   wire [15:0] madi_write_addr;
-  wire [63:0] madi_write_data;
 
   genvar link;
-  genvar group;
   generate
     for (link = 0; link < 2; link = link + 1) begin : g_link
       localparam [1:0] SOURCE = link + 1;
@@ -178,54 +140,31 @@ module afb_frame_writer (
       reg         has_frame;
       reg         started;
       reg  [63:0] written;
+      reg  [63:0] readable;
       wire        link_clk;
-      wire [63:0] unwritten = ~written;
-      wire [7:0]  group_unwritten;
-      wire [7:0]  group_single;
-      wire [23:0] group_first;
-
-      // first unwritten index
-      for (group = 0; group < 8; group = group + 1) begin : g_group
-        assign group_unwritten[group] = |unwritten[8 * group +: 8];
-        assign group_single[group] = at_most_one(unwritten[8 * group +: 8]);
-        assign group_first[3 * group +: 3] = lowest_set(unwritten[8 * group +: 8]);
-      end
-
-      wire [2:0] first_group = lowest_set(group_unwritten);
-      wire [5:0] first_unwritten = {first_group, group_first[3 * first_group +: 3]};
 
       // write decision
       // A word is dropped unless it starts a frame or one is started. A frame start that finds
-      // a started frame writes one zero word into it instead and waits.
+      // a started frame completes that frame and opens the next slot in the same cycle.
       wire active = entry_valid & (entry_source == SOURCE);
       wire word = active & (entry_kind == KIND_WORD);
-      wire in_frame = entry_start | started;
       wire ends_frame = entry_start & started;
-      wire fill = word & ends_frame;
-      wire write = word & in_frame;
-      wire [5:0] write_index = ends_frame ? first_unwritten : entry_index;
-      wire [63:0] written_next = written | (64'd1 << write_index);
-
-      // frame completion
-      // Both cases are decided from the mask and the entry alone, beside the write index, to
-      // keep the slot pointer update short.
+      wire write = word & (entry_start | started);
       wire [63:0] entry_bit = 64'd1 << entry_index;
-      wire store_completes = ~|(unwritten & ~entry_bit);
-      wire fill_completes = at_most_one(group_unwritten) & |(group_unwritten & group_single);
-      wire complete = ends_frame ? fill_completes : store_completes;
+      wire store_completes = &(written | entry_bit);
+      wire complete = ends_frame | store_completes;
+      wire [1:0] write_slot = latest + (ends_frame ? 2'd2 : 2'd1);
 
-      assign link_fill[link] = fill;
       assign madi_write[link] = write;
-      assign madi_write_addr[8 * link +: 8] = {latest + 2'd1, write_index};
-      assign madi_write_data[32 * link +: 32] = ends_frame ? 32'd0 : entry_word;
+      assign madi_write_addr[8 * link +: 8] = {write_slot, entry_index};
 
       // link state update
-      // The clock runs only for a stored word, a fill, an abort or a loss, and also while reset
-      // is asserted. A simulation that starts with reset already low sees no falling edge, and
+      // The clock runs only for a stored word, an abort or a loss, and also while reset is
+      // asserted. A simulation that starts with reset already low sees no falling edge, and
       // these registers then take their reset at a gated edge instead.
       wire discard = active & ((entry_kind == KIND_ABORT) | (entry_kind == KIND_LOSS));
-      wire keep = (entry_kind == KIND_WORD) & ~complete;
       wire finish = (entry_kind == KIND_WORD) & complete;
+      wire open_next = (entry_kind == KIND_WORD) & (ends_frame | ~store_completes);
 
       afb_clock_gate u_gate (
         .clk         (clk),
@@ -240,12 +179,19 @@ module afb_frame_writer (
           has_frame <= 1'b0;
           started <= 1'b0;
           written <= 64'd0;
+          readable <= 64'd0;
         end else begin
-          started <= keep;
-          written <= keep ? written_next : 64'd0;
+          started <= open_next;
+          if (~open_next)
+            written <= 64'd0;
+          else if (ends_frame)
+            written <= entry_bit;
+          else
+            written <= written | entry_bit;
           if (finish) begin
             latest <= latest + 2'd1;
             has_frame <= 1'b1;
+            readable <= ends_frame ? written : {64{1'b1}};
           end else if (entry_kind == KIND_LOSS) begin
             has_frame <= 1'b0;
           end
@@ -254,6 +200,7 @@ module afb_frame_writer (
 
       assign madi_slot[2 * link +: 2] = latest;
       assign madi_has_frame[link] = has_frame;
+      assign madi_readable[64 * link +: 64] = readable;
     end
   endgenerate
 
@@ -276,7 +223,7 @@ module afb_frame_writer (
     .scan_en  (scan_en),
     .a_enable (madi_write[0]),
     .a_addr   (madi_write_addr[7:0]),
-    .a_wdata  (madi_write_data[31:0]),
+    .a_wdata  (entry_word),
     .b_enable (fb_rd_en[1]),
     .b_addr   (fb_rd_addr),
     .b_rdata  (fb_rd_data_madi0)
@@ -288,7 +235,7 @@ module afb_frame_writer (
     .scan_en  (scan_en),
     .a_enable (madi_write[1]),
     .a_addr   (madi_write_addr[15:8]),
-    .a_wdata  (madi_write_data[63:32]),
+    .a_wdata  (entry_word),
     .b_enable (fb_rd_en[2]),
     .b_addr   (fb_rd_addr),
     .b_rdata  (fb_rd_data_madi1)

@@ -198,7 +198,9 @@ module afb_madi (
             j_seen_q <= 1'b0;
           if (take_nibble)
             position_q <= position_q + 3'd1;
-          if (frame_start)
+          if (drop)
+            in_frame_q <= 1'b0;
+          else if (frame_start)
             in_frame_q <= 1'b1;
           if (send)
             channel_q <= index;
@@ -243,7 +245,9 @@ module afb_madi (
 
       // queue write
       // A marker that meets a full queue waits as pending and goes first when
-      // room opens, and subframes behind it are dropped so the order holds.
+      // room opens, and subframes behind it are dropped so the order holds. A
+      // subframe dropped at a full queue leaves an abort pending, so the writer
+      // discards the frame that lost it.
       assign full = fill_q[3];
       assign push_pending = pending_q & ~full;
       assign push_marker = ~pending_q & marker_event & ~full;
@@ -269,7 +273,7 @@ module afb_madi (
           pending_loss_q <= 1'b0;
         end else if (pending_q & full) begin
           pending_loss_q <= pending_loss_q | loss_event;
-        end else if (marker_event & (pending_q | full)) begin
+        end else if ((marker_event & (pending_q | full)) | (drop & ~pending_q)) begin
           pending_q <= 1'b1;
           pending_loss_q <= loss_event;
         end else begin

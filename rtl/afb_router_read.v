@@ -10,6 +10,7 @@ module afb_router_read (
   input  wire [31:0] aes_has_frame,
   input  wire [3:0]  madi_slot,
   input  wire [1:0]  madi_has_frame,
+  input  wire [127:0] madi_readable,
   output wire [2:0]  fb_rd_en,
   output wire [7:0]  fb_rd_addr,
   input  wire [31:0] fb_rd_data_aes3,
@@ -50,8 +51,9 @@ module afb_router_read (
   wire [1:0] slot = source[1] ? madi_slot[3:2] : (source[0] ? madi_slot[1:0] : port_slot);
 
   assign fb_rd_en[0] = request_valid & (source == 2'd0) & port_has_frame;
-  assign fb_rd_en[1] = request_valid & (source == 2'd1) & madi_has_frame[0];
-  assign fb_rd_en[2] = request_valid & (source == 2'd2) & madi_has_frame[1];
+  // an index that the latest frame did not write is left unread and answers a zero word
+  assign fb_rd_en[1] = request_valid & (source == 2'd1) & madi_has_frame[0] & madi_readable[{1'b0, index}];
+  assign fb_rd_en[2] = request_valid & (source == 2'd2) & madi_has_frame[1] & madi_readable[{1'b1, index}];
   assign fb_rd_addr = {slot, index};
 
   always @(posedge clk or negedge rst_n) begin
