@@ -1,7 +1,9 @@
 export AFB_HOME := $(abspath .)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-export NUM_CORES ?= 8
+# pinned: the placer and the routers give other results at another thread count
+override NUM_CORES := 8
+export NUM_CORES
 
 BUILD := $(AFB_HOME)/build/flow
 export AFB_VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join("$(AFB_HOME)/" + f for f in json.load(open("design.json"))["files"]))' 2>/dev/null)

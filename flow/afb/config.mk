@@ -1,6 +1,8 @@
 export DESIGN_NAME = afb
 export PLATFORM = ihp-sg13g2
-export NUM_CORES ?= 8
+# eight threads in every step, so that a rebuild repeats exactly
+override NUM_CORES := 8
+export NUM_CORES
 
 export VERILOG_FILES ?= $(AFB_VERILOG_FILES)
 export SDC_FILE = $(AFB_HOME)/flow/afb/afb.sdc
@@ -81,9 +83,13 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(AFB_HOME)/flow/afb/fastroute.tcl
 export SKIP_REPORT_METRICS = 1
 
+# decoupling cells where the static drop is highest, placed before detailed routing so that they
+# route clean
+export PRE_DETAIL_ROUTE_TCL = $(AFB_HOME)/flow/afb/decap.tcl
+
 # repair on the extracted routed design, then route the changed nets again (ahead of the filler)
 export PRE_FILLCELL_TCL = $(AFB_HOME)/flow/afb/eco_route.tcl
 export AFB_ECO_ROUNDS ?= 2
 
-# finishing: filler only, decaps would break the Metal1 rules once routed
+# finishing: filler only, since decaps placed after routing would break the Metal1 rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
