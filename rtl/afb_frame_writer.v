@@ -33,11 +33,13 @@ module afb_frame_writer (
   reg  [1:0]  entry_kind;
   reg  [1:0]  entry_source;
   reg  [5:0]  entry_index;
+  reg  [63:0] entry_bit;
   reg         entry_start;
   reg  [31:0] entry_word;
   wire        entry_clk;
 
   // input stage
+  // The index is also kept decoded, which takes the decoder out of the MADI mask update.
   wire take = cw_valid;
 
   always @(posedge clk or negedge rst_n) begin
@@ -60,11 +62,13 @@ module afb_frame_writer (
       entry_kind <= KIND_WORD;
       entry_source <= SOURCE_AES3;
       entry_index <= 6'd0;
+      entry_bit <= 64'd0;
       entry_start <= 1'b0;
     end else begin
       entry_kind <= cw_kind;
       entry_source <= cw_source;
       entry_index <= cw_index;
+      entry_bit <= 64'd1 << cw_index;
       entry_start <= cw_frame_start;
     end
   end
@@ -150,7 +154,6 @@ module afb_frame_writer (
       wire word = active & (entry_kind == KIND_WORD);
       wire ends_frame = entry_start & started;
       wire write = word & (entry_start | started);
-      wire [63:0] entry_bit = 64'd1 << entry_index;
       wire store_completes = &(written | entry_bit);
       wire complete = ends_frame | store_completes;
       wire [1:0] write_slot = latest + (ends_frame ? 2'd2 : 2'd1);
