@@ -15,7 +15,7 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early views clean-flow \
-  signoff power-sources lane-standalone own-cases rc-fit
+  signoff power-sources lane-standalone own-cases rc-fit b-eco b-changes
 
 ci:
 	scripts/ci.sh
@@ -86,6 +86,23 @@ signoff:
 	scripts/layout_figures.sh $(RESULTS)/6_final.odb || failed=1; \
 	$(PYTHON_EXE) scripts/topmetal2.py $(RESULTS)/6_final.gds || failed=1; \
 	exit $$failed
+
+# B stepping: the hold and transition ECO on A's routed database, as the flow variant b, then
+# the count of changed cells against the allowance (fails when over)
+B_RESULTS := $(BUILD)/results/ihp-sg13g2/afb/b
+b-eco:
+	rm -rf $(B_RESULTS) $(BUILD)/logs/ihp-sg13g2/afb/b $(BUILD)/reports/ihp-sg13g2/afb/b $(BUILD)/objects/ihp-sg13g2/afb/b
+	mkdir -p $(B_RESULTS)
+	cp $(RESULTS)/6_final.odb $(B_RESULTS)/5_2_route.odb
+	cp $(RESULTS)/5_1_grt.sdc $(B_RESULTS)/5_1_grt.sdc
+	$(ORFS) FLOW_VARIANT=b PRE_FILLCELL_TCL=$(AFB_HOME)/flow/afb/eco_b.tcl do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) FLOW_VARIANT=b do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory b-changes
+
+b-changes:
+	cd $(BUILD) && AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb AFB_ALLOWANCE_PCT=3 \
+	  AFB_REPORT=$(BUILD)/reports/ihp-sg13g2/afb/b/eco_changes.txt \
+	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/eco_changes.tcl
 
 # flow/afb/rc.tcl from a routed build and its sign-off extraction at the slow corner
 # (RC_SPEF, by default the last whole sign-off run's)

@@ -1,0 +1,68 @@
+# Cells that an ECO added, removed, resized and moved, against its start database, and their
+# share of the start's standard cells. Filler and decoupling cells are physical only and are
+# left out of both the count and its base, as are the macros.
+# AFB_START and AFB_ECO (databases), AFB_ALLOWANCE_PCT, AFB_REPORT (written as well as printed)
+
+proc cells_of {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  set cells [dict create]
+  foreach inst [[[$db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match {sg13g2_fill_*} [$master getName]]
+        || [string match {sg13g2_decap_*} [$master getName]]} continue
+    dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+foreach name {AFB_START AFB_ECO AFB_ALLOWANCE_PCT AFB_REPORT} {
+  if {![info exists ::env($name)]} { puts "FAIL: $name is not set"; puts "CHECK FAIL"; exit 1 }
+}
+set start [cells_of $::env(AFB_START)]
+set eco [cells_of $::env(AFB_ECO)]
+
+set added {}
+set removed {}
+set resized {}
+set moved {}
+dict for {name cell} $eco {
+  if {![dict exists $start $name]} { lappend added $name; continue }
+  set before [dict get $start $name]
+  if {[lindex $before 0] ne [lindex $cell 0]} {
+    lappend resized $name
+  } elseif {$before ne $cell} {
+    lappend moved $name
+  }
+}
+dict for {name cell} $start {
+  if {![dict exists $eco $name]} { lappend removed $name }
+}
+
+set base [dict size $start]
+set total [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+set share [expr {100.0 * $total / $base}]
+set lines {}
+lappend lines "start $::env(AFB_START)"
+lappend lines "eco $::env(AFB_ECO)"
+lappend lines "base: $base standard cells of the start (filler, decoupling cells and macros left out)"
+foreach kind {added removed resized moved} {
+  set list [set $kind]
+  lappend lines [format "%-8s %6d" $kind [llength $list]]
+}
+lappend lines [format "total    %6d  %.2f%% of the base, allowance %s%% (%d cells)" $total $share \
+  $::env(AFB_ALLOWANCE_PCT) [expr {int($base * $::env(AFB_ALLOWANCE_PCT) / 100.0)}]]
+set masters [dict create]
+foreach name $added {
+  dict incr masters [lindex [dict get $eco $name] 0]
+}
+dict for {master count} $masters {
+  lappend lines "added $master: $count"
+}
+set ok [expr {$share <= $::env(AFB_ALLOWANCE_PCT)}]
+lappend lines [expr {$ok ? "CHECK PASS" : "CHECK FAIL"}]
+set handle [open $::env(AFB_REPORT) w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+if {!$ok} { exit 1 }
