@@ -26,11 +26,11 @@ awk -v limit=8 '
   /^CHECK PASS$/ { passed[session] = 1 }
   /^CHECK (PASS|FAIL)$/ { finished[session] = 1 }
   END {
-    printf "%-26s", "figure"
+    printf "%-30s", "figure"
     for (i = 1; i <= count; i++) printf " %12s", sessions[i]
     printf "\n"
     for (r = 1; r <= rows; r++) {
-      printf "%-26s", names[r]
+      printf "%-30s", names[r]
       for (i = 1; i <= count; i++) printf " %12s", ((sessions[i], names[r]) in value) ? value[sessions[i], names[r]] : "-"
       printf "\n"
     }

@@ -29,7 +29,9 @@ proc ::set_max_transition {args} {
   ::sdc_set_max_transition {*}$args
 }
 set ::clock_tree_built 1
-read_sdc $::env(AFB_HOME)/constraints/afb_$mode.sdc
+# AFB_STEPPING=b reads the B stepping's constraints
+set prefix [expr {[info exists ::env(AFB_STEPPING)] && $::env(AFB_STEPPING) eq "b" ? "afb_b" : "afb"}]
+read_sdc $::env(AFB_HOME)/constraints/${prefix}_$mode.sdc
 set_propagated_clock [all_clocks]
 set limit ""
 foreach arguments $::max_transitions {
@@ -88,9 +90,17 @@ set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 figure hold_buffer_pct [format %.2f $hold_pct]
 if {$hold_pct >= 8.0} { fail [format "hold buffers take %.2f%% of the cell area" $hold_pct] }
 
-# register clock pins of each clock: flops, and the SRAMs' clock pins
-proc register_clock_pins {clock} {
-  set pins [all_registers -clock_pins -clock [get_clocks $clock]]
+# clock pins of a clock's flip-flops, and of the SRAMs on it
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc sram_clock_pins {clock} {
+  set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach name {A_CLK B_CLK} {
@@ -98,30 +108,128 @@ proc register_clock_pins {clock} {
       if {[llength $pin] && [lsearch [get_property $pin clocks] [get_clocks $clock]] >= 0} { lappend pins $pin }
     }
   }
-  set unique {}
-  foreach pin $pins {
-    dict set unique [get_full_name $pin] $pin
-  }
-  return [dict values $unique]
+  return $pins
 }
 
-# insertion delay and skew from the late arrival of the rising edge at every register, derated
+# Latency and skew from the late arrival of the rising edge at the flip-flops, derated. The
+# SRAM clocks are taken early on purpose, so they are reported apart as an advance.
+set arrival [dict create]
 foreach clock {core_clk fabric_clk} {
   set arrivals {}
-  foreach pin [register_clock_pins $clock] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+  foreach pin [flop_clock_pins $clock] {
+    set time [get_property $pin arrival_max_rise]
+    lappend arrivals $time
+    dict set arrival [get_full_name $pin] [list $clock $time]
   }
   if {![llength $arrivals]} {
-    fail "no register on $clock"
+    fail "no flip-flop on $clock"
     continue
   }
   set sorted [lsort -real $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  figure ${clock}_registers [llength $arrivals]
+  figure ${clock}_flops [llength $arrivals]
   figure ${clock}_latency_mean_ns [format %.3f $mean]
+  figure ${clock}_latency_min_ns [format %.3f [lindex $sorted 0]]
   figure ${clock}_latency_max_ns [format %.3f [lindex $sorted end]]
-  figure ${clock}_skew_ns [format %.3f [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  figure ${clock}_flop_skew_ns [format %.3f [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 }
+
+# Skew on real paths: capture minus launch arrival on the worst setup path into each endpoint,
+# where both ends are flip-flops of one clock.
+set worst_skew [dict create]
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set ends {}
+  foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+    if {![regsub {/[^/]+$} [get_full_name $pin] /CLK clock_pin] || ![dict exists $arrival $clock_pin]} break
+    lappend ends $clock_pin
+  }
+  if {[llength $ends] != 2} continue
+  lassign [dict get $arrival [lindex $ends 0]] launch_clock launch
+  lassign [dict get $arrival [lindex $ends 1]] capture_clock capture
+  if {$launch_clock ne $capture_clock} continue
+  set skew [expr {$capture - $launch}]
+  if {![dict exists $worst_skew $launch_clock] || abs($skew) > abs([lindex [dict get $worst_skew $launch_clock] 0])} {
+    dict set worst_skew $launch_clock [list $skew {*}$ends]
+  }
+}
+foreach clock {core_clk fabric_clk} {
+  if {![dict exists $worst_skew $clock]} {
+    fail "no path between two flip-flops of $clock"
+    continue
+  }
+  lassign [dict get $worst_skew $clock] skew launch capture
+  figure ${clock}_path_skew_ns [format %.3f [expr {abs($skew)}]]
+  puts [format "worst path skew of %s %+.3f ns, from %s to %s" $clock $skew $launch $capture]
+}
+
+# SRAM clock advance: the mean arrival at the flip-flops that drive a port's inputs or take its
+# outputs, less the arrival at that port's clock pin
+set read_hold ""
+set sram_pins [sram_clock_pins core_clk]
+if {![llength $sram_pins]} { fail "no SRAM clock pin on core_clk" }
+foreach pin $sram_pins {
+  set macro [get_cells -of_objects $pin]
+  set port [string index [get_property $pin lib_pin_name] 0]
+  set inputs {}
+  set outputs {}
+  foreach other [get_pins -of_objects $macro] {
+    set name [get_property $other lib_pin_name]
+    if {![string match ${port}_* $name] || $name eq "${port}_CLK"} continue
+    switch [get_property $other direction] {
+      input { lappend inputs $other }
+      output { lappend outputs $other }
+    }
+  }
+  set cells {}
+  if {[llength $inputs]} { lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat] }
+  if {[llength $outputs]} { lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat] }
+  set times {}
+  foreach cell $cells {
+    set clock_pin [get_full_name $cell]/CLK
+    if {[dict exists $arrival $clock_pin]} { lappend times [lindex [dict get $arrival $clock_pin] 1] }
+  }
+  set instance [get_full_name $macro]
+  if {![llength $times]} {
+    fail "no flip-flop found at the $port port of $instance"
+    continue
+  }
+  set short $instance
+  regsub {\.u_macro$} $short {} short
+  regsub {^g_lane\[(\d+)\]\.u_lane\.u_ctx_sram$} $short {lane\1_ctx} short
+  regsub {^u_checker\.u_state_sram$} $short {checker_state} short
+  regsub {^u_writer\.u_fb_} $short {fb_} short
+  regsub -all {\W+} $short _ short
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  figure advance_${short}_${port}_ns [format %.3f [expr {$mean - [get_property $pin arrival_max_rise]}]]
+
+  # the advance comes out of the read registers' hold margin
+  if {[llength $outputs]} {
+    set paths [find_timing_paths -path_delay min -from $outputs -group_path_count 1]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$read_hold eq "" || $slack < $read_hold} { set read_hold $slack }
+    }
+  }
+}
+if {$read_hold ne ""} { figure sram_read_hold_slack_ns [format %.3f $read_hold] }
+
+# hold buffers that drive an SRAM input, or that SRAM read data drives
+set input_holds 0
+set read_holds 0
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} { lappend sides "[$iterm getIoType] [$other getIoType]" }
+    }
+  }
+  if {"OUTPUT INPUT" in $sides} { incr input_holds }
+  if {"INPUT OUTPUT" in $sides} { incr read_holds }
+}
+figure sram_input_hold_buffers $input_holds
+figure sram_read_hold_buffers $read_holds
 
 # clock tree: every pin from the clock ports through buffers, inverters and gates to the registers
 proc clock_tree_pins {port} {
@@ -152,7 +260,8 @@ proc clock_tree_pins {port} {
         if {[info exists seen($name)] || ![llength $next]} continue
         set seen($name) 1
         lappend found $output
-        lappend queue $next
+        # a dummy load's output has no net
+        if {$next ne "NULL"} { lappend queue $next }
       }
     }
   }

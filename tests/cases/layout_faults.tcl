@@ -1,4 +1,4 @@
-# Writes a copy of AFB_ODB to AFB_CASE_ODB with two faults for layout_figures: 64 core flops
+# Writes a copy of AFB_ODB to AFB_CASE_ODB with two faults for layout_figures: 128 core flops
 # clocked from one sg13g2_buf_1, and delay cells named as hold buffers over 9% of the cell area.
 read_db $::env(AFB_ODB)
 set block [ord::get_db_block]
@@ -12,7 +12,7 @@ set leaf [odb::dbNet_create $block weak_clock_net]
 [$buffer findITerm X] connect $leaf
 set moved 0
 foreach inst [$block getInsts] {
-  if {$moved >= 64 || [$inst findITerm SCD] eq "NULL" || ![string match g_lane* [$inst getName]]} continue
+  if {$moved >= 128 || [$inst findITerm SCD] eq "NULL" || ![string match g_lane* [$inst getName]]} continue
   if {$moved == 0} {
     lassign [$inst getLocation] x y
     $buffer setLocation $x $y

@@ -1,0 +1,51 @@
+# Records drawn from a built database: cell area by cause, the floorplan picture and the worst
+# paths. Outputs go to RECORDS, the pictures to runs/. The worst paths read a sign-off run's
+# parasitics and report (SIGNOFF_DIR).
+RECORDS ?= $(BUILD)/records
+SIGNOFF_DIR ?= $(AFB_HOME)/build/signoff/afb
+SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_DEF ?= $(RESULTS)/6_final.def
+LAYOUT_PNG ?= $(AFB_HOME)/runs/afb_layout.png
+DENSITY_PNG ?= $(AFB_HOME)/runs/afb_density.png
+# the run named in the pictures' caption, for example LAYOUT_RUN="fifth run"
+LAYOUT_RUN ?=
+
+.PHONY: area-breakdown layout-picture worst-paths
+
+area-breakdown:
+	mkdir -p $(RECORDS)
+	cd $(RECORDS) && AFB_ODB=$(FINAL_ODB) AFB_SYNTH=$(SYNTH_NETLIST) \
+	  openroad -no_init -no_splash -threads 1 -exit $(AFB_HOME)/scripts/area_breakdown.tcl > area_breakdown.log 2>&1 \
+	  || { tail -20 area_breakdown.log; exit 1; }
+	grep -v '^\[INFO' $(RECORDS)/area_breakdown.log
+
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
+
+layout-picture:
+	klayout -zz -r $(AFB_HOME)/flow/afb/layout_image.py -rd source=$(FINAL_DEF) -rd lef="$(LAYOUT_LEFS)" \
+	  -rd png=$(LAYOUT_PNG) -rd density=$(DENSITY_PNG) -rd run="$(LAYOUT_RUN)"
+
+# setup at the slow corner in func, hold at the fast corner in both modes: corner:mode:extraction
+WORST_PATHS = slow:func:slow_1p08V_125C fast:func:fast_1p32V_m40C fast:shift:fast_1p32V_m40C
+
+worst-paths:
+	mkdir -p $(RECORDS)
+	cd $(RECORDS) && pids=; \
+	for item in $(WORST_PATHS); do \
+	  set -- $$(echo $$item | tr : ' '); \
+	  AFB_HOME=$(AFB_HOME) AFB_ODB=$(FINAL_ODB) AFB_CORNER=$$1 AFB_MODE=$$2 \
+	    AFB_SPEF=$(SIGNOFF_DIR)/parasitics/$$3.spef AFB_REPORT=$(SIGNOFF_DIR)/report.json \
+	    timeout 1800 openroad -no_init -no_splash -threads 1 -exit $(AFB_HOME)/scripts/worst_paths.tcl \
+	    > worst_paths_$$1_$$2.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for item in $(WORST_PATHS); do \
+	  set -- $$(echo $$item | tr : ' '); \
+	  grep -v '^\[INFO\|^\[WARNING STA-1010' worst_paths_$$1_$$2.log; \
+	  echo; \
+	done; \
+	exit $$failed
