@@ -14,8 +14,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early views clean-flow \
-  signoff power-sources lane-standalone own-cases rc-fit b-eco b-changes
+.PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early clean-flow \
+  signoff power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half
 
 ci:
 	scripts/ci.sh
@@ -63,9 +63,6 @@ check-cases:
 early:
 	signoff run signoff/afb.toml --early $(PLACED)
 
-views:
-	$(ORFS) generate_abstract
-
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
 
@@ -73,18 +70,35 @@ clean-flow:
 power-sources:
 	cd $(BUILD) && AFB_ODB=$(RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit $(AFB_HOME)/flow/afb/power_sources.tcl
 
-# From a clean build to GDS, then the sign-off command and the project's own checks. Every
-# check runs even when an earlier one fails, and the target fails if any of them did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The release build: A from a clean build to GDS, the B ECO on A's routed database, the hand-off
+# views of both, then the sign-off command on both steppings (at the release bars, side by side)
+# and the project's own checks of each. Every check runs even when an earlier one fails, and the
+# target fails if any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+CHECKS_B := $(AFB_HOME)/build/checks/b
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory gds
 	failed=0; \
-	signoff run signoff/afb.toml $(SIGNOFF_ARGS) || failed=1; \
-	scripts/scan_shift.sh $(RESULTS)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory b-eco || failed=1; \
+	$(MAKE) --no-print-directory views VIEW_VARIANT=base || failed=1; \
+	$(MAKE) --no-print-directory views VIEW_VARIANT=b || failed=1; \
+	mkdir -p $(AFB_HOME)/build/checks; \
+	signoff run signoff/afb.toml --release $(SIGNOFF_ARGS) > $(AFB_HOME)/build/checks/signoff_afb.log 2>&1 & a=$$!; \
+	signoff run signoff/afb_b.toml --release $(SIGNOFF_ARGS) > $(AFB_HOME)/build/checks/signoff_afb_b.log 2>&1 & b=$$!; \
 	scripts/four_state.sh || failed=1; \
-	scripts/layout_figures.sh $(RESULTS)/6_final.odb || failed=1; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb || failed=1; \
+	scripts/layout_figures.sh $(RESULTS)/6_final.odb $(RESULTS)/5_2_eco_slow.spef $(RESULTS)/5_2_eco_fast.spef || failed=1; \
 	$(PYTHON_EXE) scripts/topmetal2.py $(RESULTS)/6_final.gds || failed=1; \
+	AFB_CHECK_DIR=$(CHECKS_B)/scan_shift scripts/scan_shift.sh $(B_RESULTS)/6_final.odb || failed=1; \
+	AFB_CHECK_DIR=$(CHECKS_B)/layout_figures AFB_STEPPING=b scripts/layout_figures.sh $(B_RESULTS)/6_final.odb \
+	  $(B_RESULTS)/5_2_eco_slow.spef $(B_RESULTS)/5_2_eco_fast.spef || failed=1; \
+	$(PYTHON_EXE) scripts/topmetal2.py $(B_RESULTS)/6_final.gds || failed=1; \
+	AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb \
+	  openroad -no_init -no_splash -exit scripts/compare_frozen.tcl || failed=1; \
+	wait $$a || failed=1; tail -3 $(AFB_HOME)/build/checks/signoff_afb.log; \
+	wait $$b || failed=1; tail -3 $(AFB_HOME)/build/checks/signoff_afb_b.log; \
+	grep -q 'SIGNOFF PASS' $(AFB_HOME)/build/checks/signoff_afb.log || failed=1; \
+	grep -q 'SIGNOFF PASS' $(AFB_HOME)/build/checks/signoff_afb_b.log || failed=1; \
 	exit $$failed
 
 # B stepping: the hold and transition ECO on A's routed database, as the flow variant b, then
@@ -103,6 +117,20 @@ b-changes:
 	cd $(BUILD) && AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb AFB_ALLOWANCE_PCT=3 \
 	  AFB_REPORT=$(BUILD)/reports/ihp-sg13g2/afb/b/eco_changes.txt \
 	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/eco_changes.tcl
+
+# the static drop with the chip's TopMetal2 straps twice as far apart (each rail fed every 300 um
+# instead of 150), to show how the block's drop follows the feed assumption
+IR_HALF := $(AFB_HOME)/build/ir_half
+ir-half:
+	rm -rf $(IR_HALF)
+	mkdir -p $(IR_HALF)
+	cd $(BUILD) && AFB_ODB=$(RESULTS)/6_final.odb AFB_STRAP_SPACING=150 \
+	  openroad -no_init -no_splash -exit $(AFB_HOME)/flow/afb/power_sources.tcl > $(IR_HALF)/sources.log
+	{ sed -n '/^\[power\]/,/^workload/p' signoff/afb_power.toml; \
+	  echo "# each rail fed every 300 um along each TopMetal1 strap (AFB_STRAP_SPACING=150)"; \
+	  grep '^sources\.\|^  \[\|^\]' $(IR_HALF)/sources.log; } > $(IR_HALF)/power.toml
+	sed 's|signoff/afb_power.toml|build/ir_half/power.toml|' signoff/afb.toml > $(IR_HALF)/afb_ir_half.toml
+	signoff run build/ir_half/afb_ir_half.toml --only power,ir --out $(IR_HALF)/run
 
 # flow/afb/rc.tcl from a routed build and its sign-off extraction at the slow corner
 # (RC_SPEF, by default the last whole sign-off run's)
@@ -137,6 +165,18 @@ own-cases:
 	AFB_ODB=$(RESULTS)/6_final.odb AFB_CASE_ODB=$(CHECKS)/layout_case/faults.odb \
 	  openroad -no_init -no_splash -exit tests/cases/layout_faults.tcl
 	! AFB_CHECK_DIR=$(CHECKS)/layout_case/figures scripts/layout_figures.sh $(CHECKS)/layout_case/faults.odb
+	mkdir -p $(CHECKS)/frozen_case
+	AFB_ODB=$(B_RESULTS)/6_final.odb AFB_CASE_ODB=$(CHECKS)/frozen_case/faults.odb \
+	  openroad -no_init -no_splash -exit tests/cases/frozen_faults.tcl
+	! AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(CHECKS)/frozen_case/faults.odb \
+	  openroad -no_init -no_splash -exit scripts/compare_frozen.tcl > $(CHECKS)/frozen_case/compare.log
+	grep 'FAIL: macro .* was' $(CHECKS)/frozen_case/compare.log
+	grep 'FAIL: supply shape gone' $(CHECKS)/frozen_case/compare.log
+	! AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb AFB_ALLOWANCE_PCT=0.1 \
+	  AFB_REPORT=$(CHECKS)/frozen_case/changes.txt openroad -no_init -no_splash -exit scripts/eco_changes.tcl
 	mkdir -p $(CHECKS)/topmetal2
 	$(PYTHON_EXE) tests/cases/topmetal2_straps.py $(CHECKS)/topmetal2/straps.gds
 	! $(PYTHON_EXE) scripts/topmetal2.py $(CHECKS)/topmetal2/straps.gds
+
+include $(AFB_HOME)/flow/views.mk
+include $(AFB_HOME)/flow/records.mk

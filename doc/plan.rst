@@ -574,6 +574,28 @@ VDD!, VDDARRAY! and VSS! pins run vertically on Metal4) and TopMetal1 straps, wh
 supply pins. Nothing is drawn on TopMetal2. Static IR drop stays within 3% on each rail, with the
 grid fed where the chip's TopMetal2 straps cross the TopMetal1 pins.
 
+Decoupling
+^^^^^^^^^^
+
+The fourth run drew 57.6 mW on the workload at 140 MHz, 20.3 mW of it in the clock tree. That is a
+switched capacitance of about 100 pF in the tree (20.3 mW over V^2 f at 1.2 V), so each rising edge of
+``core_clk`` takes about 121 pC from VDD within the tree's edge of a few hundred picoseconds, far
+faster than the chip's grid and package can follow. The rest of the logic switches about 180 pF a
+cycle, spread over the first nanoseconds after the edge. The charge of the edge comes from the
+capacitance between the rails inside the block: the gates and junctions of the cells that do not
+switch in that cycle, and decoupling cells.
+
+The budget for the droop at the edge is 10% of VDD (120 mV), which needs at least 1.0 nF between the
+rails. The cells' own capacitance is estimated at 0.8 nF (half of the non-switching load, taking an
+activity of 0.1 for the 180 pF switched by the logic), so 0.2 nF is missing, and the block places
+twice that, 400 pF, to cover the estimate's uncertainty. The kit's decoupling cells give 35.5 fF
+(sg13g2_decap_8, 14.5 um2) and 17.9 fF (sg13g2_decap_4) at 1.2 V in an ngspice AC analysis with the
+kit's typical models, so 400 pF takes about 11,300 sg13g2_decap_8, or 164,000 um2. That is about a
+quarter of the free row area after routing (631,000 um2 in the fourth run), and leaves room for the
+route ECO and the B stepping. ``flow/afb/decap.tcl`` places them before detailed routing
+(``insert_decap``, which fills where the static drop is highest), so that the router sees them; a
+trial on the fourth run's global-routed database placed 13,271 cells for 400 pF.
+
 Cell count
 ----------
 

@@ -1,4 +1,4 @@
-include = ["signoff/afb.limits.toml", "signoff/afb_common.toml"]
+include = ["signoff/afb.limits.toml", "signoff/afb_common.toml", "signoff/afb_power.toml"]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/afb/base/1_2_yosys.v"

@@ -1,4 +1,4 @@
-include = ["signoff/afb_b.limits.toml", "signoff/afb_common.toml"]
+include = ["signoff/afb_b.limits.toml", "signoff/afb_common.toml", "signoff/afb_power.toml"]
 
 # B stepping: the ECO of flow/afb/eco_b.tcl on A's routed database ('make b-eco')
 [files]

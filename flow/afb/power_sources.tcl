@@ -1,13 +1,15 @@
 # Prints the [power] sources of signoff/afb.toml from the TopMetal1 straps of a database.
 # The chip's TopMetal2 straps run west to east and alternate VDD and VSS every 75 um from
 # the die's south edge, so each rail is fed every 150 um along every TopMetal1 strap.
+# AFB_STRAP_SPACING (um, default 75) sets the chip's strap spacing for other assumptions.
 # usage: AFB_ODB=DATABASE openroad -no_init -exit power_sources.tcl
 read_db $::env(AFB_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set pitch 150.0
-set first [dict create VDD 75.0 VSS 150.0]
+set spacing [expr {[info exists ::env(AFB_STRAP_SPACING)] ? $::env(AFB_STRAP_SPACING) : 75.0}]
+set pitch [expr {2 * $spacing}]
+set first [dict create VDD $spacing VSS $pitch]
 
 foreach name {VDD VSS} {
   set straps {}
