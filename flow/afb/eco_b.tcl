@@ -12,7 +12,7 @@ source $::env(AFB_HOME)/flow/afb/fastroute.tcl
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 source $::env(AFB_HOME)/flow/afb/eco_common.tcl
 
-set rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(AFB_B_ECO_ROUNDS)] ? $::env(AFB_B_ECO_ROUNDS) : 3}]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
 
