@@ -58,18 +58,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -end_incremental
     break
   }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental -allow_congestion
-  global_connect
-  detailed_route {*}$route_args
-  for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-    global_route -start_incremental -allow_congestion
-    repair_antennas
-    global_route -end_incremental -allow_congestion
-    detailed_route {*}$route_args
-  }
+  afb_eco_route $touched $route_args
   write_db $::env(RESULTS_DIR)/5_2_eco.odb
   afb_eco_extract $::env(RESULTS_DIR)/5_2_eco.odb
   afb_eco_report "round $round"

@@ -147,3 +147,23 @@ proc afb_eco_legalize {before} {
   check_placement -verbose
 }
 
+# the touched nets lose their wires and are routed again, inside an incremental global route
+# that the caller started
+proc afb_eco_route {touched route_args} {
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  global_connect
+  detailed_route {*}$route_args
+  write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
+  # Rerouted nets can break the antenna rules again. The diodes' nets are routed within an
+  # incremental global route that accepts congestion like the one above: without it the
+  # detailed router refuses the guides (DRT-0352).
+  for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+    global_route -start_incremental -allow_congestion
+    repair_antennas
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_args
+  }
+}
