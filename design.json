@@ -27,7 +27,7 @@
   "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
   "bench": {
     "top": "afb_tb",
-    "files": ["model/afb_model.sv", "tb/afb_stimulus.sv", "tb/afb_tb.sv"],
+    "files": ["model/afb_model.sv", "tb/afb_symbol_pkg.sv", "tb/afb_stimulus.sv", "tb/afb_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -83,6 +83,23 @@ package afb_model_pkg;
       must_q.push_back(must);
     endfunction
 
+    // A change that overrides pending ones: an entry of 'value' still due when the change can begin
+    // is dropped if it cannot come before the change ends, and is no longer required otherwise.
+    function void withdraw(longint value, int early, int late);
+      for (int i = value_q.size() - 1; i > 0; i--) begin
+        if (value_q[i] == value && late_q[i] > early) begin
+          if (early_q[i] >= late) begin
+            value_q.delete(i);
+            early_q.delete(i);
+            late_q.delete(i);
+            must_q.delete(i);
+          end else begin
+            must_q[i] = 0;
+          end
+        end
+      end
+    endfunction
+
     function void reset_to(longint value, int t);
       value_q.delete();
       early_q.delete();
@@ -169,9 +186,13 @@ package afb_model_pkg;
     logic [31:0] word[64];
     logic [31:0] care[64];
     int number;
+    int done;
+    logic [63:0] read_back;
 
     function new(int number_in);
       number = number_in;
+      done = NEVER;
+      read_back = '0;
       foreach (word[i]) begin
         word[i] = 32'h0;
         care[i] = 32'hFFFF_FFFF;
@@ -232,6 +253,10 @@ package afb_model_pkg;
       end
     endfunction
 
+    function bit fits(int i, int index, int t, logic [31:0] observed);
+      return early_q[i] <= t + 3 && ((observed ^ frame_q[i].word[index]) & frame_q[i].care[index]) == 32'h0;
+    endfunction
+
     // request registered at edge t, data read from the buffer up to edge t + 3
     function string check(int index, int t, logic [31:0] observed);
       int low;
@@ -239,8 +264,12 @@ package afb_model_pkg;
       prune(t);
       low = (seen[index] > first) ? seen[index] : first;
       for (int i = low - first; i < frame_q.size(); i++) begin
-        if (early_q[i] <= t + 3 && ((observed ^ frame_q[i].word[index]) & frame_q[i].care[index]) == 32'h0) begin
+        if (fits(i, index, t, observed)) begin
           seen[index] = first + i;
+          // every frame that the word fits counts as read back at this index
+          for (int j = i; j < frame_q.size(); j++) begin
+            if (fits(j, index, t, observed)) frame_q[j].read_back[index] = 1;
+          end
           return "";
         end
       end
@@ -307,9 +336,14 @@ package afb_model_pkg;
     bit madi_live[2];
     int madi_live_since[2];
 
+    // every madi frame in the order it completed
+    afb_frame madi_done[2][$];
+
     // register views
     afb_timeline lock_line[32];
     afb_timeline port_error[32];
+    // Bit 4 (queue overflow) is never set here: at the rates of the specification a link's queue
+    // cannot overflow, so a read that shows it fails as any unexpected bit does.
     afb_timeline link_error[2][5];
     afb_timeline link_aligned[2];
     afb_timeline link_frame[2];
@@ -481,6 +515,7 @@ package afb_model_pkg;
     function void aes_lose(int p, int early, int late, bit must, bit was_locked);
       aes_have_x[p] = 0;
       aes_lock_by[p] = NEVER;
+      lock_line[p].withdraw(1, early, late);
       lock_line[p].push(0, early, late, 1);
       source[p].push_zero(early, late + latency, 1);
       if (was_locked) port_error[p].push(1, early, late + 16, must);
@@ -669,6 +704,8 @@ package afb_model_pkg;
       afb_frame f;
       if (madi_complete[l]) return;
       f = madi_frame[l];
+      f.done = early;
+      madi_done[l].push_back(f);
       source[32 + l].push(f, early, late + latency, madi_sure[l]);
       link_frame[l].push(1, early, late + latency, madi_sure[l]);
       madi_frames[l]++;
@@ -825,7 +862,8 @@ package afb_model_pkg;
       end else if (addr == REG_LINK_ERROR) begin
         for (int l = 0; l < 2; l++) begin
           for (int b = 0; b < 5; b++) begin
-            s = {s, check_line($sformatf("link %0d error %0d", l, b), link_error[l][b], observed[8 * l + b], ta, tb)};
+            if (b == 4 && observed[8 * l + 4]) s = {s, $sformatf(" link %0d queue overflow at specified rates", l)};
+            else s = {s, check_line($sformatf("link %0d error %0d", l, b), link_error[l][b], observed[8 * l + b], ta, tb)};
             link_error[l][b].push(observed[8 * l + b], ta, tb, 1);
           end
         end

@@ -21,6 +21,7 @@ step() {
 
 step function signoff run signoff/afb.toml --only lock,design,bench,coverage,mutants
 step four_state scripts/four_state.sh
+step madi_unit make --no-print-directory madi-unit
 step flow make --no-print-directory ci-flow
 
 echo "ci: $passed passed, $failed failed"

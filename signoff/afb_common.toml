@@ -36,3 +36,10 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "test_mode passes the core reset around u_core_reset_sync, so the tester drives it as a timed input"
+
+# the MADI decoder and queue alone, with the checker side held not ready so that the queue overflows
+[[extra_bench]]
+top = "afb_madi_tb"
+files = ["tb/afb_symbol_pkg.sv", "tb/afb_madi_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"

@@ -83,12 +83,20 @@ module afb_tb;
   afb_madi_encoder madi[2];
 
   string recent_q[$];
+  string last_message;
+  int repeats;
 
+  // a message that repeats the one before it is counted but not printed again
   function void fail(string message);
     string line;
     errors++;
+    if (message == last_message) begin
+      repeats++;
+      return;
+    end
+    last_message = message;
     line = $sformatf("ERROR at %0.3f ns (core edge %0d): %s", $realtime, core_edge, message);
-    if (errors <= 40) $display("%s", line);
+    if (errors - repeats <= 40) $display("%s", line);
     else begin
       recent_q.push_back(line);
       if (recent_q.size() > 4) void'(recent_q.pop_front());
@@ -501,6 +509,7 @@ module afb_tb;
   int request_mode;
   int request_gap_pct;
   int request_focus;
+  int request_sweep;
   int focus_ports[$];
   bit request_valid_hist[16];
   logic [7:0] request_channel_hist[16];
@@ -511,9 +520,11 @@ module afb_tb;
     int r;
     r = $urandom_range(99);
     case (request_focus)
+      // every index of link 1 in turn, and link 0's first ten, between random channels
       1: begin
-        if (r < 30) return {2'd1, 6'($urandom_range(9))};
-        if (r < 60) return {2'd2, 6'(48 + $urandom_range(15))};
+        request_sweep++;
+        if (request_sweep % 2 == 0) return {2'd2, 6'(request_sweep / 2)};
+        if (request_sweep % 4 == 1) return {2'd1, 6'((request_sweep / 4) % 10)};
       end
       2: begin
         if (r < 60) return {2'd0, 5'(focus_ports[$urandom_range(focus_ports.size() - 1)]), 1'($urandom_range(1))};
@@ -1128,26 +1139,71 @@ module afb_tb;
 
   // madi link faults
 
+  // every frame of link l that completed between edges 'from' and 'to' and was the latest one for
+  // at least 'life' edges must have been read back at 'indices'; returns the number checked
+  function int check_read_back(int l, int from, int to, int life, logic [63:0] indices);
+    afb_frame f;
+    int checked;
+    checked = 0;
+    for (int i = 0; i + 1 < model.madi_done[l].size(); i++) begin
+      f = model.madi_done[l][i];
+      if (f.done < from || f.done > to || model.madi_done[l][i + 1].done - f.done < life) continue;
+      checked++;
+      if ((f.read_back & indices) != indices) begin
+        fail($sformatf("link %0d frame %0d, complete at edge %0d, was not read back at indices %016h", l, f.number,
+                       f.done, indices & ~f.read_back));
+      end
+    end
+    return checked;
+  endfunction
+
+  // frames of link 0 that a frame start ended after one subframe, and the last of each burst
+  function int burst_ends(int from, int to);
+    afb_frame f;
+    bit single[$];
+    int count;
+    foreach (model.madi_done[0][i]) begin
+      f = model.madi_done[0][i];
+      single.push_back(f.word[0] != 0 && f.word[1] == 0 && f.word[2] == 0 && f.word[7] == 0);
+    end
+    count = 0;
+    for (int i = 0; i + 1 < single.size(); i++) begin
+      f = model.madi_done[0][i];
+      if (!single[i] || single[i + 1] || f.done < from || f.done > to) continue;
+      count++;
+      if (f.read_back[9:0] != 10'h3FF) begin
+        fail($sformatf("link 0 frame %0d, the last of a frame-start burst, was not read back at indices %03h", f.number,
+                       10'h3FF & ~f.read_back[9:0]));
+      end
+    end
+    return count;
+  endfunction
+
   task automatic test_madi_errors();
+    logic [31:0] data;
+    int isolated_from;
+    int isolated_to;
+    int frames;
+    int ends;
     request_mode = 2;
     request_gap_pct = 5;
     request_focus = 1;
+    request_sweep = 0;
     power_up();
     for (int p = 0; p < 32; p++) start_port(p, 96000.0, 0.0, 50.0, 10, 0, 0.5);
     madi[0].bad_crc_channel = 3;
     madi[0].bad_crc_block = 0;
     madi[1].inactive[50] = 1;
-    madi[1].parity_frame = 20;
-    madi[1].parity_channel = 5;
-    madi[1].invalid_frame = 8;
-    madi[1].invalid_channel = 4;
-    madi[1].invalid_symbol = 3;
-    madi[1].long_frame = 14;
     start_madi(0, 8, 2, 0, 10, 500);
-    start_madi(1, 56, 7, 0, 23, 0);
+    start_madi(1, 56, 2, 0, 23, 0);
 
     wait_until_edge(latest_lock() + 400);
     read_all_status();
+
+    // Link 1 runs clean at the full symbol rate while link 0 sends its bursts, so any error bit of
+    // link 1 raises the interrupt and fails the run at once.
+    write_ok(REG_LINK_IRQ_ENABLE, 32'h0000_1F00);
+    isolated_from = core_edge;
 
     // frame starts on consecutive subframes, timed to meet the aligned aes3 subframes
     for (int b = 0; b < 4; b++) begin
@@ -1155,18 +1211,42 @@ module afb_tb;
       while (aes[0].ui_index != 40 + 5 * b) @(negedge core_clk);
       madi[0].burst_frame = madi[0].frame;
       madi[0].burst_count = 5;
+      while (madi[0].burst_count > 0) @(negedge core_clk);
+      wait_core(1200);
+      read_ok(REG_LINK_ERROR, data);
+      if (data[12:8] != 5'h0) fail($sformatf("LINK_ERROR %08h after burst %0d: link 1 lost subframes", data, b));
+      peek(REG_LINK_STATUS);
     end
+    wait_core(1500);
+    isolated_to = core_edge - 1000;
+    write_ok(REG_LINK_IRQ_ENABLE, 32'h0);
 
-    while (madi[1].frame < 10) @(negedge core_clk);
+    frames = check_read_back(1, isolated_from, isolated_to, 0, 64'hFFFF_FFFF_FFFF_FFFF);
+    if (frames < 40) fail($sformatf("only %0d frames of link 1 during the bursts", frames));
+    $display("link 1: %0d frames during the bursts of link 0 checked for a whole read-back", frames);
+    ends = burst_ends(isolated_from, isolated_to);
+    if (ends != 4) fail($sformatf("%0d frame-start bursts ended on link 0, expected 4", ends));
+    frames = check_read_back(0, isolated_from, isolated_to, 400, 64'h3FF);
+    $display("link 0: %0d bursts, %0d frames checked for a read-back of indices 0 to 9", ends, frames);
+
+    // link 1 faults, after the bursts
+    madi[1].invalid_frame = madi[1].frame + 2;
+    madi[1].invalid_channel = 4;
+    madi[1].invalid_symbol = 3;
+    madi[1].long_frame = madi[1].frame + 6;
+    madi[1].parity_frame = madi[1].frame + 10;
+    madi[1].parity_channel = 5;
+    while (madi[1].frame < madi[1].invalid_frame + 2) @(negedge core_clk);
     peek(REG_LINK_STATUS);
     peek(REG_LINK_ERROR);
-    while (madi[1].frame < 16) @(negedge core_clk);
+    while (madi[1].frame < madi[1].long_frame + 2) @(negedge core_clk);
     peek(REG_LINK_STATUS);
     peek(REG_LINK_ERROR);
     write_ok(REG_LINK_ERROR, 32'h0000_1F1F);
     peek(REG_LINK_ERROR);
 
-    while (madi[1].frame < 18) @(negedge core_clk);
+    while (madi[1].frame < madi[1].parity_frame + 2) @(negedge core_clk);
+    peek(REG_LINK_ERROR);
     madi[1].mode = MADI_SYNC_ONLY;
     wait_core(7000);
     peek(REG_LINK_STATUS);
@@ -1374,6 +1454,29 @@ module afb_tb;
     wait_fabric(6);
   endtask
 
+  // The registers live in the core, so an enabled error bit outlasts a fabric reset. ahb_irq stays
+  // low through the second rising fabric_clk edge after the release and follows the bit from the third.
+  task automatic irq_after_fabric_reset(bit raised);
+    @(negedge fabric_clk);
+    #(real'($urandom_range(9000)) / 1000.0);
+    fabric_reset_on();
+    #(40.0 + real'($urandom_range(30000)) / 1000.0);
+    fabric_reset_off();
+    for (int n = 1; n <= 3; n++) begin
+      @(posedge fabric_clk);
+      #1.0;
+      if (ahb_irq !== ((n == 3) ? raised : 1'b0)) begin
+        fail($sformatf("interrupt %b just after rising fabric edge %0d since the fabric reset, expected %b", ahb_irq, n,
+                       (n == 3) ? raised : 1'b0));
+      end
+      if (n < 3) begin
+        @(negedge fabric_clk);
+        if (ahb_irq !== 1'b0) fail($sformatf("interrupt %b before rising fabric edge %0d since the fabric reset", ahb_irq,
+                                             n + 1));
+      end
+    end
+  endtask
+
   // both resets at their minimum low times, in either order
   task automatic reset_both(bit core_first, real offset_ns);
     real core_low;
@@ -1439,6 +1542,8 @@ module afb_tb;
     wait_all(id);
     wait_core_up();
     read_all_status();
+    wait_until_edge(latest_lock());
+    peek(REG_PORT_LOCK);
 
     // fabric reset alone, during a write; transfers in the first cycle after it
     write_ok(REG_PORT_IRQ_ENABLE, 32'h0000_00FF);
@@ -1471,7 +1576,24 @@ module afb_tb;
       wait_core_up();
       read_all_status();
       for (int c = 0; c < 64; c += 21) read_status_block(c);
+
+      // every running line must be locked again 320 UI after the release
+      wait_until_edge(latest_lock());
+      peek(REG_PORT_LOCK);
     end
+    wait_until_edge(latest_lock() + 400);
+
+    // interrupt after a fabric reset, with no enabled error bit and then with port 3's loss of lock
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0);
+    write_ok(REG_LINK_IRQ_ENABLE, 32'h0);
+    irq_after_fabric_reset(0);
+    write_ok(REG_PORT_ENABLE, 32'hFFFF_FFF7);
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0000_0008);
+    check_irq(1, "enabling the error bit of a port that lost lock");
+    for (int i = 0; i < 3; i++) irq_after_fabric_reset(1);
+    peek(REG_PORT_ERROR);
+    write_ok(REG_PORT_ENABLE, 32'hFFFF_FFFF);
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0);
     wait_until_edge(latest_lock() + 400);
 
     // fabric reset in each cycle of a transfer between the clocks
@@ -1527,8 +1649,9 @@ module afb_tb;
   real watchdog_ns;
 
   task automatic finish_test();
-    if (errors > 40) begin
-      $display("... %0d more errors, the last of them:", errors - 40);
+    if (repeats > 0) $display("%0d errors repeated the message before them", repeats);
+    if (errors - repeats > 40) begin
+      $display("... %0d more errors, the last of them:", errors - repeats - 40);
       foreach (recent_q[i]) $display("%s", recent_q[i]);
     end
     $display("router responses checked: %0d, AHB transfers: %0d", router_answered, ahb_done);
@@ -1542,6 +1665,8 @@ module afb_tb;
   initial begin
     started = 0;
     errors = 0;
+    repeats = 0;
+    last_message = "";
     router_answered = 0;
     ahb_done = 0;
     core_edge = 0;
@@ -1580,6 +1705,7 @@ module afb_tb;
     request_mode = 0;
     request_gap_pct = 0;
     request_focus = 0;
+    request_sweep = 0;
     foreach (watch_from[i]) watch_from[i] = NEVER;
     latency_probe = 0;
     latency_seen = 0;
