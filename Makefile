@@ -15,7 +15,7 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early clean-flow \
-  signoff power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half
+  signoff power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
 
 ci:
 	scripts/ci.sh
@@ -70,35 +70,38 @@ clean-flow:
 power-sources:
 	cd $(BUILD) && AFB_ODB=$(RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit $(AFB_HOME)/flow/afb/power_sources.tcl
 
-# The release build: A from a clean build to GDS, the B ECO on A's routed database, the hand-off
-# views of both, then the sign-off command on both steppings (at the release bars, side by side)
-# and the project's own checks of each. Every check runs even when an earlier one fails, and the
-# target fails if any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The release build: A from a clean build to GDS, then A's sign-off run (at the release bars) beside
+# A's views and own checks and the B ECO on A's routed database, then B's views, sign-off run and
+# own checks. Every check runs even when an earlier one fails, and the target fails if any of them
+# did. SIGNOFF_ARGS=--record renews runs/signoff.csv (the two runs end far apart, so their records
+# never write the file together).
+SIGNOFF_LOGS := $(AFB_HOME)/build/checks
 CHECKS_B := $(AFB_HOME)/build/checks/b
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory gds
+	mkdir -p $(SIGNOFF_LOGS)
 	failed=0; \
-	$(MAKE) --no-print-directory b-eco || failed=1; \
+	signoff run signoff/afb.toml --release $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory views VIEW_VARIANT=base || failed=1; \
-	$(MAKE) --no-print-directory views VIEW_VARIANT=b || failed=1; \
-	mkdir -p $(AFB_HOME)/build/checks; \
-	signoff run signoff/afb.toml --release $(SIGNOFF_ARGS) > $(AFB_HOME)/build/checks/signoff_afb.log 2>&1 & a=$$!; \
-	signoff run signoff/afb_b.toml --release $(SIGNOFF_ARGS) > $(AFB_HOME)/build/checks/signoff_afb_b.log 2>&1 & b=$$!; \
 	scripts/four_state.sh || failed=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb || failed=1; \
 	scripts/layout_figures.sh $(RESULTS)/6_final.odb $(RESULTS)/5_2_eco_slow.spef $(RESULTS)/5_2_eco_fast.spef || failed=1; \
 	$(PYTHON_EXE) scripts/topmetal2.py $(RESULTS)/6_final.gds || failed=1; \
+	$(MAKE) --no-print-directory b-eco || failed=1; \
+	$(MAKE) --no-print-directory views VIEW_VARIANT=b || failed=1; \
+	wait $$a || failed=1; \
+	signoff run signoff/afb_b.toml --release $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb_b.log 2>&1 & b=$$!; \
 	AFB_CHECK_DIR=$(CHECKS_B)/scan_shift scripts/scan_shift.sh $(B_RESULTS)/6_final.odb || failed=1; \
 	AFB_CHECK_DIR=$(CHECKS_B)/layout_figures AFB_STEPPING=b scripts/layout_figures.sh $(B_RESULTS)/6_final.odb \
 	  $(B_RESULTS)/5_2_eco_slow.spef $(B_RESULTS)/5_2_eco_fast.spef || failed=1; \
 	$(PYTHON_EXE) scripts/topmetal2.py $(B_RESULTS)/6_final.gds || failed=1; \
 	AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit scripts/compare_frozen.tcl || failed=1; \
-	wait $$a || failed=1; tail -3 $(AFB_HOME)/build/checks/signoff_afb.log; \
-	wait $$b || failed=1; tail -3 $(AFB_HOME)/build/checks/signoff_afb_b.log; \
-	grep -q 'SIGNOFF PASS' $(AFB_HOME)/build/checks/signoff_afb.log || failed=1; \
-	grep -q 'SIGNOFF PASS' $(AFB_HOME)/build/checks/signoff_afb_b.log || failed=1; \
+	wait $$b || failed=1; \
+	for log in signoff_afb signoff_afb_b; do \
+	  tail -3 $(SIGNOFF_LOGS)/$$log.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$log.log || failed=1; \
+	done; \
 	exit $$failed
 
 # B stepping: the hold and transition ECO on A's routed database, as the flow variant b, then
@@ -147,6 +150,19 @@ rc-fit:
 lane-standalone:
 	yosys -c flow/lane_standalone/synth.tcl
 	sta -no_init -exit flow/lane_standalone/time.tcl
+
+# the MADI unit bench in Icarus: a forced queue overflow passes, and a bad expectation (+depth=9)
+# must fail
+MADI_UNIT := $(AFB_HOME)/build/checks/madi_unit
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+madi-unit:
+	mkdir -p $(MADI_UNIT)
+	{ echo '`timescale 1ns/10ps'; awk '/^module sg13g2_slgcp_1 /,/^endmodule/' $(KIT_CELLS)/sg13g2_stdcell.v; } > $(MADI_UNIT)/slgcp.v
+	iverilog -g2012 -s afb_madi_tb -o $(MADI_UNIT)/sim tb/afb_symbol_pkg.sv tb/afb_madi_tb.sv \
+	  rtl/afb_madi.v rtl/afb_clock_gate.v $(MADI_UNIT)/slgcp.v $(KIT_CELLS)/sg13g2_udp.v
+	for seed in 1 2; do vvp -n $(MADI_UNIT)/sim +seed=$$seed > $(MADI_UNIT)/seed$$seed.log; \
+	  tail -2 $(MADI_UNIT)/seed$$seed.log; grep -q '^BENCH PASS' $(MADI_UNIT)/seed$$seed.log || exit 1; done
+	vvp -n $(MADI_UNIT)/sim +seed=1 +depth=9 > $(MADI_UNIT)/bad.log; grep '^BENCH FAIL' $(MADI_UNIT)/bad.log
 
 # each of the project's own checks fails on its bad input
 CHECKS := $(AFB_HOME)/build/checks

@@ -144,7 +144,29 @@ writing the lane (P1) went through the same review.
        overflows at the full symbol rate, so link 1 loses subframes although its own stream is
        clean.
      - low
-     - None yet: the stream that causes it breaks the AES10 framing, and the loss is reported in
-       ``LINK_ERROR`` (queue overflow). Filling from a second write path, or bounding the fill per
-       malformed frame, would remove it. Listed as open.
-     - ``test=madi_errors`` runs link 1 slower during the burst, so the case itself is not tested
+     - A frame start completes the ending frame in one cycle: the writer copies the frame's written
+       mask into a readable mask and the router read path gates each MADI read with it, so an index
+       that the frame did not write reads as a zero word without being written. The writer never
+       holds the checker (commit c05389c).
+     - ``test=madi_errors`` (link 1 clean at the full symbol rate through link 0's bursts; every
+       link 1 frame read back at all 64 indices, no link 1 error bit); fails on the RTL before
+       c05389c with 583 errors (runs/mutants.rst)
+   * - P3
+     - A subframe that meets a full MADI queue is dropped, and the specification left the frame
+       that lost it undefined: the writer could complete it with the dropped index read as zero.
+     - low
+     - The specification rules overflow out at its rates and states the outcome should it happen:
+       the subframe is dropped, ``LINK_ERROR``'s overflow bit is set, the partial frame is discarded
+       as after an invalid symbol and the rest of it is dropped at the decoder, which stays aligned.
+       The model counts an overflow bit as an error.
+     - unit bench ``tb/afb_madi_tb.sv`` (``make madi-unit``, and an extra bench of the sign-off
+       configuration) with the queue held not ready; it fails on the RTL before c05389c
+   * - P4
+     - The specification gave ``ahb_irq`` after a fabric reset only a maximum delay, so a
+       synchronizer stage without its reset went unnoticed (a surviving mutant).
+     - low
+     - The specification states the exact edge: ``ahb_irq`` stays low up to the third rising
+       ``fabric_clk`` edge after ``rst_fabric_n`` rises and rises at that edge for a condition set
+       before the release.
+     - ``test=resets`` (low after edges 1 and 2, high after edge 3); the mutant is caught
+       (runs/mutants.rst)

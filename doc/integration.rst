@@ -103,10 +103,196 @@ The chip must keep that pitch or a finer one. On the workload at the typical cor
 drops 0.90 mV on VDD and 0.92 mV on VSS (0.08%), from the first full pass (runs/route.rst). The specification shares its 3% limit per
 rail between the levels, so the chip's own drop down to the TopMetal1 pins adds to the block's.
 
+Steppings
+---------
+
+The block is delivered in two steppings with one RTL, one outline, one pin order, one clock tree
+and one power grid. A is the base design, signed off with a hold uncertainty of 40 ps and a maximum
+transition of 1.2 ns. B is an ECO on A's routed database for a hold uncertainty of 60 ps and a
+maximum transition of 0.9 ns: it adds, resizes and moves standard cells only, and its netlist is
+proved equivalent to A's. A is the flow variant ``base`` (``build/flow/results/ihp-sg13g2/afb/base``)
+and B the flow variant ``b`` (``build/flow/results/ihp-sg13g2/afb/b``), both built by ``make
+signoff``.
+
 Views
 -----
 
-The hand-off set for each stepping is the LEF abstract, Liberty timing views for the slow, typical
-and fast corners (each written in a session of its own, so that the fast view does not carry the
-slow corner's delays), the final netlist, SPEF, SDC and GDS. ``make views`` writes the abstract; the
-README's status table says which of the others have been built so far.
+Each stepping is delivered as its own set of views, written from that stepping's final database
+(``6_final.odb`` of the flow variant ``base`` for A and ``b`` for B) by ``make views
+VIEW_VARIANT=base`` or ``make views VIEW_VARIANT=b`` into ``build/views/base/`` or
+``build/views/b/``. The build ends with a read-back check, and fails when the check fails or when
+the pin order differs from the committed copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - layout
+     - ``afb.gds``
+     - the final GDS, with the kit's cells and SRAMs merged in, top cell ``afb``
+   * - abstract
+     - ``afb.lef``
+     - signal pins, ``VDD`` and ``VSS`` as TopMetal1 pins (``USE POWER`` and ``USE GROUND``), and an
+       obstruction over the whole die on Metal1 to TopMetal1
+   * - netlist
+     - ``afb.v``, ``afb_pg.v``
+     - the final netlist, without and with supply connections; filler and decap cells are left out,
+       antenna diodes are kept because the SPEF names them
+   * - parasitics
+     - ``afb_slow.spef``, ``afb_typical.spef``, ``afb_fast.spef``
+     - extracted from the final layout by OpenRCX with the kit's rules
+   * - timing
+     - ``afb_slow.lib``, ``afb_typical.lib``, ``afb_fast.lib``
+     - a timing model of the functional mode for each corner
+   * - constraints
+     - ``afb_func_CORNER.sdc``, ``afb_shift_CORNER.sdc``
+     - the sign-off constraints of each mode, standing alone, one file for each corner
+   * - pin order
+     - ``pin_order.txt``
+     - each side's pins in order along the edge, with layer and position (committed as
+       ``runs/pin_order_a.txt`` and ``runs/pin_order_b.txt``)
+   * - clock latency
+     - ``clock_latency.txt``
+     - the clock arrival at the block's registers and SRAM clock pins, by mode and corner
+
+The corners are those of sign-off. The capacitance scale of each corner is written into the SPEF's
+``C_UNIT``, so a reader that ignores a scale other than 1 reads the typical corner's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - wire capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 times nominal
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88 times nominal
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written by OpenROAD's ``write_timing_model`` in a session that has only its own
+corner loaded, from the functional-mode constraints without a driving cell, so that no arc carries
+another corner's delays or the delay of a clock driver. The views hold no on-chip variation derate,
+and the chip applies its own. ``scan_en``, ``test_mode`` and ``scan_in`` are constant in the
+functional mode, and ``test_mode`` holds ``scan_out`` low, so none of them has an arc. Scan timing
+at the chip uses the netlist, the SPEF and the shift-mode constraints. ``VDD`` and ``VSS`` are
+supply pins of the views.
+
+The clock-to-output arcs include the block's clock insertion delay, and each clock pin carries a
+minimum and a maximum clock tree path. The chip must time the views with propagated clocks, because
+with an ideal clock OpenSTA takes the clock tree path out of every arc.
+
+The standard-cell Liberty of the views is the kit's release that the flow reads. Its input
+capacitances are at least those of the platform's copy that sign-off reads, so the views are a
+little pessimistic against the block's sign-off.
+
+Constraints
+~~~~~~~~~~~
+
+The sign-off constraints give each port budget against the mean clock arrival at the block's
+registers, which they find on the built tree. The delivered files state that arrival as a number, so
+that they source no file of a tool's installation, and there is a file for each corner. Each budget
+counts from one register near the mean arrival, named in the file's header. The late arrival at that
+register is added to every ``-max`` input delay and taken from every ``-max`` output delay, and the
+early arrival likewise for ``-min``. A ``-min`` output delay is therefore negative. The files end
+with ``set_propagated_clock``, because the numbers assume the block's tree. Read against the netlist
+and the same corner's SPEF, every port's worst setup and hold slack is within 1 ps of that under the
+sign-off constraints.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures below were measured by ``make views`` on the database of the fourth run of the A
+stepping (Timing closure after the first pass, Fourth run), with parasitics that ``make views``
+extracted from it. They are the clock arrival at the clock pins, from the clock port, with the 5%
+on-chip variation derate, so the earliest figure is an early arrival and the latest a late one. The mean is that of the
+registers' midpoints between early and late, from which the port budgets count. The SRAM clocks are
+taken early on purpose after the clock tree is built. Both modes give the same figures. The A and B
+steppings share their clock tree, and B's own figures come from its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - register mean (ns)
+     - flip-flops, earliest to latest (ns)
+     - SRAM clock pins, earliest to latest (ns)
+   * - ``core_clk``
+     - slow
+     - 1.885
+     - 1.430 to 2.648
+     - 0.809 to 1.122
+   * - ``core_clk``
+     - typical
+     - 1.208
+     - 0.916 to 1.776
+     - 0.520 to 0.753
+   * - ``core_clk``
+     - fast
+     - 0.824
+     - 0.621 to 1.256
+     - 0.353 to 0.541
+   * - ``fabric_clk``
+     - slow
+     - 1.128
+     - 1.012 to 1.302
+     -
+   * - ``fabric_clk``
+     - typical
+     - 0.720
+     - 0.646 to 0.821
+     -
+   * - ``fabric_clk``
+     - fast
+     - 0.488
+     - 0.434 to 0.556
+     -
+
+The Liberty views of that database give these clock tree paths and worst clock-to-output delays (at
+15 fF, over every output of the clock's domain). Their figures hold no derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock tree path, min to max (ns)
+     - worst clock to output (ns)
+   * - ``core_clk``
+     - slow
+     - 0.645 to 2.309
+     - 3.013
+   * - ``core_clk``
+     - typical
+     - 0.432 to 1.573
+     - 1.889
+   * - ``core_clk``
+     - fast
+     - 0.310 to 1.131
+     - 1.265
+   * - ``fabric_clk``
+     - slow
+     - 0.858 to 1.029
+     - 1.986
+   * - ``fabric_clk``
+     - typical
+     - 0.566 to 0.666
+     - 1.219
+   * - ``fabric_clk``
+     - fast
+     - 0.396 to 0.468
+     - 0.801
