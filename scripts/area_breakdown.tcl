@@ -88,7 +88,9 @@ foreach inst [$block getInsts] {
     incr macro_cells
     continue
   }
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match sg13g2_fill_* $master_name]} {
+  # decap cells are spacers in the LEF too, so they are told from the filler by name
+  if {([$master getType] in {CORE_SPACER CORE_WELLTAP} && ![string match sg13g2_decap_* $master_name])
+      || [string match sg13g2_fill_* $master_name]} {
     incr excluded_cells
     set excluded_area [expr {$excluded_area + $size}]
     continue
@@ -279,7 +281,8 @@ if {$routed_cells + $excluded_cells + $macro_cells != [llength [$block getInsts]
 set check_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match sg13g2_fill_* [$master getName]]} continue
+  if {[$master isBlock] || ([$master getType] in {CORE_SPACER CORE_WELLTAP} && ![string match sg13g2_decap_* [$master getName]])
+      || [string match sg13g2_fill_* [$master getName]]} continue
   set check_area [expr {$check_area + [master_area $master]}]
 }
 if {abs($check_area - $routed_area) > 0.01} {
