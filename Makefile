@@ -77,6 +77,8 @@ power-sources:
 # never write the file together).
 SIGNOFF_LOGS := $(AFB_HOME)/build/checks
 CHECKS_B := $(AFB_HOME)/build/checks/b
+# STEPPINGS=a builds and signs off A alone
+STEPPINGS ?= a b
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory gds
@@ -88,20 +90,23 @@ signoff:
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb || failed=1; \
 	scripts/layout_figures.sh $(RESULTS)/6_final.odb $(RESULTS)/5_2_eco_slow.spef $(RESULTS)/5_2_eco_fast.spef || failed=1; \
 	$(PYTHON_EXE) scripts/topmetal2.py $(RESULTS)/6_final.gds || failed=1; \
-	$(MAKE) --no-print-directory b-eco || failed=1; \
-	$(MAKE) --no-print-directory views VIEW_VARIANT=b || failed=1; \
+	if [ -n "$(filter b,$(STEPPINGS))" ]; then \
+	  $(MAKE) --no-print-directory b-eco || failed=1; \
+	  $(MAKE) --no-print-directory views VIEW_VARIANT=b || failed=1; \
+	fi; \
 	wait $$a || failed=1; \
-	signoff run signoff/afb_b.toml --release $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb_b.log 2>&1 & b=$$!; \
-	AFB_CHECK_DIR=$(CHECKS_B)/scan_shift scripts/scan_shift.sh $(B_RESULTS)/6_final.odb || failed=1; \
-	AFB_CHECK_DIR=$(CHECKS_B)/layout_figures AFB_STEPPING=b scripts/layout_figures.sh $(B_RESULTS)/6_final.odb \
-	  $(B_RESULTS)/5_2_eco_slow.spef $(B_RESULTS)/5_2_eco_fast.spef || failed=1; \
-	$(PYTHON_EXE) scripts/topmetal2.py $(B_RESULTS)/6_final.gds || failed=1; \
-	AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb \
-	  openroad -no_init -no_splash -exit scripts/compare_frozen.tcl || failed=1; \
-	wait $$b || failed=1; \
-	for log in signoff_afb signoff_afb_b; do \
-	  tail -3 $(SIGNOFF_LOGS)/$$log.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$log.log || failed=1; \
-	done; \
+	tail -3 $(SIGNOFF_LOGS)/signoff_afb.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_afb.log || failed=1; \
+	if [ -n "$(filter b,$(STEPPINGS))" ]; then \
+	  signoff run signoff/afb_b.toml --release $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb_b.log 2>&1 & b=$$!; \
+	  AFB_CHECK_DIR=$(CHECKS_B)/scan_shift scripts/scan_shift.sh $(B_RESULTS)/6_final.odb || failed=1; \
+	  AFB_CHECK_DIR=$(CHECKS_B)/layout_figures AFB_STEPPING=b scripts/layout_figures.sh $(B_RESULTS)/6_final.odb \
+	    $(B_RESULTS)/5_2_eco_slow.spef $(B_RESULTS)/5_2_eco_fast.spef || failed=1; \
+	  $(PYTHON_EXE) scripts/topmetal2.py $(B_RESULTS)/6_final.gds || failed=1; \
+	  AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb \
+	    openroad -no_init -no_splash -exit scripts/compare_frozen.tcl || failed=1; \
+	  wait $$b || failed=1; \
+	  tail -3 $(SIGNOFF_LOGS)/signoff_afb_b.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_afb_b.log || failed=1; \
+	fi; \
 	exit $$failed
 
 # B stepping: the hold and transition ECO on A's routed database, as the flow variant b, then

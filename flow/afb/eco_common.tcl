@@ -167,3 +167,23 @@ proc afb_eco_route {touched route_args} {
     detailed_route {*}$route_args
   }
 }
+
+# A register hung straight from a trunk net far from its driver sees a slow clock edge. The fifth
+# pass's sign-off read 175 ps at the typical corner on u_madi.symbol_q[9] (limit 150 ps), whose
+# clock came 310 um from a tree buffer that also drives four leaf buffers. A register clock pin
+# over AFB_CLOCK_SINK_SLEW at the slow corner gets a clock buffer of its own beside it.
+proc afb_eco_clock_sinks {limit} {
+  set added 0
+  foreach inst [[afb_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    set pin [get_pins "[$inst getName]/CLK"]
+    if {[get_property $pin slew_max] <= $limit} continue
+    incr added
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list [afb_um $x] [afb_um $y]] \
+      -buffer_name afb_clock_sink_buf_$added -net_name afb_clock_sink_net_$added
+  }
+  puts "eco: $added register clock pins over $limit ns given a clock buffer"
+}

@@ -7,13 +7,14 @@
 # are; new and resized cells are legalized around them, the nets whose pins changed lose their
 # wires, and those nets alone are routed again, globally and then in detail.
 #
-# Rounds: AFB_ECO_ROUNDS (default 2). A round that leaves nothing to repair ends the stage.
+# Rounds: AFB_ECO_ROUNDS (default 3). A round that leaves nothing to repair ends the stage.
 
 source $::env(AFB_HOME)/flow/afb/setup.tcl
 
-set ::afb_eco_rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO_ROUNDS) : 2}]
+set ::afb_eco_rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO_ROUNDS) : 3}]
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 set ::afb_sram_pin_slew [expr {[info exists ::env(AFB_SRAM_PIN_SLEW)] ? $::env(AFB_SRAM_PIN_SLEW) : 0.5}]
+set ::afb_clock_sink_slew [expr {[info exists ::env(AFB_CLOCK_SINK_SLEW)] ? $::env(AFB_CLOCK_SINK_SLEW) : 0.17}]
 
 # the same routing limits as the route stage
 source $::env(AFB_HOME)/flow/afb/fastroute.tcl
@@ -32,6 +33,7 @@ afb_eco_report "routed"
 for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   set before [afb_eco_snapshot]
   global_route -start_incremental -allow_congestion
+  afb_eco_clock_sinks $::afb_clock_sink_slew
   # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
   # flow/afb/cts.tcl).
   # Slew and capacitance get a margin here: sign-off reads its own Liberty copy, and the third
