@@ -533,6 +533,48 @@ out of the address, data and enable paths into the SRAMs, which start from regis
 least 0.16 ns of slack at sign-off in the third pass (runs/closure.rst). Each read register is
 placed beside its data pin, just outside the keep-out, after global placement.
 
+The advance is intended, so clock skew is quoted between flip-flops only, and each SRAM by its
+advance: the mean clock arrival at the flip-flops that drive its inputs and take its read data,
+less the arrival at its clock pin (``scripts/layout_figures.tcl``). In the fifth pass the advance
+is 0.79 to 1.28 ns at the slow corner and 0.34 to 0.56 ns at the fast corner, the least on port B
+of the MADI frame buffers and the most on the lane 2 context SRAM. Its hold cost falls on the read
+side only: the read registers keep at least 1.21 ns of hold slack at the fast corner, and no hold
+buffer sits on read data. On the input side the advance adds hold margin, and the 112 hold
+buffers on SRAM inputs serve the macros' own hold time of about 0.4 ns at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, fifth pass
+     - slow corner
+     - fast corner
+   * - ``core_clk`` latency at the flip-flops, earliest to latest (ns)
+     - 1.67 to 3.22
+     - 0.73 to 1.65
+   * - ``core_clk`` flip-flop skew (ns)
+     - 1.55
+     - 0.92
+   * - ``core_clk`` worst skew on a timing path between flip-flops (ns)
+     - 1.22
+     - 0.76
+   * - ``fabric_clk`` flip-flop skew (ns)
+     - 0.08
+     - 0.04
+   * - SRAM advance (ns)
+     - 0.79 to 1.28
+     - 0.34 to 0.56
+
+The ``core_clk`` flip-flop skew comes from the tree's structure, not from the SRAMs. 206 clock
+gates each get a tree of their own whose depth follows their fanout, while the gates themselves
+arrive together, so each further level under a gate makes its flip-flops 0.1 to 0.2 ns later. The
+split buffers of ``flow/afb/clock_fanout.tcl`` add a level and stand at the centre of their group,
+so their input wire can be long. The latest flip-flops, the checker's ``fetch_entry_q`` at
+3.22 ns, hang from ``clksplit_69``, which a buffer 0.48 ns away drives over 0.40 pF and which
+itself takes 0.67 ns. The register tree's last stages also run up to about 600 um (traced on the
+fourth run). Setup and hold close with this skew. If more margin were needed, the split buffers
+would be placed next to their driver's side of the group and the gated branches balanced by a
+buffer above the shallow gates.
+
 Floorplan
 ---------
 
@@ -593,8 +635,9 @@ twice that, 400 pF, to cover the estimate's uncertainty. The kit's decoupling ce
 kit's typical models, so 400 pF takes about 11,300 sg13g2_decap_8, or 164,000 um2. That is about a
 quarter of the free row area after routing (631,000 um2 in the fourth run), and leaves room for the
 route ECO and the B stepping. ``flow/afb/decap.tcl`` places them before detailed routing
-(``insert_decap``, which fills where the static drop is highest), so that the router sees them; a
-trial on the fourth run's global-routed database placed 13,271 cells for 400 pF.
+(``insert_decap``, which fills where the static drop is highest), so that the router sees them. The
+fifth pass placed 9,091 ``sg13g2_decap_8`` and 4,316 ``sg13g2_decap_4``, 400 pF in 146,787 um2,
+since the smaller cell fills the gaps that the larger one does not fit.
 
 Cell count
 ----------
@@ -608,6 +651,72 @@ than five, which stays. After the timing edits of the lane and the checker the c
 
 At 54% utilization and 2.2:1 the synthesized area gives a core of 2,199 by 994 um, close to the
 plan's estimate. Scan replacement raises the utilization to 61% before placement.
+
+Area by cause
+-------------
+
+Synthesis of the frozen RTL gives 619,755 um2 of standard cells without the 8,245 buffers that ABC
+leaves, which the floorplan step removes. The fifth pass routes 968,626 um2 of logic cells, 56%
+more, and 146,787 um2 of decoupling cells beside them. ``make area-breakdown``
+(``scripts/area_breakdown.tcl``) puts every routed cell into one row, by its master against the
+synthesized netlist for a cell that synthesis made and by the name that the flow's tools give it
+otherwise. Filler (88,991 um2) and the SRAMs are left out, and no cell falls under "other".
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - added area (um2)
+     - share of the growth
+   * - scan swap (``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``, 14.52 um2 more each)
+     - 8,220
+     - 119,496
+     - 24.1%
+   * - clock tree buffers, dummy loads and split buffers
+     - 2,792
+     - 96,893
+     - 19.5%
+   * - fanout repair in global placement
+     - 7,265
+     - 61,417
+     - 12.4%
+   * - tie cells
+     - 5,892
+     - 42,762
+     - 8.6%
+   * - hold buffers
+     - 1,195
+     - 19,514
+     - 3.9%
+   * - setup and slew repair (resizing, wire, rebuffer and port buffers)
+     - 830
+     - 7,808
+     - 1.6%
+   * - antenna diodes
+     - 111
+     - 604
+     - 0.1%
+   * - SRAM input buffers of the route ECO
+     - 8
+     - 189
+     - 0.0%
+   * - scan chain port cells
+     - 24
+     - 218
+     - 0.0%
+   * - decoupling cells (9,091 ``sg13g2_decap_8``, 4,316 ``sg13g2_decap_4``)
+     - 13,407
+     - 146,787
+     - 29.6%
+
+Scan and the clock tree take 44% of the growth. The tree builder uses ``sg13g2_buf_16`` for every
+buffer above the leaves (1,791 of 2,140). The fanout repair follows the kit's default maximum
+fanout of 8: 7,265 buffers on 3,188 nets, of which ``scan_en`` takes 1,368 and the core reset
+after its test-mode mux takes 652. The tie cells hold the ``RESET_B`` pins of the 4,292 flip-flops
+that have no reset, since every flip-flop of the kit has one, and the SRAMs' unused BIST, second
+port and delay-select pins. The decoupling cells are sized under Power. The figures are from the
+fifth pass's database (runs/release.rst).
 
 RTL freeze
 ----------
