@@ -25,7 +25,13 @@ proc supply_shapes_of {block} {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        set layer [expr {[$box isVia] ? "via:[[$box getBlockVia] getName][[$box getTechVia] getName]" : [[$box getTechLayer] getName]}]
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} { set via [$box getTechVia] }
+          set layer "via:[$via getName]"
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
         lappend shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }

@@ -5,7 +5,10 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + 480}] $y
+    $inst setPlacementStatus $status
     puts "moved [$inst getName]"
     break
   }
