@@ -95,13 +95,22 @@ inputs meet a register with no logic in front, and core-domain outputs leave a r
 Power
 -----
 
-The block's supplies are VDD and VSS, on TopMetal1 straps that run the full height of the block. The
-chip's TopMetal2 straps cross them and feed the block through TopVia2 at the crossings. The block's
-static IR drop figure assumes TopMetal2 straps running west to east with VDD and VSS alternating every
-75 um from the die's south edge, so that each rail feeds each of its TopMetal1 straps every 150 um.
-The chip must keep that pitch or a finer one. On the workload at the typical corner the block then
-drops 0.90 mV on VDD and 0.92 mV on VSS (0.08%), from the first full pass (runs/route.rst). The specification shares its 3% limit per
-rail between the levels, so the chip's own drop down to the TopMetal1 pins adds to the block's.
+The block's supplies are VDD and VSS, on TopMetal1 straps that run the full height of the block
+(37 a rail at a pitch of 60 um). The chip's TopMetal2 straps cross them and feed the block through
+TopVia2 at the crossings.
+
+The chip must provide TopMetal2 straps running west to east across the block, with VDD and VSS
+alternating every 75 um from the die's south edge, or a finer grid. Each rail then feeds each of
+its TopMetal1 straps every 150 um. This grid is the assumption under the block's IR drop figure.
+The specification gives 3% of static drop per rail for the whole path from the supply; the block
+uses 0.085% of it (1.02 mV) on the workload at that grid (fifth pass, ``runs/release.rst``), and leaves the
+rest, 2.9%, to the chip's grid, bumps and package down to the TopMetal1 pins.
+
+With the straps twice as far apart (each rail fed every 300 um, ``make ir-half``) the block drops
+0.086% (1.03 mV) on the same workload and database. Doubling the feed pitch adds only 2% to the
+drop, because most of it is taken in the Metal1 rails and the vias up to TopMetal1 between the
+straps, not along the straps. The chip can therefore coarsen its grid well before the block's share
+changes, but the 75 um grid stays the requirement that the block was signed off against.
 
 Steppings
 ---------

@@ -113,3 +113,11 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 950,795
+   * - release, fifth pass
+     - GDS, sign-off run (two items failed)
+     - +0.322
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 968,627

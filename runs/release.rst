@@ -1,0 +1,177 @@
+Fifth pass and the release build
+================================
+
+The fourth run was signed off on a database put together from stages of three commits. This record
+covers the changes made after it, the fifth pass that tested them, and the build of one commit from
+a clean checkout that the README's targets table reports.
+
+Changes after the fourth run
+----------------------------
+
+- MADI isolation (``doc/design_review.rst``, P2 to P4). A frame start completes a MADI frame in one
+  cycle, and the indices that the frame did not write read as zero words through a readable mask
+  in the router read path, so the writer never holds the checker. A subframe dropped at a full
+  queue discards its frame. The writer keeps the entry's index decoded beside it, since the mask
+  update read -0.47 ns at global route with the decoder in front of it (commit 9c136a7).
+- Decoupling. ``flow/afb/decap.tcl`` places 400 pF of decoupling cells before detailed routing
+  (``doc/plan.rst``, Decoupling).
+- Thread count. ``NUM_CORES`` is pinned at 8 in the Makefile and in the flow's configuration; a
+  value on the command line is ignored.
+- B stepping. ``make b-eco`` runs ``flow/afb/eco_b.tcl`` on A's routed database as the flow variant
+  ``b`` and counts the changed cells against the 3% allowance (``scripts/eco_changes.tcl``).
+  ``scripts/compare_frozen.tcl`` compares the macros and the supply shapes of the two databases.
+- Views. ``make views VIEW_VARIANT=base|b`` builds the hand-off views and reads them back
+  (``doc/integration.rst``, Views).
+
+Repeatability
+-------------
+
+The fifth pass (a clean clone of commit f8b30e2) and the first release build (a clean clone of
+commit 86e9bb1, stopped during its route ECO) ran the same flow inputs up to the route ECO. Their
+synthesized netlists are equal but for the clone's path in the source attributes, and every one of
+the 63,847 instances of ``5_2_route.odb`` has the same master, place and orientation in both.
+
+Fifth pass
+----------
+
+``make signoff`` in a clean clone of commit f8b30e2 (A only, as that commit's Makefile had it). The
+route ECO read +0.175 ns of setup and -0.073 ns of hold on the routed design and ended its second
+round at +0.215 and +0.013 ns (the flow's view, the kit's Liberty). The sign-off run::
+
+    FAIL  electrical   13 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 19 pins over; worst g_lane[0].u_lane.mem_wmask[36]$_SDFF_PP1_/D 2.352 ns (at most 1.2)
+            fail slew/func/typ_1p20V_25C: 4 pins over; worst g_lane[0].u_lane.u_ctx_sram.u_macro/A_BM[36] 0.8306 ns (at most 0.476)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 174.86 ps (at most 150), u_madi.symbol_q[9]$_DFF_PN0_/CLK; 2 of 8220 pins over
+    SIGNOFF FAIL afb (not signed off): 27 passed; failed: clocks, electrical, record
+
+The record check failed only because the figures moved with the changes (setup +0.322 ns against
++0.171, 43,001 timed endpoints against 41,867, wire 3.30 m against 3.40 m). Every other check passed:
+DRC (0 markers, with the decoupling cells), LVS, equivalence, gate-level simulation, mutants (27 of
+30, 18 of 20 in control logic) and IR drop (0.085%, 1.02 mV). The own checks passed: scan shift
+through all 8 chains (8,220 flops, 0 wrong bits), the four-state reset run, the layout figures and
+TopMetal2.
+
+Causes. The route ECO's second round rerouted one net of lane 0's bit-mask write (``_63243_`` to
+``mem_wmask[36]`` and the SRAM's ``A_BM[36]`` and ``A_BM[37]``) to 2.35 ns, and the stage had no
+third round to repair it; the round's report lists it::
+
+    eco round 2:
+    g_lane[0].u_lane.mem_wmask[36]$_SDFF_PP1_/D    1.200    2.355   -1.155 (VIOLATED)
+    g_lane[0].u_lane.u_ctx_sram.u_macro/A_BM[36]    0.595    1.428   -0.833 (VIOLATED)
+
+The clock slew is at two registers that the tree hung straight from upper nets:
+``u_madi.symbol_q[9]`` sits 310 um from ``clkbuf_6_4__f_core_clk_regs``, which also drives four leaf
+buffers, and ``g_lane[1].u_lane.bits_head_entry[2]`` is alike. At the slow corner they read 0.215
+and 0.202 ns, and no other register clock pin reads over 0.18 ns.
+
+Fixes (commit 9cf2dae). The route ECO runs up to three rounds, and in each it gives a register whose
+clock pin is over 0.17 ns at the slow corner a clock buffer (``sg13g2_buf_8``) of its own beside it.
+On the fifth pass's database the second step finds exactly the two registers.
+
+Worst paths
+-----------
+
+``make worst-paths`` on the fifth pass's database with its sign-off parasitics, timed with the
+kit's Liberty, which reads the worst setup 0.107 ns and the worst hold 0.026 ns below the sign-off
+report (which reads the platform's copy). The five worst setup paths (slow corner, ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ns)
+     - from
+     - to
+     - what dominates
+   * - +0.215
+     - ``u_router.request_channel[2]``
+     - ``u_writer.u_fb_madi1`` ``B_MEN``
+     - 7 buffers take 60% of the 5.21 ns data path, and the SRAM's clock is 0.94 ns early
+   * - +0.240
+     - ``g_lane[1].u_lane.event_sub``
+     - ``g_lane[1].u_lane.g_bits[3]`` clock gate enable
+     - the launching flop's clock to output (0.75 ns, 13%)
+   * - +0.250
+     - ``g_lane[1].u_lane.event_sub``
+     - ``g_lane[1].u_lane.g_bits[7]`` clock gate enable
+     - as above
+   * - +0.270
+     - ``u_router.request_channel[1]``
+     - ``u_writer.u_fb_madi1`` ``B_ADDR[6]``
+     - 6 buffers take 45% of the data path, and the SRAM's clock is 0.94 ns early
+   * - +0.271
+     - ``u_router.request_channel[1]``
+     - ``u_writer.u_fb_madi0`` ``B_ADDR[6]``
+     - as above
+
+The five worst hold paths (fast corner, the same in ``func`` and ``shift``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ns)
+     - from
+     - to
+     - what dominates
+   * - +0.013
+     - ``u_checker.issue_entry_q[24]``
+     - ``u_checker.fetch_entry_q[24]`` scan data
+     - the capture clock is 0.157 ns after the launch clock
+   * - +0.015
+     - ``u_checker.issue_entry_q[24]``
+     - ``u_checker.fetch_entry_q[24]`` D
+     - as above
+   * - +0.019
+     - ``u_checker.issue_entry_q[18]``
+     - ``u_checker.fetch_entry_q[18]`` scan data
+     - the capture clock is 0.080 ns after the launch clock
+   * - +0.020
+     - ``g_lane[1].u_lane.bits_count[0]``
+     - ``g_lane[1].u_lane.bits_head_entry[8]`` scan data
+     - the capture clock is 0.151 ns after the launch clock
+   * - +0.022
+     - ``u_checker.issue_entry_q[18]``
+     - ``u_checker.fetch_entry_q[18]`` D
+     - as above
+
+The setup paths into the frame buffers pay for the SRAM clock advance and for the fanout buffers
+of the read address. The hold paths are flop to flop with no logic, and their margin is lost to
+the late ``fetch_entry_q`` branch (``clksplit_69``, ``doc/plan.rst``, Timing budget). If more
+margin were needed, the first thing to try is placing the split buffers on their driver's side of
+their group, which takes the 0.16 ns out of the capture clock of the worst hold paths and the
+1.22 ns out of the worst path skew. The B stepping needs 20 ps more hold margin than A's +0.039 ns
+at sign-off; its ECO adds hold buffers instead, since the tree is frozen.
+
+B stepping on the fifth pass's database
+---------------------------------------
+
+``make b-eco`` and ``make views VIEW_VARIANT=b`` at commit 86e9bb1, on the fifth pass's routed A
+database, then ``signoff run signoff/afb_b.toml --release``. The ECO took 63 minutes for its three
+rounds and changed 204 cells: 86 added (36 ``sg13g2_buf_1``, 13 ``sg13g2_buf_2``, 2
+``sg13g2_buf_4``, 16 ``sg13g2_dlygate4sd3_1`` and 19 antenna diodes), 118 resized, none moved or
+removed. That is 0.40% of the 50,467 standard cells of the start (filler and decoupling cells left
+out), against an allowance of 3% (1,514 cells). Its rounds, in the flow's view::
+
+    eco A as routed, B's constraints:   setup +0.215   hold -0.007
+    eco round 1:                        setup -0.160   hold +0.012
+    eco round 2:                        setup -0.319   hold +0.020
+    eco round 3:                        setup -0.425   hold +0.020
+
+The sign-off run of B passed ``frozen`` (clock tree, ports, pins, pin order, outline and logic
+unchanged since A), ``equiv`` (B's netlist against A's final netlist), hold at 60 ps in every mode
+and corner, ``lvs``, ``structure``, ``bench`` and ``coverage``, and failed three items::
+
+    FAIL  electrical   fail slew/func/slow_1p08V_125C: 21 pins over; worst place22458/A 1.963 ns (at most 0.9)
+    FAIL  slack        fail setup/func/slow_1p08V_125C: -0.1791 ns, g_lane[3].u_lane.fetch_slot_q[0] to stage_two[3]; 4 of 17497 endpoints miss
+    FAIL  clocks       fail slew/func/typ_1p20V_25C: 175.69 ps (at most 150), u_madi.symbol_q[9]/CLK
+
+The clock slew is A's (its fix is in the route ECO of commit 9cf2dae, which B inherits from A's
+database). The slew and setup misses come from the ECO itself, and the round reports show why they
+stay. The platform sets ``MATCH_CELL_FOOTPRINT``, so ``repair_design`` and ``repair_timing`` may
+only swap a cell for one of the same footprint: a ``sg13g2_buf_1`` that ``repair_design`` inserted
+as a wire buffer (``wire28470``) drives 567 um to ``place22458`` and can't be upsized, and setup
+repair, which runs without buffering, can't recover the hold buffers' delay. The decoupling cells
+fill the free rows where the drop is highest, so new cells are legalized further from where the
+repair put them. The next attempt lets the ECOs resize across footprints (``MATCH_CELL_FOOTPRINT``
+off in ``flow/afb/eco_common.tcl``'s callers) and takes decoupling cells out of the way of new
+cells before legalization. B is not signed off.

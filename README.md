@@ -9,46 +9,86 @@ about 32,000 logic cells and nine kit SRAMs.
 
 ![afb layout](runs/afb_layout.png)
 
-## Targets and results
-
-Measured by `signoff run signoff/afb.toml --record` on the fourth run (`runs/closure.rst`), whose
-verdict is SIGNOFF PASS, with the project's own checks passing. Its database was built by `make
-signoff` in a clean clone of commit 36e8e9b through detailed routing, and by the route ECO and the
-stages after it at commit 0e38cb2. The RTL is frozen at commit e86064c. A single `make signoff` of
-the final commit has not been run: its placement (tie cells moved with the read registers) and its
-clock-tree repair (the `rst_core_n` hold relation) differ from the signed-off database's.
-
-| target | limit | measured | met |
-|---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.142 ns, setup uncertainty 0.21 ns | WNS +0.171 ns | yes |
-| fabric clock and shift mode | 20 ns and 40 ns | WNS +5.53 ns (shift, slow) | yes |
-| hold, fast corner | 0.04 ns uncertainty | WNS +0.041 ns | yes |
-| max transition | 1.2 ns, and each SRAM pin's own | passed | yes |
-| clock pin slew at typical, port skew | 150 ps, 0.5 ns | passed | yes |
-| hold buffers | under 8% of cell area | 911 cells, 1.56% | yes |
-| router latency | at most 4 cycles | 4 | yes |
-| lane load | at most 50% | 43.75% | yes |
-| outline (goal at RTL freeze) | die 2,295,271 um2, 2.2:1 | core 2,216.16 x 1,001.70 um, 69.4% used after routing | yes |
-| size | about 32,000 cells, nine SRAMs | 33,002 logic cells, nine SRAMs | yes |
-| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passed, no TopMetal2 shape | yes |
-| static IR drop | 3% per rail | 0.097% (1.16 mV) | yes |
-| power, workload | | 57.6 mW (clock 20.3 mW) | |
-| DRC and LVS | clean | 0 DRC markers, LVS passed | yes |
-| bench | 90% lines and branches, mutants | 97.8% and 96.2%, 26 of 30 mutants (19 of 20 in control) | yes |
-| B stepping (hold 60 ps, transition 0.9 ns) | by ECO, at most 3% of instances | not started | no |
-
 ## Status
 
-- RTL is frozen at commit e86064c with the outline that 54% utilization at 2.2:1 gives
-  (`doc/plan.rst`, RTL freeze). The die area is a goal of the sign-off configuration.
-- The testbench passes all twelve runs at RTL and at gate level (from all zeros and all ones).
-  Surviving mutants and why they survive are listed in `runs/mutants.rst`.
-- The A stepping is signed off on the fourth run (`runs/signoff.csv`). The flow's wire RC is fitted
-  to the sign-off extraction, a route ECO repairs on the extracted design, the SRAM clocks are taken
-  early after the clock tree, and the SRAM read registers sit at their pins (`runs/closure.rst`).
-- Open: one `make signoff` of the final commit from a clean checkout, the hand-off views (LEF,
-  Liberty per corner, netlist, SPEF, SDC), the B-stepping ECO, and the weaknesses listed in
-  `doc/design_review.rst`.
+Neither stepping is signed off yet, and release 1.0 has not been made.
+
+- A (hold uncertainty 40 ps, maximum transition 1.2 ns). The fifth pass, one `make signoff` of
+  commit f8b30e2 in a clean clone, passed 27 of the sign-off command's checks and every own check,
+  and failed two layout items: one net of lane 0's bit mask at 2.35 ns after the route ECO's second
+  round, and two registers' clock pins at 175 and 158 ps at the typical corner (`runs/release.rst`).
+  Both are fixed in the route ECO of commit 9cf2dae (a third round, and a clock buffer beside a
+  register whose clock pin is slow). The release build of commit ae6cf38 with that fix (`make
+  signoff SIGNOFF_ARGS=--record STEPPINGS=a` in a clean clone) was still in its route ECO when this
+  state was written, so its verdict is not recorded, and `runs/signoff.csv` still holds the fourth
+  run's figures.
+- B (hold uncertainty 60 ps, maximum transition 0.9 ns). The ECO (`make b-eco`) on the fifth pass's
+  A database changed 204 cells, 0.40% of the 50,467 standard cells against the 3% allowance. Its
+  sign-off run passed `frozen`, `equiv` and hold at 60 ps, and failed slew (1.96 ns on one wire
+  buffer's net), setup (-0.179 ns on 4 endpoints) and A's clock slew. The cause and the next step
+  are in `runs/release.rst`.
+
+## Targets and results
+
+A's figures are from the fifth pass's `signoff run signoff/afb.toml`, B's from `signoff run
+signoff/afb_b.toml --release` on the B ECO of that database (`runs/release.rst`). Slack is at the
+slow corner for setup and the fast corner for hold.
+
+| target | A: limit | A: measured | B: limit | B: measured |
+|---|---|---|---|---|
+| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.322 ns | the same | -0.179 ns (4 endpoints) |
+| shift mode | 40 ns | +5.23 ns | the same | passed |
+| hold | uncertainty 0.04 ns | +0.039 ns | uncertainty 0.06 ns | passed in every mode and corner |
+| max transition | 1.2 ns | 2.35 ns on one net (19 pins) | 0.9 ns | 1.96 ns on one net (21 pins) |
+| clock pin slew at typical | 150 ps | 175 ps on 2 pins | 150 ps | 176 ps on 2 pins (A's) |
+| hold buffers | under 8% of cell area | 1,195 cells, 2.01% | under 8% | 1,211 cells, 2.04% |
+| changed cells | | | at most 3% of 50,467 | 204 (0.40%) |
+| frozen tree, pins, outline, logic; macros and grid | | | unchanged from A | passed (`frozen`, `scripts/compare_frozen.tcl`) |
+| equivalence with A | | | proved | passed |
+| router latency | at most 4 cycles | 4 | the same | 4 |
+| lane load | at most 50% | 43.75% | the same | 43.75% |
+| outline | die 2,295,272 um2 | 2,295,271 um2, core 2,216.16 x 1,001.70 um | the same | the same |
+| size | about 32,000 cells, nine SRAMs | 32,764 logic cells, 8,220 flops, nine SRAMs | | |
+| layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | passed |
+| static IR drop | 3% per rail | 0.085% (1.02 mV) | the same | not read |
+| power, workload | | 58.3 mW (clock 20.8 mW) | | |
+| decoupling | sized from the charge per clock edge | 400 pF, 13,407 cells | | unchanged |
+| DRC and LVS | clean | 0 markers, LVS passed | clean | LVS passed, DRC not read |
+| bench | 90% lines and branches, mutants 26 of 30 | 97.5%, 95.9%, 27 of 30 (18 of 20 in control) | the same | 97.5%, passed |
+| scan shift, four-state reset | every chain, every flop | 8 chains, 8,220 flops, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits |
+
+## What is closed and what is open
+
+Closed:
+- MADI links are isolated: a malformed stream on one link costs the other no subframe at the full
+  symbol rate (`doc/design_review.rst`, P2), and a queue overflow has a defined outcome, tested by a
+  unit bench with a forced overflow (P3). `ahb_irq` after a fabric reset is exact and tested (P4).
+- The flow repeats exactly: the thread count is pinned at 8 (`NUM_CORES` in the Makefile and
+  `flow/afb/config.mk`), and two clean builds of the same flow inputs gave the same placement of
+  all 63,847 instances.
+- Decoupling: 400 pF of decoupling cells, sized from the charge per clock edge (`doc/plan.rst`,
+  Decoupling).
+- Clock skew is reported between flip-flops, and each SRAM by its intended clock advance; the area
+  is broken down by cause (`doc/plan.rst`, Timing budget and Area by cause). The worst paths are in
+  `runs/release.rst`, and the chip's power feed and the block's sensitivity to it in
+  `doc/integration.rst`.
+- Hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty for each corner, standalone SDC for
+  each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
+
+Open:
+- A's sign-off from one clean build: the release build of commit ae6cf38 carries the fixes of
+  both items that the fifth pass failed, but its verdict is not recorded yet.
+- B's slew and setup after the ECO, and its sign-off and release; the next attempt is described in
+  `runs/release.rst`.
+- Release 1.0: both steppings from one `make signoff`, with `signoff run --release` on both.
+- The ``core_clk`` flip-flop skew is 1.55 ns at the slow corner, from the tree's structure
+  (`doc/plan.rst`, Timing budget); timing closes with it, but it costs the worst hold paths their
+  margin.
+- The MADI logic is placed beside the checker and the frame buffers, not in the west strip that the
+  floorplan gives it; the timing closes, but the plan's picture does not hold there.
+- Survivors of the mutants that no top-level run can catch (`runs/mutants.rst`): the overflow
+  logic's two control mutants are caught only by the unit bench, which the mutation run does not
+  use.
 
 ## Documents
 
@@ -57,8 +97,9 @@ clock-tree repair (the `rst_core_n` hold relation) differ from the signed-off da
 - `doc/interface.rst`: ports, registers, resets and what happens where requests meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: what the chip needs to know to place the block.
-- `runs/`: the run table, a record of each run that decided something, and `signoff.csv`, the
-  figures of the recorded sign-off run.
+- `runs/`: the run table, a record of each run that decided something (`runs/release.rst` for the
+  build reported above), the pin order of each stepping, and `signoff.csv`, the figures of the
+  recorded sign-off run.
 
 ## Tools
 
@@ -74,16 +115,22 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run signoff/afb.toml --only lock,design,bench,coverage,mutants`, the four-state
-reset simulation, and the flow through global placement with its checks (`make ci-flow`: the
+reset simulation, the MADI unit bench (`make madi-unit`), and the flow through global placement with its checks (`make ci-flow`: the
 floorplan and scan targets, constraints that match nothing, unconstrained endpoints, illegal macros,
 unconnected supplies, and `signoff run --early` on the placed database). Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, under `build/flow`; `route` ends with the route ECO on extracted parasitics |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run signoff/afb.toml` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); it took 109 minutes with `NUM_CORES=7` |
+| `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B ECO, B's views, B's sign-off run and own checks (`STEPPINGS=a` for A alone, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); the fifth pass, A alone beside other runs, took about three hours |
+| `make b-eco` | the B stepping's ECO on A's routed database, and its changed-cell count against the 3% allowance (fails when over) |
+| `make views VIEW_VARIANT=base` or `b` | the hand-off views of A or B under `build/views/`, read back by `scripts/check_views.sh` |
+| `make ir-half` | the static drop with the chip's TopMetal2 straps twice as far apart |
+| `make area-breakdown`, `worst-paths`, `layout-picture` | the records of a built database: area by cause, the five worst paths, the layout pictures in `runs/` |
+| `make madi-unit` | the MADI unit bench with a forced queue overflow, and its bad expectation |
 | `make rc-fit` | `flow/afb/rc.tcl` from a routed build and its sign-off extraction |
-| `make own-cases` | each of the project's own checks on its bad input, where it must fail |
+| `make own-cases`, `views-cases` | each of the project's own checks on its bad input, where it must fail |
 | `make lane-standalone` | the recovery lane synthesized and timed alone |
 
+Every flow step runs eight threads (`NUM_CORES`, pinned), so that a rebuild repeats exactly.
 `build/` is a scratch folder; nothing in it is committed.
