@@ -108,18 +108,18 @@ rest, 2.9%, to the chip's grid, bumps and package down to the TopMetal1 pins.
 
 With the straps twice as far apart (each rail fed every 300 um, ``make ir-half``) the block drops
 0.086% (1.03 mV) on the same workload and database. Doubling the feed pitch adds only 2% to the
-drop, because most of it is taken in the Metal1 rails and the vias up to TopMetal1 between the
-straps, not along the straps. The chip can therefore coarsen its grid well before the block's share
-changes, but the 75 um grid stays the requirement that the block was signed off against.
+drop, which suggests that most of the drop is taken in the Metal1 rails and the vias up to
+TopMetal1 between the straps rather than along the straps (the split was not measured). The 75 um
+grid stays the requirement that the block's figure rests on.
 
 Steppings
 ---------
 
 The block is delivered in two steppings with one RTL, one outline, one pin order, one clock tree
-and one power grid. A is the base design, signed off with a hold uncertainty of 40 ps and a maximum
+and one power grid. A is the base design, closed for a hold uncertainty of 40 ps and a maximum
 transition of 1.2 ns. B is an ECO on A's routed database for a hold uncertainty of 60 ps and a
-maximum transition of 0.9 ns: it adds, resizes and moves standard cells only, and its netlist is
-proved equivalent to A's. A is the flow variant ``base`` (``build/flow/results/ihp-sg13g2/afb/base``)
+maximum transition of 0.9 ns: it adds, resizes and moves standard cells only, and its sign-off
+proves its netlist equivalent to A's. The README states which of them is signed off. A is the flow variant ``base`` (``build/flow/results/ihp-sg13g2/afb/base``)
 and B the flow variant ``b`` (``build/flow/results/ihp-sg13g2/afb/b``), both built by ``make
 signoff``.
 
