@@ -42,10 +42,6 @@ afb_eco_report "A as routed, B's constraints"
 set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(AFB_B_HOLD_MARGIN)] ? $::env(AFB_B_HOLD_MARGIN) : 0.02}]
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
-# The platform lets repairs swap a cell only for one of the same footprint. A first B ECO on the
-# fifth pass's database left a sg13g2_buf_1 wire buffer driving 567 um at 1.96 ns, which no
-# same-footprint swap could mend, so here any size may be used.
-set ::env(MATCH_CELL_FOOTPRINT) 0
 
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [afb_eco_snapshot]
