@@ -166,12 +166,36 @@ and corner, ``lvs``, ``structure``, ``bench`` and ``coverage``, and failed three
     FAIL  clocks       fail slew/func/typ_1p20V_25C: 175.69 ps (at most 150), u_madi.symbol_q[9]/CLK
 
 The clock slew is A's (its fix is in the route ECO of commit 9cf2dae, which B inherits from A's
-database). The slew and setup misses come from the ECO itself, and the round reports show why they
-stay. The platform sets ``MATCH_CELL_FOOTPRINT``, so ``repair_design`` and ``repair_timing`` may
-only swap a cell for one of the same footprint: a ``sg13g2_buf_1`` that ``repair_design`` inserted
-as a wire buffer (``wire28470``) drives 567 um to ``place22458`` and can't be upsized, and setup
-repair, which runs without buffering, can't recover the hold buffers' delay. The decoupling cells
-fill the free rows where the drop is highest, so new cells are legalized further from where the
-repair put them. The next attempt lets the ECOs resize across footprints (``MATCH_CELL_FOOTPRINT``
-off in ``flow/afb/eco_common.tcl``'s callers) and takes decoupling cells out of the way of new
-cells before legalization. B is not signed off.
+database). The slew and setup misses come from the ECO itself, and its round reports show why they
+stay: the same pins are listed after every round. ``repair_design`` in the ECO warns
+``EST-0027 no estimated parasitics. Using wire load models``: it does not use the extracted SPEF
+that the session has read, so it never sees the load of these long nets (``wire28470``, a
+``sg13g2_buf_1`` 567 um from ``place22458``). Allowing repairs to change a cell's footprint was
+tried first: a rerun of the ECO with ``MATCH_CELL_FOOTPRINT`` off gave the same first round to the
+picosecond, so that setting was reverted. Setup repair runs without buffering and can't take the
+hold buffers' delay back out. The next attempt gives ``repair_design`` parasitics it reads, by
+``estimate_parasitics -global_routing`` inside the incremental global route, or buffers each pin
+that the extracted timing shows over its limit, as the ECO already does for SRAM inputs. The
+decoupling cells fill the free rows where the drop is highest, so new cells are also legalized
+further from where the repair put them. B is not signed off.
+
+Release build
+-------------
+
+``make signoff SIGNOFF_ARGS=--record STEPPINGS=a`` in a clean clone of commit ae6cf38, with the
+route ECO of commit 9cf2dae. Up to the route ECO it repeats the fifth pass. The route ECO gave the two
+slow registers a clock buffer each in its first round and one more in its third, took 52 minutes
+for three rounds, and ended at +0.215 ns of setup and +0.013 ns of hold in the flow's view. Its
+last report still lists seven pins over their slew limit::
+
+    eco round 3:
+    g_lane[0].u_lane.u_ctx_sram.u_macro/A_BM[36]    0.595    1.188   -0.592 (VIOLATED)
+    place24732/A                            1.200    1.448   -0.248 (VIOLATED)
+    _46988_/Y                               1.200    1.441   -0.241 (VIOLATED)
+    place24736/A                            1.200    1.313   -0.113 (VIOLATED)
+    place24731/A                            1.200    1.247   -0.047 (VIOLATED)
+    g_lane[0].u_lane.mem_wmask[36]$_SDFF_PP1_/SCD    1.200    1.214   -0.014 (VIOLATED)
+
+These are the nets that ``repair_design`` does not see for the reason given for B above: the
+2.35 ns net of the fifth pass went, but ``place24732/A`` was at 1.448 ns after every round of
+both builds. The build's sign-off verdict is below if it arrived before this record was written.

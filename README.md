@@ -17,16 +17,19 @@ Neither stepping is signed off yet, and release 1.0 has not been made.
   commit f8b30e2 in a clean clone, passed 27 of the sign-off command's checks and every own check,
   and failed two layout items: one net of lane 0's bit mask at 2.35 ns after the route ECO's second
   round, and two registers' clock pins at 175 and 158 ps at the typical corner (`runs/release.rst`).
-  Both are fixed in the route ECO of commit 9cf2dae (a third round, and a clock buffer beside a
-  register whose clock pin is slow). The release build of commit ae6cf38 with that fix (`make
-  signoff SIGNOFF_ARGS=--record STEPPINGS=a` in a clean clone) was still in its route ECO when this
-  state was written, so its verdict is not recorded, and `runs/signoff.csv` still holds the fourth
-  run's figures.
+  Commit 9cf2dae fixes the clock pins (a clock buffer beside each slow register) and adds a third
+  route ECO round. The release build of commit ae6cf38 with it (`make signoff
+  SIGNOFF_ARGS=--record STEPPINGS=a` in a clean clone) repeated the fifth pass up to the route
+  ECO, and its route ECO ended with the 2.35 ns net gone but five nets (seven pins) still over their slew limit
+  (worst 1.448 ns, and 1.188 ns on the lane 0 context SRAM's `A_BM[36]`): `repair_design` in the
+  ECO runs on wire-load models and does not see their extracted load. Its sign-off run had not
+  finished when this state was written, and `runs/signoff.csv` still holds the fourth run's
+  figures.
 - B (hold uncertainty 60 ps, maximum transition 0.9 ns). The ECO (`make b-eco`) on the fifth pass's
   A database changed 204 cells, 0.40% of the 50,467 standard cells against the 3% allowance. Its
   sign-off run passed `frozen`, `equiv` and hold at 60 ps, and failed slew (1.96 ns on one wire
-  buffer's net), setup (-0.179 ns on 4 endpoints) and A's clock slew. The cause and the next step
-  are in `runs/release.rst`.
+  buffer's net), setup (-0.179 ns on 4 endpoints) and A's clock slew. The cause, the same blind
+  spot of `repair_design`, and the next step are in `runs/release.rst`.
 
 ## Targets and results
 
@@ -76,8 +79,8 @@ Closed:
   each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
 
 Open:
-- A's sign-off from one clean build: the release build of commit ae6cf38 carries the fixes of
-  both items that the fifth pass failed, but its verdict is not recorded yet.
+- A's sign-off from one clean build. The route ECO must repair slew on the extracted load
+  (`runs/release.rst`, Release build); then one clean `make signoff` of that commit.
 - B's slew and setup after the ECO, and its sign-off and release; the next attempt is described in
   `runs/release.rst`.
 - Release 1.0: both steppings from one `make signoff`, with `signoff run --release` on both.
