@@ -198,4 +198,10 @@ last report still lists seven pins over their slew limit::
 
 These are the nets that ``repair_design`` does not see for the reason given for B above: the
 2.35 ns net of the fifth pass went, but ``place24732/A`` was at 1.448 ns after every round of
-both builds. The build's sign-off verdict is below if it arrived before this record was written.
+both builds. A session on the fifth pass's database showed it directly. With the extracted SPEF
+read, ``repair_design`` reported 9 slew violations repaired (one cell resized) and left
+``place24732/A`` at 1.448 ns; with placement estimates and the fitted wire RC the same pin reads
+0.432 ns, so the repair has no view in which that pin fails. Why the extracted net is three times
+slower than its estimate (a detour or the layer it took) was not analysed. The next route ECO
+buffers each pin that the extracted timing shows over its limit itself, as it already does for the
+SRAM inputs, instead of relying on ``repair_design``. The build's sign-off verdict is below if it arrived before this record was written.
