@@ -73,18 +73,21 @@ power-sources:
 # The release build: A from a clean build to GDS, then A's sign-off run (at the release bars) beside
 # A's views and own checks and the B ECO on A's routed database, then B's views, sign-off run and
 # own checks. Every check runs even when an earlier one fails, and the target fails if any of them
-# did. SIGNOFF_ARGS=--record renews runs/signoff.csv (the two runs end far apart, so their records
-# never write the file together).
+# did. The sign-off runs are release runs, which compare their figures with runs/signoff.csv; the
+# command writes that record only in a run that is not a release, so SIGNOFF_ARGS=--record makes
+# the same build a recording one instead (the two runs end far apart, so their records never
+# write the file together).
 SIGNOFF_LOGS := $(AFB_HOME)/build/checks
 CHECKS_B := $(AFB_HOME)/build/checks/b
 # STEPPINGS=a builds and signs off A alone
 STEPPINGS ?= a b
+SIGNOFF_ARGS ?= --release
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory gds
 	mkdir -p $(SIGNOFF_LOGS)
 	failed=0; \
-	signoff run signoff/afb.toml --release $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb.log 2>&1 & a=$$!; \
+	signoff run signoff/afb.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory views VIEW_VARIANT=base || failed=1; \
 	scripts/four_state.sh || failed=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb || failed=1; \
@@ -97,7 +100,7 @@ signoff:
 	wait $$a || failed=1; \
 	tail -3 $(SIGNOFF_LOGS)/signoff_afb.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_afb.log || failed=1; \
 	if [ -n "$(filter b,$(STEPPINGS))" ]; then \
-	  signoff run signoff/afb_b.toml --release $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb_b.log 2>&1 & b=$$!; \
+	  signoff run signoff/afb_b.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb_b.log 2>&1 & b=$$!; \
 	  AFB_CHECK_DIR=$(CHECKS_B)/scan_shift scripts/scan_shift.sh $(B_RESULTS)/6_final.odb || failed=1; \
 	  AFB_CHECK_DIR=$(CHECKS_B)/layout_figures AFB_STEPPING=b scripts/layout_figures.sh $(B_RESULTS)/6_final.odb \
 	    $(B_RESULTS)/5_2_eco_slow.spef $(B_RESULTS)/5_2_eco_fast.spef || failed=1; \
