@@ -22,9 +22,10 @@ Neither stepping is signed off yet, and release 1.0 has not been made.
   SIGNOFF_ARGS=--record STEPPINGS=a` in a clean clone) repeated the fifth pass up to the route
   ECO, and its route ECO ended with the 2.35 ns net gone but five nets (seven pins) still over their slew limit
   (worst 1.448 ns, and 1.188 ns on the lane 0 context SRAM's `A_BM[36]`): `repair_design` in the
-  ECO runs on wire-load models and does not see their extracted load. Its sign-off run had not
-  finished when this state was written, and `runs/signoff.csv` still holds the fourth run's
-  figures.
+  ECO runs on wire-load models and does not see their extracted load. The build's own sign-off
+  run never started, because the command refuses `--release` together with `--record`; the
+  Makefile now makes one or the other. A recording run on that build's database followed
+  (`runs/release.rst`, Release build).
 - B (hold uncertainty 60 ps, maximum transition 0.9 ns). The ECO (`make b-eco`) on the fifth pass's
   A database changed 204 cells, 0.40% of the 50,467 standard cells against the 3% allowance. Its
   sign-off run passed `frozen`, `equiv` and hold at 60 ps, and failed slew (1.96 ns on one wire
@@ -125,7 +126,7 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, under `build/flow`; `route` ends with the route ECO on extracted parasitics |
-| `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B ECO, B's views, B's sign-off run and own checks (`STEPPINGS=a` for A alone, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); the fifth pass, A alone beside other runs, took about three hours |
+| `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B ECO, B's views, B's sign-off run and own checks (`STEPPINGS=a` for A alone; `SIGNOFF_ARGS=--record` makes the sign-off runs recording runs that renew `runs/signoff.csv`, since the command records only outside a release run); the fifth pass, A alone beside other runs, took about three hours |
 | `make b-eco` | the B stepping's ECO on A's routed database, and its changed-cell count against the 3% allowance (fails when over) |
 | `make views VIEW_VARIANT=base` or `b` | the hand-off views of A or B under `build/views/`, read back by `scripts/check_views.sh` |
 | `make ir-half` | the static drop with the chip's TopMetal2 straps twice as far apart |
