@@ -224,13 +224,13 @@ sign-off constraints.
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below were measured by ``make views`` on the database of the fourth run of the A
-stepping (Timing closure after the first pass, Fourth run), with parasitics that ``make views``
+The figures below were measured by ``make views`` in the release build of commit ae6cf38
+(``runs/release.rst``, Release build) on its A database, with parasitics that ``make views``
 extracted from it. They are the clock arrival at the clock pins, from the clock port, with the 5%
-on-chip variation derate, so the earliest figure is an early arrival and the latest a late one. The mean is that of the
-registers' midpoints between early and late, from which the port budgets count. The SRAM clocks are
-taken early on purpose after the clock tree is built. Both modes give the same figures. The A and B
-steppings share their clock tree, and B's own figures come from its views.
+on-chip variation derate, so the earliest figure is an early arrival and the latest a late one. The
+mean is that of the registers' midpoints between early and late, from which the port budgets count.
+The SRAM clocks are taken early on purpose after the clock tree is built. Both modes give the same
+figures. The A and B steppings share their clock tree, and B's own figures come from its views.
 
 .. list-table::
    :header-rows: 1
@@ -242,37 +242,38 @@ steppings share their clock tree, and B's own figures come from its views.
      - SRAM clock pins, earliest to latest (ns)
    * - ``core_clk``
      - slow
-     - 1.885
-     - 1.430 to 2.648
-     - 0.809 to 1.122
+     - 1.989
+     - 1.453 to 3.218
+     - 0.733 to 1.225
    * - ``core_clk``
      - typical
-     - 1.208
-     - 0.916 to 1.776
-     - 0.520 to 0.753
+     - 1.277
+     - 0.930 to 2.245
+     - 0.469 to 0.811
    * - ``core_clk``
      - fast
-     - 0.824
-     - 0.621 to 1.256
-     - 0.353 to 0.541
+     - 0.873
+     - 0.630 to 1.650
+     - 0.319 to 0.570
    * - ``fabric_clk``
      - slow
-     - 1.128
-     - 1.012 to 1.302
+     - 1.157
+     - 1.036 to 1.259
      -
    * - ``fabric_clk``
      - typical
-     - 0.720
-     - 0.646 to 0.821
+     - 0.743
+     - 0.665 to 0.816
      -
    * - ``fabric_clk``
      - fast
-     - 0.488
-     - 0.434 to 0.556
+     - 0.509
+     - 0.453 to 0.560
      -
 
-The Liberty views of that database give these clock tree paths and worst clock-to-output delays (at
-15 fF, over every output of the clock's domain). Their figures hold no derate.
+The Liberty views of the fourth run's database gave these clock tree paths and worst
+clock-to-output delays (at 15 fF, over every output of the clock's domain), without derate; the
+release build's views are not yet read for them.
 
 .. list-table::
    :header-rows: 1
