@@ -204,4 +204,17 @@ read, ``repair_design`` reported 9 slew violations repaired (one cell resized) a
 0.432 ns, so the repair has no view in which that pin fails. Why the extracted net is three times
 slower than its estimate (a detour or the layer it took) was not analysed. The next route ECO
 buffers each pin that the extracted timing shows over its limit itself, as it already does for the
-SRAM inputs, instead of relying on ``repair_design``. The build's sign-off verdict is below if it arrived before this record was written.
+SRAM inputs, instead of relying on ``repair_design``.
+
+The build's own checks passed: A's views built and read back with the committed pin order, the
+four-state reset run, scan shift through all 8 chains (8,220 flops, 0 wrong bits), the layout
+figures (hold buffers 2.01% of cell area, ``core_clk`` flip-flop skew 1.55 ns at the slow corner)
+and TopMetal2. Its sign-off step did not run::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff`` had passed ``--release`` and ``--record`` together, which the command refuses.
+The Makefile now runs release runs by default and recording runs with ``SIGNOFF_ARGS=--record``.
+A recording run, ``signoff run signoff/afb.toml --record`` from a clean clone of commit e9506a8
+(the same configuration and bench, with the pending list of this record) on the release build's
+database, followed. The build's sign-off verdict is below if it arrived before this record was written.
