@@ -46,6 +46,8 @@ set ::env(CAP_MARGIN) 10
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [afb_eco_snapshot]
   global_route -start_incremental -allow_congestion
+  # 10% under B's 0.9 ns limit
+  afb_eco_slew_nets 0.81
   repair_design_helper
   repair_timing_helper -hold
   if {[sta::worst_slack -max] < 0} {

@@ -187,3 +187,32 @@ proc afb_eco_clock_sinks {limit} {
   }
   puts "eco: $added register clock pins over $limit ns given a clock buffer"
 }
+
+# repair_design in the ECO reads wire-load models (EST-0027), not the extracted SPEF, so it has no
+# view in which some long nets fail: the fifth pass's place24732/A read 1.448 ns extracted and
+# 0.432 ns estimated. A net whose extracted slew at a load is over AFB_NET_SLEW gets a buffer
+# beside its driver that takes all its loads.
+proc afb_eco_slew_nets {limit} {
+  set added 0
+  foreach net [[afb_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set driver NULL
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set pin [get_pins $name]
+      lappend loads $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$driver eq "NULL" || $worst <= $limit || ![llength $loads] || [llength [$net getBTerms]]} continue
+    if {[[[$driver getInst] getMaster] isBlock]} continue
+    lassign [[$driver getInst] getLocation] x y
+    incr added
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [afb_um $x] [afb_um $y]] \
+      -buffer_name afb_slew_buf_$added -net_name afb_slew_net_$added
+  }
+  puts "eco: $added nets over $limit ns at a load given a buffer beside their driver"
+}

@@ -15,6 +15,7 @@ set ::afb_eco_rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 set ::afb_sram_pin_slew [expr {[info exists ::env(AFB_SRAM_PIN_SLEW)] ? $::env(AFB_SRAM_PIN_SLEW) : 0.5}]
 set ::afb_clock_sink_slew [expr {[info exists ::env(AFB_CLOCK_SINK_SLEW)] ? $::env(AFB_CLOCK_SINK_SLEW) : 0.17}]
+set ::afb_net_slew [expr {[info exists ::env(AFB_NET_SLEW)] ? $::env(AFB_NET_SLEW) : 1.08}]
 
 # the same routing limits as the route stage
 source $::env(AFB_HOME)/flow/afb/fastroute.tcl
@@ -34,6 +35,7 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   set before [afb_eco_snapshot]
   global_route -start_incremental -allow_congestion
   afb_eco_clock_sinks $::afb_clock_sink_slew
+  afb_eco_slew_nets $::afb_net_slew
   # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
   # flow/afb/cts.tcl).
   # Slew and capacitance get a margin here: sign-off reads its own Liberty copy, and the third
