@@ -202,9 +202,13 @@ both builds. A session on the fifth pass's database showed it directly. With the
 read, ``repair_design`` reported 9 slew violations repaired (one cell resized) and left
 ``place24732/A`` at 1.448 ns; with placement estimates and the fitted wire RC the same pin reads
 0.432 ns, so the repair has no view in which that pin fails. Why the extracted net is three times
-slower than its estimate (a detour or the layer it took) was not analysed. The next route ECO
-buffers each pin that the extracted timing shows over its limit itself, as it already does for the
-SRAM inputs, instead of relying on ``repair_design``.
+slower than its estimate (a detour or the layer it took) was not analysed. Commit b1679b5 therefore
+has the route ECO give each net whose extracted slew at a load is over 1.08 ns (the limit less
+10%) a ``sg13g2_buf_8`` beside its driver that takes all its loads. One ECO round with that step on
+the fifth pass's final database (flow variant ``a4``, 28 minutes) buffered 9 nets, and its extracted
+report listed no pin over its slew, capacitance or fanout limit, with setup at +0.216 ns and hold at
++0.013 ns in the flow's view. It has not yet been run in a clean build, nor in the B ECO, which
+takes it with a limit of 0.81 ns.
 
 The build's own checks passed: A's views built and read back with the committed pin order, the
 four-state reset run, scan shift through all 8 chains (8,220 flops, 0 wrong bits), the layout

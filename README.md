@@ -80,8 +80,9 @@ Closed:
   each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
 
 Open:
-- A's sign-off from one clean build. The route ECO must repair slew on the extracted load
-  (`runs/release.rst`, Release build); then one clean `make signoff` of that commit.
+- A's sign-off from one clean build. Commit b1679b5 makes the route ECO buffer each net whose
+  extracted slew is over its limit; one ECO round with it on the fifth pass's database left no pin
+  over its limit in the extracted report. One clean `make signoff` of that commit is the next step.
 - B's slew and setup after the ECO, and its sign-off and release; the next attempt is described in
   `runs/release.rst`.
 - Release 1.0: both steppings from one `make signoff`, with `signoff run --release` on both.
