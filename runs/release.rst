@@ -222,3 +222,44 @@ The Makefile now runs release runs by default and recording runs with ``SIGNOFF_
 A recording run, ``signoff run signoff/afb.toml --record`` from a clean clone of commit e9506a8
 (the same configuration and bench, with the pending list of this record) on the release build's
 database, followed. The build's sign-off verdict is below if it arrived before this record was written.
+
+The recording run (``signoff run signoff/afb.toml --record``, 34 minutes)::
+
+    PASS  clocks       16 of 16 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          12 of 12 items passed
+          fail slew/func/slow_1p08V_125C: 8 pins over; worst g_lane[0].u_lane.u_ctx_sram.u_macro/A_BM[36] 1.182 ns (at most 0.5952), place24732/A 1.447 ns (at most 1.2) [open: ...]
+    SIGNOFF OPEN afb (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth pass
+     - release build
+   * - setup, slow corner, ``func`` (ns)
+     - +0.322
+     - +0.322
+   * - hold, fast corner (ns)
+     - +0.039
+     - +0.035
+   * - pins over their slew limit, slow corner
+     - 19 (worst 2.352 ns)
+     - 8 (worst 1.447 ns, and 1.182 ns on an SRAM pin)
+   * - register clock pins over 150 ps at typical
+     - 2
+     - 0
+   * - cell area (um2)
+     - 968,627
+     - 968,734
+   * - power on the workload (mW)
+     - 58.29
+     - 58.31
+   * - IR drop
+     - 0.085%
+     - 0.085%
+
+``runs/signoff.csv`` holds the recording run's figures. The clock fix closed its item, the third
+round removed the 2.35 ns net, and the slew that is left is the ``repair_design`` blind spot
+described above, which commit b1679b5 addresses.

@@ -121,3 +121,11 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 968,627
+   * - release, release build of ae6cf38
+     - GDS, recording sign-off run (SIGNOFF OPEN, electrical)
+     - +0.322
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 968,734

@@ -13,38 +13,33 @@ about 32,000 logic cells and nine kit SRAMs.
 
 Neither stepping is signed off yet, and release 1.0 has not been made.
 
-- A (hold uncertainty 40 ps, maximum transition 1.2 ns). The fifth pass, one `make signoff` of
-  commit f8b30e2 in a clean clone, passed 27 of the sign-off command's checks and every own check,
-  and failed two layout items: one net of lane 0's bit mask at 2.35 ns after the route ECO's second
-  round, and two registers' clock pins at 175 and 158 ps at the typical corner (`runs/release.rst`).
-  Commit 9cf2dae fixes the clock pins (a clock buffer beside each slow register) and adds a third
-  route ECO round. The release build of commit ae6cf38 with it (`make signoff
-  SIGNOFF_ARGS=--record STEPPINGS=a` in a clean clone) repeated the fifth pass up to the route
-  ECO, and its route ECO ended with the 2.35 ns net gone but five nets (seven pins) still over their slew limit
-  (worst 1.448 ns, and 1.188 ns on the lane 0 context SRAM's `A_BM[36]`): `repair_design` in the
-  ECO runs on wire-load models and does not see their extracted load. The build's own sign-off
-  run never started, because the command refuses `--release` together with `--record`; the
-  Makefile now makes one or the other. A recording run on that build's database followed
-  (`runs/release.rst`, Release build).
+- A (hold uncertainty 40 ps, maximum transition 1.2 ns). The release build of commit ae6cf38, one
+  `make signoff STEPPINGS=a` in a clean clone, built A to GDS and passed its own checks. Its sign-off
+  step was refused (`--release` with `--record`), so `signoff run signoff/afb.toml --record` was run
+  on its database from a clean clone of commit 75c22fb, which differs from ae6cf38 only in the
+  records, the Makefile's sign-off step and scripts that the A build does not run:
+  **SIGNOFF OPEN afb: 28 passed; open: electrical**. Eight pins remain over their slew limit at
+  the slow corner, worst 1.182 ns against 0.595 ns on the lane 0 context SRAM's `A_BM[36]`
+  (`signoff/pending`, `runs/release.rst`). `runs/signoff.csv` holds that run's figures.
 - B (hold uncertainty 60 ps, maximum transition 0.9 ns). The ECO (`make b-eco`) on the fifth pass's
   A database changed 204 cells, 0.40% of the 50,467 standard cells against the 3% allowance. Its
   sign-off run passed `frozen`, `equiv` and hold at 60 ps, and failed slew (1.96 ns on one wire
-  buffer's net), setup (-0.179 ns on 4 endpoints) and A's clock slew. The cause, the same blind
-  spot of `repair_design`, and the next step are in `runs/release.rst`.
+  buffer's net), setup (-0.179 ns on 4 endpoints) and A's clock slew of that pass. The cause, the
+  same blind spot of `repair_design`, and the next step are in `runs/release.rst`.
 
 ## Targets and results
 
-A's figures are from the fifth pass's `signoff run signoff/afb.toml`, B's from `signoff run
-signoff/afb_b.toml --release` on the B ECO of that database (`runs/release.rst`). Slack is at the
-slow corner for setup and the fast corner for hold.
+A's figures are from the recording run on the release build's database, B's from `signoff run
+signoff/afb_b.toml --release` on the B ECO of the fifth pass's database (`runs/release.rst`). Slack
+is at the slow corner for setup and the fast corner for hold.
 
 | target | A: limit | A: measured | B: limit | B: measured |
 |---|---|---|---|---|
 | setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.322 ns | the same | -0.179 ns (4 endpoints) |
 | shift mode | 40 ns | +5.23 ns | the same | passed |
-| hold | uncertainty 0.04 ns | +0.039 ns | uncertainty 0.06 ns | passed in every mode and corner |
-| max transition | 1.2 ns | 2.35 ns on one net (19 pins) | 0.9 ns | 1.96 ns on one net (21 pins) |
-| clock pin slew at typical | 150 ps | 175 ps on 2 pins | 150 ps | 176 ps on 2 pins (A's) |
+| hold | uncertainty 0.04 ns | +0.035 ns | uncertainty 0.06 ns | passed in every mode and corner |
+| max transition | 1.2 ns and each SRAM pin's own | open: 8 pins, worst 1.182 ns on an SRAM pin limited to 0.595 ns | 0.9 ns | 1.96 ns on one net (21 pins) |
+| clock pin slew at typical | 150 ps | passed | 150 ps | 176 ps on 2 pins (the fifth pass's A) |
 | hold buffers | under 8% of cell area | 1,195 cells, 2.01% | under 8% | 1,211 cells, 2.04% |
 | changed cells | | | at most 3% of 50,467 | 204 (0.40%) |
 | frozen tree, pins, outline, logic; macros and grid | | | unchanged from A | passed (`frozen`, `scripts/compare_frozen.tcl`) |
@@ -54,11 +49,11 @@ slow corner for setup and the fast corner for hold.
 | outline | die 2,295,272 um2 | 2,295,271 um2, core 2,216.16 x 1,001.70 um | the same | the same |
 | size | about 32,000 cells, nine SRAMs | 32,764 logic cells, 8,220 flops, nine SRAMs | | |
 | layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | passed |
-| static IR drop | 3% per rail | 0.085% (1.02 mV) | the same | not read |
+| static IR drop | 3% per rail | 0.085% (1.02 mV) | the same | passed |
 | power, workload | | 58.3 mW (clock 20.8 mW) | | |
 | decoupling | sized from the charge per clock edge | 400 pF, 13,407 cells | | unchanged |
-| DRC and LVS | clean | 0 markers, LVS passed | clean | LVS passed, DRC not read |
-| bench | 90% lines and branches, mutants 26 of 30 | 97.5%, 95.9%, 27 of 30 (18 of 20 in control) | the same | 97.5%, passed |
+| DRC and LVS | clean | 0 markers, LVS passed | clean | 0 markers, LVS passed |
+| bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.5%, 96.1%, 28 of 30 (18 of 20 in control) | the same | passed |
 | scan shift, four-state reset | every chain, every flop | 8 chains, 8,220 flops, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits |
 
 ## What is closed and what is open
@@ -82,7 +77,8 @@ Closed:
 Open:
 - A's sign-off from one clean build. Commit b1679b5 makes the route ECO buffer each net whose
   extracted slew is over its limit; one ECO round with it on the fifth pass's database left no pin
-  over its limit in the extracted report. One clean `make signoff` of that commit is the next step.
+  over its limit in the extracted report. One clean `make signoff SIGNOFF_ARGS=--record` of that
+  commit, then `make signoff` (release runs), is the next step.
 - B's slew and setup after the ECO, and its sign-off and release; the next attempt is described in
   `runs/release.rst`.
 - Release 1.0: both steppings from one `make signoff`, with `signoff run --release` on both.
