@@ -728,6 +728,12 @@ lane, and the C-bit queue's head entry is a register, which takes the eight-way 
 the worst setup path. From here on an RTL change needs a reason from a report, a review or a failing
 test.
 
+Two changes followed with a review as their reason (``doc/design_review.rst``, P2 to P4): the MADI
+frame completion through a readable mask with the overflow outcome (commit c05389c), and the decoded
+entry index that took the decoder out of the mask update (commit 9c136a7). Synthesis then gives
+32,764 logic cells, of which 8,220 are flip-flops, and 619,755 um2 of standard cells; the outline
+stays as below.
+
 Synthesis of the frozen RTL (flat, ``LANES`` = 5) gives 33,002 logic cells (buffers and ties aside),
 of which 8,031 are flip-flops and 208 clock gates, and 41,231 cells in all with the 8,218 buffers
 that ABC leaves, two ties and the nine SRAMs. Without those buffers the standard cells take
