@@ -15,7 +15,7 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early clean-flow \
-  signoff power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
+  signoff signoff-b power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
 
 ci:
 	scripts/ci.sh
@@ -71,8 +71,8 @@ power-sources:
 	cd $(BUILD) && AFB_ODB=$(RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit $(AFB_HOME)/flow/afb/power_sources.tcl
 
 # The release build: A from a clean build to GDS, then A's sign-off run (at the release bars) beside
-# A's views and own checks and the B ECO on A's routed database, then B's views, sign-off run and
-# own checks. Every check runs even when an earlier one fails, and the target fails if any of them
+# A's views and own checks and the B half (signoff-b): the B ECO on A's routed database, B's views,
+# B's sign-off run and own checks. Every check runs even when an earlier one fails, and the target fails if any of them
 # did. The sign-off runs are release runs, which compare their figures with runs/signoff.csv; the
 # command writes that record only in a run that is not a release, so SIGNOFF_ARGS=--record makes
 # the same build a recording one instead (the two runs end far apart, so their records never
@@ -94,22 +94,28 @@ signoff:
 	scripts/layout_figures.sh $(RESULTS)/6_final.odb $(RESULTS)/5_2_eco_slow.spef $(RESULTS)/5_2_eco_fast.spef || failed=1; \
 	$(PYTHON_EXE) scripts/topmetal2.py $(RESULTS)/6_final.gds || failed=1; \
 	if [ -n "$(filter b,$(STEPPINGS))" ]; then \
-	  $(MAKE) --no-print-directory b-eco || failed=1; \
-	  $(MAKE) --no-print-directory views VIEW_VARIANT=b || failed=1; \
+	  $(MAKE) --no-print-directory signoff-b || failed=1; \
 	fi; \
 	wait $$a || failed=1; \
 	tail -3 $(SIGNOFF_LOGS)/signoff_afb.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_afb.log || failed=1; \
-	if [ -n "$(filter b,$(STEPPINGS))" ]; then \
-	  signoff run signoff/afb_b.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb_b.log 2>&1 & b=$$!; \
-	  AFB_CHECK_DIR=$(CHECKS_B)/scan_shift scripts/scan_shift.sh $(B_RESULTS)/6_final.odb || failed=1; \
-	  AFB_CHECK_DIR=$(CHECKS_B)/layout_figures AFB_STEPPING=b scripts/layout_figures.sh $(B_RESULTS)/6_final.odb \
-	    $(B_RESULTS)/5_2_eco_slow.spef $(B_RESULTS)/5_2_eco_fast.spef || failed=1; \
-	  $(PYTHON_EXE) scripts/topmetal2.py $(B_RESULTS)/6_final.gds || failed=1; \
-	  AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb \
-	    openroad -no_init -no_splash -exit scripts/compare_frozen.tcl || failed=1; \
-	  wait $$b || failed=1; \
-	  tail -3 $(SIGNOFF_LOGS)/signoff_afb_b.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_afb_b.log || failed=1; \
-	fi; \
+	exit $$failed
+
+# the B half of the release build, on A's routed database as it stands: the B ECO and its change
+# count, B's views, then B's sign-off run beside B's own checks and the frozen compare
+signoff-b:
+	mkdir -p $(SIGNOFF_LOGS)
+	failed=0; \
+	$(MAKE) --no-print-directory b-eco || failed=1; \
+	$(MAKE) --no-print-directory views VIEW_VARIANT=b || failed=1; \
+	signoff run signoff/afb_b.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb_b.log 2>&1 & b=$$!; \
+	AFB_CHECK_DIR=$(CHECKS_B)/scan_shift scripts/scan_shift.sh $(B_RESULTS)/6_final.odb || failed=1; \
+	AFB_CHECK_DIR=$(CHECKS_B)/layout_figures AFB_STEPPING=b scripts/layout_figures.sh $(B_RESULTS)/6_final.odb \
+	  $(B_RESULTS)/5_2_eco_slow.spef $(B_RESULTS)/5_2_eco_fast.spef || failed=1; \
+	$(PYTHON_EXE) scripts/topmetal2.py $(B_RESULTS)/6_final.gds || failed=1; \
+	AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb \
+	  openroad -no_init -no_splash -exit scripts/compare_frozen.tcl || failed=1; \
+	wait $$b || failed=1; \
+	tail -3 $(SIGNOFF_LOGS)/signoff_afb_b.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_afb_b.log || failed=1; \
 	exit $$failed
 
 # B stepping: the hold and transition ECO on A's routed database, as the flow variant b, then

@@ -7,8 +7,12 @@ proc cells_of {file} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $file
   set cells [dict create]
+  set ::decaps($file) [dict create]
   foreach inst [[[$db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
+    if {[string match {sg13g2_decap_*} [$master getName]]} {
+      dict set ::decaps($file) [$inst getName] [$inst getLocation]
+    }
     if {[$master isBlock] || [$master isFiller] || [string match {sg13g2_fill_*} [$master getName]]
         || [string match {sg13g2_decap_*} [$master getName]]} continue
     dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -52,6 +56,14 @@ foreach kind {added removed resized moved} {
 }
 lappend lines [format "total    %6d  %.2f%% of the base, allowance %s%% (%d cells)" $total $share \
   $::env(AFB_ALLOWANCE_PCT) [expr {int($base * $::env(AFB_ALLOWANCE_PCT) / 100.0)}]]
+set decaps_moved 0
+dict for {name location} $::decaps($::env(AFB_ECO)) {
+  if {[dict exists $::decaps($::env(AFB_START)) $name] && [dict get $::decaps($::env(AFB_START)) $name] ne $location} {
+    incr decaps_moved
+  }
+}
+lappend lines [format "decoupling cells: %d at the start, %d after the ECO, %d of them moved (outside the count)" \
+  [dict size $::decaps($::env(AFB_START))] [dict size $::decaps($::env(AFB_ECO))] $decaps_moved]
 set masters [dict create]
 foreach name $added {
   dict incr masters [lindex [dict get $eco $name] 0]

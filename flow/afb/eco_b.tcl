@@ -10,14 +10,18 @@ source $::env(AFB_HOME)/flow/afb/setup.tcl
 source $::env(AFB_HOME)/flow/afb/fastroute.tcl
 
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# nets that the repairs make or change get placement estimates, the others keep the SPEF
+set ::afb_eco_estimate 1
 source $::env(AFB_HOME)/flow/afb/eco_common.tcl
 
 set rounds [expr {[info exists ::env(AFB_B_ECO_ROUNDS)] ? $::env(AFB_B_ECO_ROUNDS) : 3}]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
 
-# A's filler goes, so that new cells find room; the fill step puts it back
-remove_fillers
+# A's filler goes, so that new cells find room; the fill step puts it back. remove_fillers would
+# take the decoupling cells too (sg13g2_decap_* are CORE SPACER in the kit's LEF): the B trial on
+# the fifth pass's database lost all 13,407 of them that way.
+afb_eco_remove_fill
 write_db $::env(RESULTS_DIR)/5_2_start.odb
 
 set ::clock_tree_built 1
@@ -46,14 +50,18 @@ set ::env(CAP_MARGIN) 10
 for {set round 1} {$round <= $rounds} {incr round} {
   set before [afb_eco_snapshot]
   global_route -start_incremental -allow_congestion
-  # 10% under B's 0.9 ns limit
-  afb_eco_slew_nets 0.81
+  # SRAM input pins over 0.5 ns (their tables end at 0.595 ns) get a buffer beside them, first,
+  # while their nets still have the extracted parasitics
+  afb_eco_sram_pins 0.5
   repair_design_helper
+  # what repair_design leaves over 10% under B's 0.9 ns limit, on the extracted wires
+  afb_eco_slew_nets 0.81
   repair_timing_helper -hold
   if {[sta::worst_slack -max] < 0} {
     repair_timing_helper -setup -skip_buffering
   }
-  afb_eco_legalize $before
+  set left [afb_eco_place_new $before 150]
+  afb_eco_legalize $before {} $left
   set touched [afb_eco_touched $before]
   puts "eco b round $round: [llength $touched] nets to route again"
   if {![llength $touched]} {

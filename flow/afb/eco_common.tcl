@@ -9,6 +9,13 @@ proc afb_eco_extract {odb} {
   set ::env(AFB_EXTRACT_SPEF) $::afb_eco_spef
   exec openroad -no_init -no_splash -exit $::env(AFB_HOME)/flow/afb/extract.tcl \
     > $::env(LOG_DIR)/5_2_eco_extract.log 2>@1
+  # With ::afb_eco_estimate set, every net first gets a placement estimate, which the SPEF then
+  # replaces: a net that a repair makes or changes later is estimated again from its placement
+  # instead of falling back to wire-load models (EST-0027), which see no wire at all. The B trial
+  # on the fifth pass's database put a sg13g2_buf_1 on a 567 um wire that way (1.94 ns of slew).
+  if {[info exists ::afb_eco_estimate] && $::afb_eco_estimate} {
+    estimate_parasitics -placement
+  }
   set handle [open $::afb_eco_spef]
   set spef [read $handle]
   close $handle
@@ -129,11 +136,28 @@ proc afb_eco_sram_pins {limit} {
   puts "eco: $added SRAM input pins over $limit ns given a buffer"
 }
 
-proc afb_eco_legalize {before} {
+# Cells whose master matches a pattern in movable stay free to move as well. With only (a list of
+# instance names) given, every other cell is locked.
+proc afb_eco_legalize {before {movable {}} {only -}} {
   lassign $before insts nets
   set locked {}
-  foreach inst [[afb_block] getInsts] {
+  if {$only ne "-"} {
+    set free [dict create]
+    foreach name $only { dict set free $name 1 }
+    foreach inst [[afb_block] getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst [expr {$only eq "-" ? [[afb_block] getInsts] : {}}] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set master [[$inst getMaster] getName]
+    set free 0
+    foreach pattern $movable {
+      if {[string match $pattern $master]} { set free 1 }
+    }
+    if {$free} continue
     set name [$inst getName]
     if {![dict exists $insts $name]} continue
     if {[dict get $insts $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
@@ -191,13 +215,15 @@ proc afb_eco_clock_sinks {limit} {
 # repair_design in the ECO reads wire-load models (EST-0027), not the extracted SPEF, so it has no
 # view in which some long nets fail: the fifth pass's place24732/A read 1.448 ns extracted and
 # 0.432 ns estimated. A net whose extracted slew at a load is over AFB_NET_SLEW gets a buffer
-# beside its driver that takes all its loads.
+# beside its driver that takes all its loads, or one for each 6 of them.
 proc afb_eco_slew_nets {limit} {
   set added 0
+  set nets 0
   foreach net [[afb_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
     set driver NULL
     set loads {}
+    set located {}
     set worst 0.0
     foreach iterm [$net getITerms] {
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -205,14 +231,285 @@ proc afb_eco_slew_nets {limit} {
       if {[$iterm getIoType] ne "INPUT"} continue
       set pin [get_pins $name]
       lappend loads $pin
+      lappend located [list {*}[[$iterm getInst] getLocation] $pin]
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     if {$driver eq "NULL" || $worst <= $limit || ![llength $loads] || [llength [$net getBTerms]]} continue
     if {[[[$driver getInst] getMaster] isBlock]} continue
     lassign [[$driver getInst] getLocation] x y
-    incr added
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [afb_um $x] [afb_um $y]] \
-      -buffer_name afb_slew_buf_$added -net_name afb_slew_net_$added
+    incr nets
+    # The kit's fanout limit is 8, and antenna repair may add diodes to the new net later (the B
+    # ECO's first round ended with 11 on one buffer): more than 6 loads are split by position
+    # among several buffers.
+    set placed [lsort -integer -index 0 $located]
+    for {set first 0} {$first < [llength $placed]} {incr first 6} {
+      set group {}
+      foreach item [lrange $placed $first [expr {$first + 5}]] { lappend group [lindex $item 2] }
+      incr added
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -location [list [afb_um $x] [afb_um $y]] \
+        -buffer_name afb_slew_buf_$added -net_name afb_slew_net_$added
+    }
   }
-  puts "eco: $added nets over $limit ns at a load given a buffer beside their driver"
+  puts "eco: $nets nets over $limit ns at a load given $added buffers beside their driver"
 }
+
+# filler cells (sg13g2_fill_*) alone; the decoupling cells stay
+proc afb_eco_remove_fill {} {
+  set removed 0
+  foreach inst [[afb_block] getInsts] {
+    if {[string match {sg13g2_fill_*} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "eco: $removed filler cells removed, decoupling cells kept"
+}
+
+# Room for new and resized cells among the decoupling cells, which fill most of the free rows
+# (flow/afb/decap.tcl). With every older cell locked, the legalizer found no site for three of the
+# B ECO's buffers; with the decoupling cells free to move, 13,636 cells moved 100 mm in all and up
+# to 513 um; with the cells around each new one free, it pushed neighbours up to 143 um away.
+# So each new, resized or moved cell is placed here, at the first of these that serves:
+#  a. a free stretch of a row within 10 um of where the repair put it, else such a stretch among
+#     the logic cells alone, whose decoupling cells go;
+#  b. as a, within 40 um;
+#  c. its own place, in its row or the next, where the cells on one side shift by up to its width
+#     (8 cells at most), and the nearest decoupling cells on that side go to make the room;
+#  d. as c, shifting up to 60 cells; e. as a, within far um (a cell that the repair put where no
+#     row is).
+# Shifted cells count as moved. Cells that none of this places are left to the legalizer. The count
+# of removed decoupling cells is kept in ::afb_eco_decaps_removed.
+proc afb_eco_place_new {before far} {
+  lassign $before insts nets
+  set block [afb_block]
+  set changed {}
+  set changed_names [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+    if {![dict exists $insts $name] || [dict get $insts $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend changed $inst
+      dict set changed_names $name 1
+    }
+  }
+  # row segments by their lower edge
+  set segments [dict create]
+  set orients [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set orients [$box yMin] [$row getOrient]
+    set site [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+  }
+  set base [tcl::mathfunc::min {*}[dict keys $segments]]
+  # what stands on each row: {x0 x1 kind inst}, kind cell (one row high), decap or wall
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $changed_names [$inst getName]]} continue
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    if {[string match {sg13g2_decap_*} [$master getName]]} {
+      set kind decap
+    } elseif {[$master getHeight] == $height && ![$master isBlock]} {
+      set kind cell
+    } else {
+      set kind wall
+    }
+    set first [expr {$base + (([$box yMin] - $base) / $height) * $height}]
+    for {set y $first} {$y < [$box yMax]} {incr y $height} {
+      if {[dict exists $segments $y]} { dict lappend rows $y [list [$box xMin] [$box xMax] $kind $inst] }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    dict for {y list} $segments {
+      if {$y + $height > [$box yMin] && $y < [$box yMax]} {
+        dict lappend rows $y [list [$box xMin] [$box xMax] wall {}]
+      }
+    }
+  }
+  dict for {y list} $rows { dict set rows $y [lsort -integer -index 0 $list] }
+
+  set removed 0
+  set left {}
+  set shifted 0
+  set how [dict create stretch 0 cleared 0 shifted 0 left 0]
+  set moved_max 0
+  set near_dbu [afb_dbu 10]
+  set far_dbu [afb_dbu $far]
+  foreach inst $changed {
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x0 y0
+    set row0 [expr {$base + (($y0 - $base) / $height) * $height}]
+    set done 0
+    foreach pass {10 40 shift8 shift60 far} {
+      if {[string match shift* $pass]} {
+        set max_moves [string range $pass 5 end]
+            # 3: shift the cells to one side of its place, in its own row or the next
+            foreach k {0 1 -1} {
+              set y [expr {$row0 + $k * $height}]
+              if {![dict exists $rows $y]} continue
+              set segment {}
+              foreach g [dict get $segments $y] {
+                lassign $g gx0 gx1
+                if {$gx1 - $gx0 < $width} continue
+                set d [expr {$x0 < $gx0 ? $gx0 - $x0 : ($x0 + $width > $gx1 ? $x0 + $width - $gx1 : 0)}]
+                if {$d <= $near_dbu && ($segment eq {} || $d < $segment_d)} { set segment $g; set segment_d $d }
+              }
+              if {$segment eq {}} continue
+              lassign $segment sx0 sx1
+              set xs [expr {min(max($x0, $sx0), $sx1 - $width)}]
+              set list {}
+              foreach e [dict get $rows $y] {
+                if {[lindex $e 1] > $sx0 && [lindex $e 0] < $sx1} { lappend list $e }
+              }
+              # entries whose centre is left of the new cell's centre stay on its left
+              set i 0
+              while {$i < [llength $list] && [lindex $list $i 0] + [lindex $list $i 1] <= 2 * $xs + $width} { incr i }
+              foreach side {right left} {
+                set moves {}
+                set drops {}
+                set ok 0
+                if {$side eq "right"} {
+                  set x [expr {$sx0 + (($xs - $sx0) / $site) * $site}]
+                  if {$i > 0} { set x [expr {max($x, [lindex $list [expr {$i - 1}] 1])}] }
+                  set x [expr {$sx0 + (($x - $sx0 + $site - 1) / $site) * $site}]
+                  if {$x + $width > $sx1 || $x - $xs > $near_dbu} continue
+                  set pos [expr {$x + $width}]
+                  for {set j $i} {$j < [llength $list]} {incr j} {
+                    lassign [lindex $list $j] ex0 ex1 kind einst
+                    if {$ex0 >= $pos} break
+                    if {$kind eq "decap"} { lappend drops $j; continue }
+                    if {$kind eq "wall"} { set pos [expr {$sx1 + 1}]; break }
+                    lappend moves [list $j $pos]
+                    set pos [expr {$pos + $ex1 - $ex0}]
+                  }
+                  set ok [expr {$pos <= $sx1}]
+                } else {
+                  set xr [expr {$sx0 + (($xs + $width - $sx0 + $site - 1) / $site) * $site}]
+                  if {$i < [llength $list]} { set xr [expr {min($xr, [lindex $list $i 0])}] }
+                  set xr [expr {$sx0 + (($xr - $sx0) / $site) * $site}]
+                  set x [expr {$xr - $width}]
+                  if {$x < $sx0 || $xs - $x > $near_dbu} continue
+                  set pos $x
+                  for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+                    lassign [lindex $list $j] ex0 ex1 kind einst
+                    if {$ex1 <= $pos} break
+                    if {$kind eq "decap"} { lappend drops $j; continue }
+                    if {$kind eq "wall"} { set pos [expr {$sx0 - 1}]; break }
+                    set pos [expr {$pos - ($ex1 - $ex0)}]
+                    lappend moves [list $j $pos]
+                  }
+                  set ok [expr {$pos >= $sx0}]
+                }
+                if {!$ok || [llength $moves] > $max_moves} continue
+                set new $list
+                foreach m $moves {
+                  lassign $m j to
+                  lassign [lindex $list $j] ex0 ex1 kind einst
+                  $einst setLocation $to [lindex [$einst getLocation] 1]
+                  lset new $j [list $to [expr {$to + $ex1 - $ex0}] $kind $einst]
+                  incr shifted
+                }
+                foreach j [lsort -integer -decreasing $drops] {
+                  odb::dbInst_destroy [lindex $list $j 3]
+                  set new [lreplace $new $j $j]
+                  incr removed
+                }
+                lappend new [list $x [expr {$x + $width}] cell $inst]
+                # the row's entries outside the segment stay as they were
+                set rest {}
+                foreach e [dict get $rows $y] {
+                  if {!([lindex $e 1] > $sx0 && [lindex $e 0] < $sx1)} { lappend rest $e }
+                }
+                dict set rows $y [lsort -integer -index 0 [concat $rest $new]]
+                $inst setOrient [dict get $orients $y]
+                $inst setLocation $x $y
+                set moved_max [expr {max($moved_max, abs($x - $x0) + abs($y - $y0))}]
+                dict incr how shifted
+                set done 1
+                break
+              }
+              if {$done} break
+            }
+      } else {
+        set limit [expr {$pass eq "far" ? $far_dbu : [afb_dbu $pass]}]
+        set reach [expr {$limit / $height + 1}]
+            # 1 and 2 (and 4): a free stretch, first among everything, then among the logic cells alone
+            foreach kinds {{cell decap wall} {cell wall}} step {stretch cleared} {
+              set best {}
+              set best_cost {}
+              for {set k [expr {-$reach}]} {$k <= $reach} {incr k} {
+                set y [expr {$row0 + $k * $height}]
+                if {![dict exists $segments $y]} continue
+                set taken {}
+                if {[dict exists $rows $y]} {
+                  foreach e [dict get $rows $y] {
+                    if {[lindex $e 2] in $kinds} { lappend taken $e }
+                  }
+                }
+                foreach segment [dict get $segments $y] {
+                  lassign $segment sx0 sx1
+                  set start $sx0
+                  foreach e [concat $taken [list [list $sx1 $sx1 wall {}]]] {
+                    lassign $e tx0 tx1
+                    if {$tx1 <= $start} continue
+                    set end [expr {min($tx0, $sx1)}]
+                    set lo [expr {$sx0 + (($start - $sx0 + $site - 1) / $site) * $site}]
+                    set hi [expr {$sx0 + (($end - $width - $sx0) / $site) * $site}]
+                    if {$hi >= $lo} {
+                      set x [expr {$sx0 + ((min(max($x0, $lo), $hi) - $sx0) / $site) * $site}]
+                      if {$x < $lo} { set x $lo }
+                      set cost [expr {abs($x - $x0) + abs($y - $y0)}]
+                      if {$best_cost eq {} || $cost < $best_cost} {
+                        set best [list $x $y]
+                        set best_cost $cost
+                      }
+                    }
+                    set start [expr {max($start, $tx1)}]
+                    if {$start >= $sx1} break
+                  }
+                }
+              }
+              if {$best ne {} && $best_cost <= $limit} {
+                lassign $best x y
+                set x1 [expr {$x + $width}]
+                set kept {}
+                foreach e [dict get $rows $y] {
+                  lassign $e ex0 ex1 kind einst
+                  if {$kind eq "decap" && $ex0 < $x1 && $ex1 > $x} {
+                    odb::dbInst_destroy $einst
+                    incr removed
+                  } else {
+                    lappend kept $e
+                  }
+                }
+                lappend kept [list $x $x1 cell $inst]
+                dict set rows $y [lsort -integer -index 0 $kept]
+                # the orientation first: setOrient keeps the origin, not the lower left corner
+                $inst setOrient [dict get $orients $y]
+                $inst setLocation $x $y
+                set moved_max [expr {max($moved_max, $best_cost)}]
+                dict incr how $step
+                set done 1
+                break
+              }
+            }
+      }
+      if {$done} break
+    }
+    if {!$done} {
+      lappend left [$inst getName]
+      dict incr how left
+      puts [format "eco: %s (%s) at (%.2f %.2f) left to the legalizer" [$inst getName] [[$inst getMaster] getName] [afb_um $x0] [afb_um $y0]]
+    }
+  }
+  if {![info exists ::afb_eco_decaps_removed]} { set ::afb_eco_decaps_removed 0 }
+  incr ::afb_eco_decaps_removed $removed
+  puts [format "eco: %d new or resized cells: %d on a free stretch, %d on one cleared of decoupling cells, %d by shifting %d cells beside them, %d left to the legalizer; %.1f um from where the repair put them at most; %d decoupling cells removed (%d so far)" \
+    [llength $changed] [dict get $how stretch] [dict get $how cleared] [dict get $how shifted] $shifted \
+    [dict get $how left] [afb_um $moved_max] $removed $::afb_eco_decaps_removed]
+  return $left
+}
+

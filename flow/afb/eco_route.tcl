@@ -13,6 +13,8 @@ source $::env(AFB_HOME)/flow/afb/setup.tcl
 
 set ::afb_eco_rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO_ROUNDS) : 3}]
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# nets that the repairs make or change get placement estimates, the others keep the SPEF
+set ::afb_eco_estimate 1
 set ::afb_sram_pin_slew [expr {[info exists ::env(AFB_SRAM_PIN_SLEW)] ? $::env(AFB_SRAM_PIN_SLEW) : 0.5}]
 set ::afb_clock_sink_slew [expr {[info exists ::env(AFB_CLOCK_SINK_SLEW)] ? $::env(AFB_CLOCK_SINK_SLEW) : 0.17}]
 set ::afb_net_slew [expr {[info exists ::env(AFB_NET_SLEW)] ? $::env(AFB_NET_SLEW) : 1.08}]
@@ -34,6 +36,11 @@ afb_eco_report "routed"
 for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   set before [afb_eco_snapshot]
   global_route -start_incremental -allow_congestion
+  # first, while every net still has its extracted parasitics: a repair below that touches an SRAM
+  # pin's net leaves that pin with an estimate (the clean build of a250996 read lane 0's A_BM[36]
+  # at 1.27 ns after its first round, and its second round, whose earlier repairs had touched that
+  # net, found no SRAM pin over 0.5 ns)
+  afb_eco_sram_pins $::afb_sram_pin_slew
   afb_eco_clock_sinks $::afb_clock_sink_slew
   afb_eco_slew_nets $::afb_net_slew
   # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
@@ -46,8 +53,11 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   repair_timing_helper -setup -skip_buffering
   repair_timing_helper -hold
   afb_eco_ties
-  afb_eco_sram_pins $::afb_sram_pin_slew
-  afb_eco_legalize $before
+  # new, resized and moved cells are placed among the decoupling cells (flow/afb/eco_common.tcl):
+  # the clean build of a250996 had lane 0's mem_wmask[36] flop, resized by the ECO,
+  # legalized 210 um from its logic, and its nets read 2.19 ns of slew
+  set left [afb_eco_place_new $before 150]
+  afb_eco_legalize $before {} $left
   set touched [afb_eco_touched $before]
   puts "eco round $round: [llength $touched] nets to route again"
   if {![llength $touched]} {
