@@ -41,9 +41,11 @@ puts "eco b: $tree_nets clock nets kept"
 afb_eco_extract $::env(RESULTS_DIR)/5_2_start.odb
 afb_eco_report "A as routed, B's constraints"
 
-# A hold margin of 20 ps above the 60 ps uncertainty: A's sign-off read its worst hold 9 ps
-# below the route ECO's figure.
-set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(AFB_B_HOLD_MARGIN)] ? $::env(AFB_B_HOLD_MARGIN) : 0.02}]
+# A hold margin of 40 ps above the 60 ps uncertainty. A's sign-off read its worst hold 9 ps below
+# the route ECO's figure, and with 20 ps a trial of this ECO on the database of the release build
+# of ae6cf38 ended its third round at -0.001 ns in the flow's view, although each round's repair
+# had left every endpoint at 0.021 ns or more in its own view.
+set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(AFB_B_HOLD_MARGIN)] ? $::env(AFB_B_HOLD_MARGIN) : 0.04}]
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 
