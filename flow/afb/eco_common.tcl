@@ -265,6 +265,18 @@ proc afb_eco_remove_fill {} {
   puts "eco: $removed filler cells removed, decoupling cells kept"
 }
 
+# A cell of the clock tree: one that is not a register and has a pin on a clock net (the tree's
+# buffers, its clock gates and their loads that are not registers)
+proc afb_eco_tree_cell {inst} {
+  if {[string match {sg13g2_*lgcp*} [[$inst getMaster] getName]]} { return 1 }
+  if {[[$inst getMaster] isSequential]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 # Room for new and resized cells among the decoupling cells, which fill most of the free rows
 # (flow/afb/decap.tcl). With every older cell locked, the legalizer found no site for three of the
 # B ECO's buffers; with the decoupling cells free to move, 13,636 cells moved 100 mm in all and up
@@ -303,7 +315,9 @@ proc afb_eco_place_new {before far} {
     set height [[$row getSite] getHeight]
   }
   set base [tcl::mathfunc::min {*}[dict keys $segments]]
-  # what stands on each row: {x0 x1 kind inst}, kind cell (one row high), decap or wall
+  # what stands on each row: {x0 x1 kind inst}, kind cell (one row high and free to shift), decap
+  # or wall (macros, blockages, and the clock tree's buffers and gates, which B's [frozen] keeps
+  # in place: a trial that shifted them failed its clock_tree item on 11 of them)
   set rows [dict create]
   foreach inst [$block getInsts] {
     if {[dict exists $changed_names [$inst getName]]} continue
@@ -311,7 +325,7 @@ proc afb_eco_place_new {before far} {
     set master [$inst getMaster]
     if {[string match {sg13g2_decap_*} [$master getName]]} {
       set kind decap
-    } elseif {[$master getHeight] == $height && ![$master isBlock]} {
+    } elseif {[$master getHeight] == $height && ![$master isBlock] && ![afb_eco_tree_cell $inst]} {
       set kind cell
     } else {
       set kind wall
