@@ -224,9 +224,9 @@ sign-off constraints.
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below were measured by ``make views`` in the release build of commit ae6cf38
-(``runs/release.rst``, Release build) on its A database, with parasitics that ``make views``
-extracted from it. They are the clock arrival at the clock pins, from the clock port, with the 5%
+The figures below were measured by ``make views`` in the release build of commit b5e7c0c
+(``runs/release.rst``, Release build of b5e7c0c) on its A database, with parasitics that
+``make views`` extracted from it. They are the clock arrival at the clock pins, from the clock port, with the 5%
 on-chip variation derate, so the earliest figure is an early arrival and the latest a late one. The
 mean is that of the registers' midpoints between early and late, from which the port budgets count.
 The SRAM clocks are taken early on purpose after the clock tree is built. Both modes give the same
@@ -242,19 +242,19 @@ figures. The A and B steppings share their clock tree, and B's own figures come 
      - SRAM clock pins, earliest to latest (ns)
    * - ``core_clk``
      - slow
-     - 1.989
-     - 1.453 to 3.218
+     - 1.988
+     - 1.453 to 3.219
      - 0.733 to 1.225
    * - ``core_clk``
      - typical
-     - 1.277
-     - 0.930 to 2.245
-     - 0.469 to 0.811
+     - 1.276
+     - 0.929 to 2.242
+     - 0.468 to 0.810
    * - ``core_clk``
      - fast
-     - 0.873
-     - 0.630 to 1.650
-     - 0.319 to 0.570
+     - 0.872
+     - 0.630 to 1.647
+     - 0.319 to 0.569
    * - ``fabric_clk``
      - slow
      - 1.157
@@ -272,8 +272,10 @@ figures. The A and B steppings share their clock tree, and B's own figures come 
      -
 
 The Liberty views of the fourth run's database gave these clock tree paths and worst
-clock-to-output delays (at 15 fF, over every output of the clock's domain), without derate; the
-release build's views are not yet read for them.
+clock-to-output delays (at 15 fF, over every output of the clock's domain), without derate. The
+read-back of the release build's A views gives the worst clock to output at 15 fF as 2.827, 1.813
+and 1.254 ns for ``core_clk`` and 1.730, 1.105 and 0.753 ns for ``fabric_clk`` at the slow,
+typical and fast corners; its clock tree paths were not read.
 
 .. list-table::
    :header-rows: 1

@@ -637,7 +637,10 @@ quarter of the free row area after routing (631,000 um2 in the fourth run), and 
 route ECO and the B stepping. ``flow/afb/decap.tcl`` places them before detailed routing
 (``insert_decap``, which fills where the static drop is highest), so that the router sees them. The
 fifth pass placed 9,091 ``sg13g2_decap_8`` and 4,316 ``sg13g2_decap_4``, 400 pF in 146,787 um2,
-since the smaller cell fills the gaps that the larger one does not fit.
+since the smaller cell fills the gaps that the larger one does not fit. The ECOs take decoupling
+cells out where a new or resized cell needs the room (``afb_eco_place_new`` in
+``flow/afb/eco_common.tcl``): the route ECO of the release build of b5e7c0c removed 67 of them,
+which leaves A 397.8 pF, still twice the 0.2 nF that the estimate misses.
 
 Cell count
 ----------

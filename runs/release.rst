@@ -1,9 +1,10 @@
-Fifth pass and the release build
-================================
+Fifth pass and the release builds
+=================================
 
 The fourth run was signed off on a database put together from stages of three commits. This record
-covers the changes made after it, the fifth pass that tested them, and the build of one commit from
-a clean checkout that the README's targets table reports.
+covers the changes made after it, the fifth pass that tested them, the first release build, and the
+sixth pass: the placement inside the ECOs, and the release build of commit b5e7c0c that the README's
+targets table reports.
 
 Changes after the fourth run
 ----------------------------
@@ -263,3 +264,92 @@ The recording run (``signoff run signoff/afb.toml --record``, 34 minutes)::
 ``runs/signoff.csv`` holds the recording run's figures. The clock fix closed its item, the third
 round removed the 2.35 ns net, and the slew that is left is the ``repair_design`` blind spot
 described above, which commit b1679b5 addresses.
+
+Sixth pass: placement inside the ECOs
+-------------------------------------
+
+Clean build of a250996 (stopped). ``make signoff SIGNOFF_ARGS=--record STEPPINGS=a`` in a clean
+clone of commit a250996, with the extracted-slew buffering of commit b1679b5. The route ECO read
++0.175 ns of setup and -0.073 ns of hold on the routed design. Its first round ended at +0.215 and
+-0.026 ns, with lane 0's context SRAM pin ``A_BM[36]`` at 1.270 ns (limit 0.595 ns), and its
+second at +0.215 and +0.008 ns with::
+
+    g_lane[0].u_lane.mem_wmask[36]$_SDFF_PP1_/D    1.200    2.193   -0.993 (VIOLATED)
+    g_lane[0].u_lane.u_ctx_sram.u_macro/A_BM[37]    0.595    1.535   -0.940 (VIOLATED)
+
+The cause is in the placement, not in the repair. The ECO had resized the flop
+``g_lane[0].u_lane.mem_wmask[36]`` from ``sg13g2_sdfrbpq_1`` to ``_2``, and the legalizer, with
+every older cell locked and the decoupling cells filling the free rows, put it at (597.60, 291.06),
+212 um above its place at (597.60, 79.38). Its D input now comes 210 um from ``_63243_``
+(140 fF of wire), and its scan input from ``mem_wmask[37]``, whose Q also drives the SRAM.
+The fifth pass's and the release build's final databases have the same flop at the same place
+(read from their ``6_final.odb``), so this is also the cause of the ``A_BM[36]`` slew of both. The
+build was stopped in its third round, which had no way to bring the flop back.
+
+Changes (commits 84de81e to 968d419):
+
+- ``afb_eco_place_new`` (``flow/afb/eco_common.tcl``) places each new, resized or moved cell
+  itself before the legalizer: on a free stretch of a row within 10 um, else one that only
+  decoupling cells cover (which go), then the same within 40 um, then at its own place with up to
+  8 (then 60) neighbours in its row shifted by its width and the nearest decoupling cells on that
+  side removed, and last on a stretch within 150 um. The clock tree's buffers and gates are never
+  shifted (a trial that shifted 11 of them failed B's ``frozen`` clock_tree item). Letting the
+  legalizer move the decoupling cells instead moved 13,636 cells 100 mm in all and up to 513 um;
+  letting it move the neighbours of each new cell pushed some 143 um. On the database of the
+  release build of ae6cf38 one B round placed its 229 cells this way (106 on a free stretch, 104
+  on a cleared one, 21 by shifting 153 neighbours) and removed 200 decoupling cells, and the
+  legalizer then moved nothing.
+- The B ECO called ``remove_fillers``, which also removes the decoupling cells, since the kit's
+  LEF makes them ``CORE SPACER``: the fifth pass's B database had none of A's 13,407. It now
+  removes the ``sg13g2_fill_*`` cells alone.
+- Both ECOs give every net a placement estimate under the SPEF. A net that a repair makes or
+  changes is then estimated from its placement; before, it had no parasitics at all, and the B
+  trial's ``sg13g2_buf_1`` on a 567 um wire came from that. Nets the repairs do not touch keep
+  the extracted parasitics (the worst setup and hold read the same to the picosecond with and
+  without the estimate underneath).
+- SRAM input pins over 0.5 ns get their buffer first in each round, while their nets still have
+  extracted parasitics; the slew buffers of ``afb_eco_slew_nets`` take at most 6 loads each
+  (the kit's fanout limit is 8, and antenna repair adds diodes to a new net later).
+- The B ECO repairs hold with 40 ps of margin over its 60 ps uncertainty. A trial with 20 ps ended
+  at -0.001 ns in the flow's view, although the sign-off run of that trial passed hold.
+
+Release build of b5e7c0c
+------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (both steppings, recording runs) in a clean clone of commit
+84de81e, started at 09:59 with an empty ``build/``. Before any step that reads them had run, the
+clone was moved forward three times, and each move changed only files that the steps run so far do
+not read: to a04d123 (``flow/afb/eco_b.tcl``) at 10:08, to 968d419 (``flow/afb/eco_common.tcl``,
+read by the two ECOs alone) at 10:16, and to b5e7c0c (``signoff/pending``, read by the sign-off
+runs) at 10:26, while detailed routing ran and before the route ECO began at 10:43. Every file
+that the build read is therefore that of b5e7c0c, and a clean build of b5e7c0c runs the same
+steps on the same files.
+
+A. The flow took 80 minutes to GDS. The route ECO read +0.175 ns of setup and -0.073 ns of hold on
+the routed design (the flow's view) and took 34 minutes::
+
+    round 1: 22 SRAM input pins, 2 register clock pins and 27 nets buffered; 54 new or resized
+             cells placed (18 on a free stretch, 26 on a cleared one, 10 by shifting 123 cells),
+             61 decoupling cells removed; 459 nets routed again
+             -> setup +0.250, hold +0.007; four pins up to 1.213 ns over 1.2 ns, one fanout of 10
+    round 2: 87 nets routed again -> setup +0.248, hold +0.007; no pin over a slew, capacitance or
+             fanout limit
+    round 3: nothing to repair
+
+The sign-off run (``signoff run signoff/afb.toml --record``, 31 minutes)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS afb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.356 ns (slow corner, ``func``), hold +0.036 ns (fast corner), 58.28 mW on the workload
+(20.80 mW in the clock), cell area 969,621 um2, 32,764 logic cells and 8,220 flops, IR drop 0.086%
+(1.03 mV), 0 DRC markers, 93.3% of the mutants (28 of 30) and 90% in control logic. The build's
+own checks of A passed: the views built and read back with the committed pin order, the
+four-state reset run, scan shift through all 8 chains (8,220 flops, 0 wrong bits), the layout
+figures (hold buffers 2.01% of cell area, ``core_clk`` flip-flop skew 1.553 ns at the slow corner)
+and TopMetal2. ``runs/signoff.csv`` holds the run's figures.
