@@ -1,16 +1,16 @@
 name,figure,value
 afb,bench_lane_load_pct,43.75
 afb,bench_router_latency_cycles,4
-afb,cell_area_um2,968734
+afb,cell_area_um2,969621
 afb,core_area_um2,2.21993e+06
 afb,die_area_um2,2.29527e+06
 afb,excepted_endpoints,322
 afb,exceptions,15
-afb,hold_slack_ns,0.034686
+afb,hold_slack_ns,0.035705
 afb,max_delays_ns,7.142
 afb,period_ns,7.142
-afb,power_mw,58.3112
-afb,setup_slack_ns,0.321891
+afb,power_mw,58.2791
+afb,setup_slack_ns,0.355937
 afb,synth_cells,41012
 afb,timed_endpoints,43001
-afb,wire_length_um,3.3045e+06
+afb,wire_length_um,3.29676e+06
