@@ -353,3 +353,37 @@ own checks of A passed: the views built and read back with the committed pin ord
 four-state reset run, scan shift through all 8 chains (8,220 flops, 0 wrong bits), the layout
 figures (hold buffers 2.01% of cell area, ``core_clk`` flip-flop skew 1.553 ns at the slow corner)
 and TopMetal2. ``runs/signoff.csv`` holds the run's figures.
+
+B. The B half (``make signoff-b``, on A's routed database as the build left it) began at 11:24.
+The B ECO read A's database at B's constraints as +0.248 ns of setup and -0.013 ns of hold (the
+flow's view, with the 60 ps uncertainty) and took 86 minutes::
+
+    round 1: 51 nets buffered for slew; 281 new or resized cells placed (123 on a free stretch,
+             136 on a cleared one, 22 by shifting 144 cells), 250 decoupling cells removed;
+             1,045 nets routed again -> setup +0.267, hold +0.023; pins up to 1.024 ns over 0.9 ns
+    round 2: 33 cells placed, 25 decoupling cells removed; 322 nets -> setup +0.269, hold +0.022;
+             four pins up to 0.938 ns
+    round 3: 16 cells placed, 8 decoupling cells removed; 183 nets -> setup +0.268, hold +0.021;
+             no pin over its slew or capacitance limit, and one over its fanout limit:
+    fanout28436/X                             8     11     -3 (VIOLATED)
+
+``repair_design`` had left that buffer 8 loads, 6 cells and 2 antenna diodes, and the third round's
+antenna repair added 3 diodes to its net after the repair; the ECO ends after three rounds, so
+nothing repairs it. The fix for the next build is to repeat a round while its report lists a
+violator, and to give the ECO's fanout limit room for the diodes; it is listed in
+``signoff/pending`` with its figure, the only row there.
+
+The ECO changed 593 cells, 1.17% of the 50,504 standard cells of A's database (filler, decoupling
+cells and macros left out), against the allowance of 3% (1,515 cells): 248 added (123
+``sg13g2_dlygate4sd3_1``, 68 ``sg13g2_buf_8``, 15 ``sg13g2_buf_4``, 16 ``sg13g2_buf_2`` and 26
+antenna diodes), 108 resized, 237 moved (shifted by the placement above), none removed. It removed
+283 of A's 13,340 decoupling cells and moved none. B's own checks passed: B's views built and read
+back with the committed pin order, scan shift on B's netlist through all 8 chains (8,220 flops, 0
+wrong bits), the layout figures (hold buffers 1,317 cells, 2.21% of cell area; ``core_clk``
+flip-flop skew 1.560 ns at the slow corner), TopMetal2, and ``scripts/compare_frozen.tcl`` (9
+macros in place, 53,925 supply shapes unchanged). The four-state reset run is the RTL's and is the
+same for both steppings.
+
+The B sign-off run (``signoff run signoff/afb_b.toml --record``)::
+
+@@B_SIGNOFF@@
