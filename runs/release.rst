@@ -369,9 +369,7 @@ flow's view, with the 60 ps uncertainty) and took 86 minutes::
 
 ``repair_design`` had left that buffer 8 loads, 6 cells and 2 antenna diodes, and the third round's
 antenna repair added 3 diodes to its net after the repair; the ECO ends after three rounds, so
-nothing repairs it. The fix for the next build is to repeat a round while its report lists a
-violator, and to give the ECO's fanout limit room for the diodes; it is listed in
-``signoff/pending`` with its figure, the only row there.
+nothing repaired it. A row for it went into ``signoff/pending`` before B's sign-off run began.
 
 The ECO changed 593 cells, 1.17% of the 50,504 standard cells of A's database (filler, decoupling
 cells and macros left out), against the allowance of 3% (1,515 cells): 248 added (123
@@ -386,4 +384,30 @@ same for both steppings.
 
 The B sign-off run (``signoff run signoff/afb_b.toml --record``)::
 
-@@B_SIGNOFF@@
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net28436 on Metal3 at
+            g_lane[1].u_lane.u_event_gate.u_cell/SCE (ratio 487.82, at most 200.00)
+    FAIL  electrical   19 of 20 items passed
+            fail pending/fanout/*: nothing fails under the pending row afb_b:electrical:fanout/*: remove the row
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL afb_b (not signed off): 28 passed; failed: antenna, electrical; not applicable: rebuilt, levels, faults, record
+
+B is not signed off. Setup +0.376 ns, hold +0.054 ns with the 60 ps uncertainty, every pin within
+its slew, capacitance and fanout limit, 58.35 mW, cell area 974,150 um2, IR drop 0.087% (1.04 mV),
+0 DRC markers. The two failures:
+
+- The antenna net is ``fanout28436``'s above. Each of the third round's three antenna passes found
+  it, added one diode and routed it again, and the loop (``afb_eco_route``) then ends without a
+  last check, so the ECO passed it on. ``signoff/pending`` now lists it with its figure.
+- Sign-off counts no antenna diode in a fanout (its fanout item passed on every corner), so the row
+  for the fanout above, written into the pending list before this run, was stale and failed the
+  check as such. It is gone.
+
+The next B build repeats the antenna repair until ``check_antennas`` is clean and lets the ECO
+fail when it is not. ``runs/signoff.csv`` holds this run's figures for ``afb_b`` beside A's.

@@ -129,3 +129,19 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 968,734
+   * - release, release build of b5e7c0c, A
+     - GDS, recording sign-off run (SIGNOFF PASS)
+     - +0.356
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 969,621
+   * - release, release build of b5e7c0c, B
+     - GDS, recording sign-off run (SIGNOFF FAIL: antenna, stale pending row)
+     - +0.376
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 974,150

@@ -11,37 +11,34 @@ about 32,000 logic cells and nine kit SRAMs.
 
 ## Status
 
-Neither stepping is signed off yet, and release 1.0 has not been made.
+**A is signed off**: `SIGNOFF PASS afb: 29 passed`, from the release build of commit b5e7c0c, one
+`make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty `build/`. The clone started at
+84de81e and was moved to b5e7c0c before any step that reads the changed files had run
+(`runs/release.rst`, Release build of b5e7c0c). `runs/signoff.csv` holds that run's figures. B and release 1.0: see
+below.
 
-- A (hold uncertainty 40 ps, maximum transition 1.2 ns). The release build of commit ae6cf38, one
-  `make signoff STEPPINGS=a` in a clean clone, built A to GDS and passed its own checks. Its sign-off
-  step was refused (`--release` with `--record`), so `signoff run signoff/afb.toml --record` was run
-  on its database from a clean clone of commit 75c22fb, which differs from ae6cf38 only in the
-  records, the Makefile's sign-off step and scripts that the A build does not run:
-  **SIGNOFF OPEN afb: 28 passed; open: electrical**. Eight pins remain over their slew limit at
-  the slow corner, worst 1.182 ns against 0.595 ns on the lane 0 context SRAM's `A_BM[36]`
-  (`signoff/pending`, `runs/release.rst`). `runs/signoff.csv` holds that run's figures.
-- B (hold uncertainty 60 ps, maximum transition 0.9 ns). The ECO (`make b-eco`) on the fifth pass's
-  A database changed 204 cells, 0.40% of the 50,467 standard cells against the 3% allowance. Its
-  sign-off run passed `frozen`, `equiv` and hold at 60 ps, and failed slew (1.96 ns on one wire
-  buffer's net), setup (-0.179 ns on 4 endpoints) and A's clock slew of that pass. The cause, the
-  same blind spot of `repair_design`, and the next step are in `runs/release.rst`.
+**B is not signed off**: the same build's B half (the ECO on that A database) gave `SIGNOFF FAIL
+afb_b: 28 passed; failed: antenna, electrical`. One net breaks the antenna rule (ratio 487.82
+against 200), and a pending row written for a fanout miss that sign-off does not see failed as
+stale; setup, hold at 60 ps, slew, `frozen`, `equiv`, DRC, LVS and IR passed. The ECO changed 593
+cells, **1.17% of the 50,504 standard cells of A's database, against the 3% allowance** (1,515
+cells). Release 1.0 has not been made.
 
 ## Targets and results
 
-A's figures are from the recording run on the release build's database, B's from `signoff run
-signoff/afb_b.toml --release` on the B ECO of the fifth pass's database (`runs/release.rst`). Slack
-is at the slow corner for setup and the fast corner for hold.
+The figures are from the sign-off runs of the release build of b5e7c0c (`runs/release.rst`).
+Slack is at the slow corner for setup and the fast corner for hold.
 
 | target | A: limit | A: measured | B: limit | B: measured |
 |---|---|---|---|---|
-| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.322 ns | the same | -0.179 ns (4 endpoints) |
-| shift mode | 40 ns | +5.23 ns | the same | passed |
-| hold | uncertainty 0.04 ns | +0.035 ns | uncertainty 0.06 ns | passed in every mode and corner |
-| max transition | 1.2 ns and each SRAM pin's own | open: 8 pins, worst 1.182 ns on an SRAM pin limited to 0.595 ns | 0.9 ns | 1.96 ns on one net (21 pins) |
-| clock pin slew at typical | 150 ps | passed | 150 ps | 176 ps on 2 pins (the fifth pass's A) |
-| hold buffers | under 8% of cell area | 1,195 cells, 2.01% | under 8% | 1,211 cells, 2.04% |
-| changed cells | | | at most 3% of 50,467 | 204 (0.40%) |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; antenna (1 net) and a stale pending row |
+| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.356 ns | the same | +0.376 ns |
+| shift mode | 40 ns | +5.23 ns | the same | +5.23 ns |
+| hold | uncertainty 0.04 ns | +0.036 ns | uncertainty 0.06 ns | +0.054 ns |
+| max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | passed |
+| clock pin slew at typical | 150 ps | passed | 150 ps | passed |
+| hold buffers | under 8% of cell area | 1,194 cells, 2.01% | under 8% | 1,317 cells, 2.21% |
+| changed cells | | | at most 3% of the start's standard cells | 593 of 50,504 (1.17%): 248 added, 108 resized, 237 moved |
 | frozen tree, pins, outline, logic; macros and grid | | | unchanged from A | passed (`frozen`, `scripts/compare_frozen.tcl`) |
 | equivalence with A | | | proved | passed |
 | router latency | at most 4 cycles | 4 | the same | 4 |
@@ -49,24 +46,29 @@ is at the slow corner for setup and the fast corner for hold.
 | outline | die 2,295,272 um2 | 2,295,271 um2, core 2,216.16 x 1,001.70 um | the same | the same |
 | size | about 32,000 cells, nine SRAMs | 32,764 logic cells, 8,220 flops, nine SRAMs | | |
 | layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | passed |
-| static IR drop | 3% per rail | 0.085% (1.02 mV) | the same | passed |
-| power, workload | | 58.3 mW (clock 20.8 mW) | | |
-| decoupling | sized from the charge per clock edge | 400 pF, 13,407 cells | | unchanged |
-| DRC and LVS | clean | 0 markers, LVS passed | clean | 0 markers, LVS passed |
-| bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.5%, 96.1%, 28 of 30 (18 of 20 in control) | the same | passed |
-| scan shift, four-state reset | every chain, every flop | 8 chains, 8,220 flops, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits |
+| static IR drop | 3% per rail | 0.086% (1.03 mV) | the same | 0.087% (1.04 mV) |
+| power, workload | | 58.28 mW (clock 20.80 mW) | | 58.35 mW (clock 20.82 mW) |
+| decoupling | sized from the charge per clock edge | 397.8 pF, 13,340 cells | | 13,057 cells (283 removed by the ECO) |
+| DRC and LVS | clean | 0 markers, LVS passed | clean | 0 markers, LVS passed; antenna: 1 net at ratio 487.82 (limit 200) |
+| bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.5% lines and 96.1% branches by the own bench alone (98.4% and 97.2% with the MADI unit bench), 28 of 30 mutants (18 of 20 in control) | the same | passed |
+| scan shift, four-state reset | every chain, every flop | 8 chains, 8,220 flops, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits (B's netlist); passed |
 
 ## What is closed and what is open
 
 Closed:
+- A's sign-off from one clean build of one commit, with every own check passing (scan shift
+  through all 8 chains, the four-state reset run, the layout figures, TopMetal2, the views'
+  read-back). The slew that stayed open in every earlier build came from the route ECO's
+  legalization, which put a resized flop 212 um from its logic; the ECOs now place their new,
+  resized and moved cells themselves among the decoupling cells (`runs/release.rst`, Sixth pass).
 - MADI links are isolated: a malformed stream on one link costs the other no subframe at the full
   symbol rate (`doc/design_review.rst`, P2), and a queue overflow has a defined outcome, tested by a
   unit bench with a forced overflow (P3). `ahb_irq` after a fabric reset is exact and tested (P4).
 - The flow repeats exactly: the thread count is pinned at 8 (`NUM_CORES` in the Makefile and
   `flow/afb/config.mk`), and two clean builds of the same flow inputs gave the same placement of
   all 63,847 instances.
-- Decoupling: 400 pF of decoupling cells, sized from the charge per clock edge (`doc/plan.rst`,
-  Decoupling).
+- Decoupling: 400 pF of decoupling cells, sized from the charge per clock edge, of which the ECOs
+  take out what new cells need (`doc/plan.rst`, Power).
 - Clock skew is reported between flip-flops, and each SRAM by its intended clock advance; the area
   is broken down by cause (`doc/plan.rst`, Timing budget and Area by cause). The worst paths are in
   `runs/release.rst`, and the chip's power feed and the block's sensitivity to it in
@@ -75,13 +77,11 @@ Closed:
   each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
 
 Open:
-- A's sign-off from one clean build. Commit b1679b5 makes the route ECO buffer each net whose
-  extracted slew is over its limit; one ECO round with it on the fifth pass's database left no pin
-  over its limit in the extracted report. One clean `make signoff SIGNOFF_ARGS=--record` of that
-  commit, then `make signoff` (release runs), is the next step.
-- B's slew and setup after the ECO, and its sign-off and release; the next attempt is described in
-  `runs/release.rst`.
-- Release 1.0: both steppings from one `make signoff`, with `signoff run --release` on both.
+- B's sign-off: one antenna net that the B ECO's last antenna pass left (`signoff/pending`,
+  `runs/release.rst`). The ECO's antenna loop ends after three passes without a last check; the
+  next build repeats it until `check_antennas` is clean and fails the ECO otherwise.
+- Release 1.0: both steppings from one `make signoff` with `signoff run --release` on both, after
+  B signs off.
 - The ``core_clk`` flip-flop skew is 1.55 ns at the slow corner, from the tree's structure
   (`doc/plan.rst`, Timing budget); timing closes with it, but it costs the worst hold paths their
   margin.
@@ -123,7 +123,8 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, under `build/flow`; `route` ends with the route ECO on extracted parasitics |
-| `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B ECO, B's views, B's sign-off run and own checks (`STEPPINGS=a` for A alone; `SIGNOFF_ARGS=--record` makes the sign-off runs recording runs that renew `runs/signoff.csv`, since the command records only outside a release run); the fifth pass, A alone beside other runs, took about three hours |
+| `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B half (`make signoff-b`: the B ECO, B's views, B's sign-off run and own checks) (`STEPPINGS=a` for A alone; `SIGNOFF_ARGS=--record` makes the sign-off runs recording runs that renew `runs/signoff.csv`, since the command records only outside a release run); the release build of b5e7c0c took 3.5 hours (A to GDS 80 minutes, the B ECO 86, each sign-off run about 32) |
+| `make signoff-b` | the B half alone, on A's routed database as it stands |
 | `make b-eco` | the B stepping's ECO on A's routed database, and its changed-cell count against the 3% allowance (fails when over) |
 | `make views VIEW_VARIANT=base` or `b` | the hand-off views of A or B under `build/views/`, read back by `scripts/check_views.sh` |
 | `make ir-half` | the static drop with the chip's TopMetal2 straps twice as far apart |
