@@ -323,7 +323,8 @@ not read: to a04d123 (``flow/afb/eco_b.tcl``) at 10:08, to 968d419 (``flow/afb/e
 read by the two ECOs alone) at 10:16, and to b5e7c0c (``signoff/pending``, read by the sign-off
 runs) at 10:26, while detailed routing ran and before the route ECO began at 10:43. Every file
 that the build read is therefore that of b5e7c0c, and a clean build of b5e7c0c runs the same
-steps on the same files.
+steps on the same files, with one exception: B's sign-off run read a pending list with one row
+more, copied into the clone before that run began (B, below).
 
 A. The flow took 80 minutes to GDS. The route ECO read +0.175 ns of setup and -0.073 ns of hold on
 the routed design (the flow's view) and took 34 minutes::
