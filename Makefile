@@ -15,7 +15,7 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early clean-flow \
-  signoff signoff-b power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
+  signoff signoff-b eco-antennas power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
 
 ci:
 	scripts/ci.sh
@@ -88,6 +88,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	failed=0; \
 	signoff run signoff/afb.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb.log 2>&1 & a=$$!; \
+	$(MAKE) --no-print-directory eco-antennas ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/afb/base || failed=1; \
 	$(MAKE) --no-print-directory views VIEW_VARIANT=base || failed=1; \
 	scripts/four_state.sh || failed=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb || failed=1; \
@@ -129,6 +130,13 @@ b-eco:
 	$(ORFS) FLOW_VARIANT=b PRE_FILLCELL_TCL=$(AFB_HOME)/flow/afb/eco_b.tcl do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) FLOW_VARIANT=b do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory b-changes
+	$(MAKE) --no-print-directory eco-antennas ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/afb/b
+
+# the ECO's final check_antennas count (flow/afb/eco_common.tcl, afb_eco_antenna_record) must be 0
+eco-antennas:
+	@cat $(ECO_REPORTS)/5_eco_antenna.txt
+	@grep -qx 'antenna nets left: 0' $(ECO_REPORTS)/5_eco_antenna.txt || \
+	  { echo "FAIL: the ECO left antenna violations ($(ECO_REPORTS)/5_eco_antenna.rpt)"; exit 1; }
 
 b-changes:
 	cd $(BUILD) && AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb AFB_ALLOWANCE_PCT=3 \

@@ -82,3 +82,4 @@ foreach net [[afb_block] getNets] {
 if {![design_is_routed]} {
   error "eco b: the design has unrouted nets"
 }
+afb_eco_antenna_record

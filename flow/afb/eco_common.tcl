@@ -181,15 +181,117 @@ proc afb_eco_route {touched route_args} {
   global_connect
   detailed_route {*}$route_args
   write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
-  # Rerouted nets can break the antenna rules again. The diodes' nets are routed within an
-  # incremental global route that accepts congestion like the one above: without it the
-  # detailed router refuses the guides (DRT-0352).
-  for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+  afb_eco_antennas $route_args
+}
+
+# Rerouted nets can break the antenna rules again, so antenna repair and detailed routing repeat
+# until check_antennas finds no net, for AFB_ECO_ANTENNA_PASSES passes at most (default 6). The
+# diodes' nets are routed within an incremental global route that accepts congestion like the one
+# above: without it the detailed router refuses the guides (DRT-0352).
+#
+# The repair legalizes each diode itself, and among the decoupling cells the nearest free site can
+# be far from the gate. In the release build of b5e7c0c the B ECO's three passes each inserted a
+# diode on net28436 for g_lane[1].u_lane.u_event_gate.u_cell/SCE; the one left in the database
+# (ANTENNA_140) stood 35 um right of the gate and a row below it, and the gate's Metal3 ratio
+# stayed at 487.82 (limit 200). So from the second pass on, the new
+# diodes of a net that still breaks the rule go beside its violating gate (afb_eco_place_new, which
+# clears decoupling cells), and the nets that this touches are routed again.
+#
+# The ECO scripts end with afb_eco_antenna_record, whose count the make targets require to be 0.
+proc afb_eco_antennas {route_args {first_beside 2}} {
+  set passes [expr {[info exists ::env(AFB_ECO_ANTENNA_PASSES)] ? $::env(AFB_ECO_ANTENNA_PASSES) : 6}]
+  set report $::env(REPORTS_DIR)/5_eco_antenna.rpt
+  for {set pass 1} {1} {incr pass} {
+    set count [check_antennas -report_file $report]
+    if {!$count || $pass > $passes} break
+    set pins [afb_antenna_pins $report $count]
+    puts "eco antenna pass $pass: $count nets: [dict keys $pins]"
+    set before [afb_eco_snapshot]
     global_route -start_incremental -allow_congestion
     repair_antennas
+    if {$pass >= $first_beside} {
+      afb_eco_diodes_beside $before $pins
+      set left [afb_eco_place_new $before 150]
+      afb_eco_legalize $before {} $left
+      foreach net [afb_eco_touched $before] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+    }
     global_route -end_incremental -allow_congestion
+    global_connect
     detailed_route {*}$route_args
   }
+  puts "eco antenna: $count nets left after [expr {$pass - 1}] passes"
+  return $count
+}
+
+# the ECO's last word on antennas, whether or not it routed: check_antennas on the final
+# database, written to REPORTS_DIR/5_eco_antenna.txt as "antenna nets left: N"
+proc afb_eco_antenna_record {} {
+  set count [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antenna.rpt]
+  set handle [open $::env(REPORTS_DIR)/5_eco_antenna.txt w]
+  puts $handle "antenna nets left: $count"
+  close $handle
+}
+
+# the violating pins of each net in a check_antennas report, as a dict of net to {inst mterm}
+# pairs; an error when the nets found differ from the count that check_antennas gave
+proc afb_antenna_pins {report count} {
+  set pins [dict create]
+  set net {}
+  set pin {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin {}
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)/([^/\s]+) \(} $line -> inst mterm]} {
+      set pin [list $inst $mterm]
+      continue
+    }
+    if {[string match {*(VIOLATED)*} $line]} {
+      if {$net eq {} || $pin eq {}} {
+        close $handle
+        error "eco: antenna report $report: a violation outside a net and pin: $line"
+      }
+      if {![dict exists $pins $net] || $pin ni [dict get $pins $net]} { dict lappend pins $net $pin }
+    }
+  }
+  close $handle
+  if {[dict size $pins] != $count} {
+    error "eco: antenna report $report names [dict size $pins] nets, check_antennas found $count"
+  }
+  return $pins
+}
+
+# each diode added since the snapshot on a net of pins (afb_antenna_pins) goes onto the place of
+# the nearest of that net's violating gates, for afb_eco_place_new to find it a site beside it
+proc afb_eco_diodes_beside {before pins} {
+  set insts [lindex $before 0]
+  set block [afb_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $insts [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL" || ![dict exists $pins [$net getName]]} continue
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach pin [dict get $pins [$net getName]] {
+      set gate [$block findInst [lindex $pin 0]]
+      if {$gate eq "NULL"} { error "eco: antenna report names no instance [lindex $pin 0]" }
+      lassign [$gate getLocation] gx gy
+      set d [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$best eq {} || $d < $best_d} { set best [list $gx $gy]; set best_d $d }
+    }
+    $inst setLocation {*}$best
+    incr moved
+    puts "eco antenna: [$inst getName] on [$net getName] goes beside the gate at [afb_um [lindex $best 0]] [afb_um [lindex $best 1]] um, from [afb_um [expr {$best_d}]] um away"
+  }
+  puts "eco antenna: $moved new diodes put beside their gates"
 }
 
 # A register hung straight from a trunk net far from its driver sees a slow clock edge. The fifth

@@ -73,3 +73,4 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
+afb_eco_antenna_record
