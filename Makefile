@@ -212,6 +212,9 @@ own-cases:
 	grep 'FAIL: supply shape gone' $(CHECKS)/frozen_case/compare.log
 	! AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb AFB_ALLOWANCE_PCT=0.1 \
 	  AFB_REPORT=$(CHECKS)/frozen_case/changes.txt openroad -no_init -no_splash -exit scripts/eco_changes.tcl
+	mkdir -p $(CHECKS)/antenna_case
+	echo 'antenna nets left: 1' > $(CHECKS)/antenna_case/5_eco_antenna.txt
+	! $(MAKE) --no-print-directory eco-antennas ECO_REPORTS=$(CHECKS)/antenna_case
 	mkdir -p $(CHECKS)/topmetal2
 	$(PYTHON_EXE) tests/cases/topmetal2_straps.py $(CHECKS)/topmetal2/straps.gds
 	! $(PYTHON_EXE) scripts/topmetal2.py $(CHECKS)/topmetal2/straps.gds
