@@ -15,7 +15,7 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early clean-flow \
-  signoff signoff-b eco-antennas power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
+  signoff signoff-b eco-antennas eco-antennas-alone power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
 
 ci:
 	scripts/ci.sh
@@ -131,6 +131,21 @@ b-eco:
 	$(ORFS) FLOW_VARIANT=b do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory b-changes
 	$(MAKE) --no-print-directory eco-antennas ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/afb/b
+
+# The ECOs' antenna loop alone on a routed database ANT_ODB and its SDC ANT_SDC, as the flow variant
+# ant (tests/cases/eco_antennas_alone.tcl): ANT_PASSES passes, new diodes beside their gates from
+# pass ANT_FIRST_BESIDE on; then the count check below
+ANT_PASSES ?= 6
+ANT_FIRST_BESIDE ?= 2
+ANT_RESULTS := $(BUILD)/results/ihp-sg13g2/afb/ant
+eco-antennas-alone:
+	rm -rf $(ANT_RESULTS) $(BUILD)/logs/ihp-sg13g2/afb/ant $(BUILD)/reports/ihp-sg13g2/afb/ant
+	mkdir -p $(ANT_RESULTS)
+	cp $(ANT_ODB) $(ANT_RESULTS)/5_2_route.odb
+	cp $(ANT_SDC) $(ANT_RESULTS)/5_1_grt.sdc
+	AFB_TEST_PASSES=$(ANT_PASSES) AFB_TEST_FIRST_BESIDE=$(ANT_FIRST_BESIDE) \
+	  $(ORFS) FLOW_VARIANT=ant PRE_FILLCELL_TCL=$(AFB_HOME)/tests/cases/eco_antennas_alone.tcl do-5_3_fillcell
+	$(MAKE) --no-print-directory eco-antennas ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/afb/ant
 
 # the ECO's final check_antennas count (flow/afb/eco_common.tcl, afb_eco_antenna_record) must be 0
 eco-antennas:

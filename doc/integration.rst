@@ -226,7 +226,8 @@ Clock insertion delay
 
 The figures below were measured by ``make views`` in the release build of commit b5e7c0c
 (``runs/release.rst``, Release build of b5e7c0c) on its A database, with parasitics that
-``make views`` extracted from it. They are the clock arrival at the clock pins, from the clock port, with the 5%
+``make views`` extracted from it. The release 1.0 build (commit 84d73d4) wrote the same
+``clock_latency.txt`` for A and for B as that build. They are the clock arrival at the clock pins, from the clock port, with the 5%
 on-chip variation derate, so the earliest figure is an early arrival and the latest a late one. The
 mean is that of the registers' midpoints between early and late, from which the port budgets count.
 The SRAM clocks are taken early on purpose after the clock tree is built. Both modes give the same

@@ -3,8 +3,8 @@ Fifth pass and the release builds
 
 The fourth run was signed off on a database put together from stages of three commits. This record
 covers the changes made after it, the fifth pass that tested them, the first release build, and the
-sixth pass: the placement inside the ECOs, and the release build of commit b5e7c0c that the README's
-targets table reports.
+sixth pass: the placement inside the ECOs, the release build of commit b5e7c0c, and release 1.0,
+the build of commit 84d73d4 that the README's targets table reports.
 
 Changes after the fourth run
 ----------------------------
@@ -412,3 +412,198 @@ its slew, capacitance and fanout limit, 58.35 mW, cell area 974,150 um2, IR drop
 
 The next B build repeats the antenna repair until ``check_antennas`` is clean and lets the ECO
 fail when it is not. ``runs/signoff.csv`` holds this run's figures for ``afb_b`` beside A's.
+
+Release 1.0: the build of 84d73d4
+---------------------------------
+
+Commit 84d73d4 changes the ECOs' antenna loop (``afb_eco_antennas`` in ``flow/afb/eco_common.tcl``)
+and nothing else that the build reads, apart from the now empty ``signoff/pending``. Repair and
+routing repeat until ``check_antennas`` finds no net (six passes at most). From the second pass on,
+each new diode of a net that still breaks the rule is put beside the nearest violating gate:
+``afb_eco_place_new`` finds it a site there and clears decoupling cells when it must. Every net
+this touches is routed again. Each ECO ends with ``check_antennas`` on its final database and
+writes the count. ``make eco-antennas`` fails unless that count is 0; ``make signoff`` and
+``make b-eco`` call it.
+
+Before the build, the loop ran alone (``make eco-antennas-alone``,
+``tests/cases/eco_antennas_alone.tcl``) on a copy of the B database of the build of b5e7c0c as the B ECO left it (its ``5_2_eco.odb``):
+
+- With no pass (``ANT_PASSES=0``), the count was 1 (net28436), and ``make eco-antennas`` failed on
+  it.
+- With one pass (``ANT_PASSES=1 ANT_FIRST_BESIDE=1``), the new diode (ANTENNA_143) went from 58 um
+  away to the event gate's place. The placement put it on a free stretch 25.3 um (Manhattan) from
+  there. The net then routed with 0 routing violations, and ``check_antennas`` found no net.
+
+The build: one ``make signoff`` (release runs: ``signoff run --release`` on both configurations) in
+a clean clone of 84d73d4 with an empty ``build/`` and an empty ``HOME``. Started at 14:13, ended at
+17:47 (3 hours 34 minutes), ``make signoff`` exit status 0.
+
+During its first two hours a ``make signoff-b`` of the same commit ran beside it, on the A database
+of the build of b5e7c0c, as a preview of the B half (below). The two shared the machine's 15 cores
+with 8 threads each, so the times below are longer than the earlier build's.
+
+A. Up to the route ECO, the flow repeated the build of b5e7c0c: the same total wire length in each
+of the first three routing reports. GDS at 15:57. The route ECO (15:06 to 15:53) took the same three rounds, with the
+same counts, as in that build:
+
+- round 1: 459 nets routed again; antenna pass 1 found 6 nets and left none;
+- round 2: 87 nets; one antenna net, repaired in one pass;
+- round 3: nothing to repair.
+
+The final database's checksum differs from that build's; the ECO now also calls
+``global_connect`` after each antenna pass and writes its antenna reports, and which of these
+changes the file was not examined. The sign-off figures below equal that build's.
+``antenna nets left: 0``.
+
+The sign-off run (``signoff run signoff/afb.toml --release``, 15:57 to 16:18)::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS afb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup (slow corner, ``func``)
+     - +0.356 ns
+   * - Setup (``shift``)
+     - +5.232 ns
+   * - Hold (fast corner)
+     - +0.036 ns
+   * - Power on the workload
+     - 58.28 mW, of which 20.80 mW in the clock
+   * - Cell area
+     - 969,621 um2
+   * - Logic cells
+     - 32,764
+   * - Flip-flops
+     - 8,220
+   * - Utilization
+     - 70.3%
+   * - IR drop
+     - 0.086% (1.03 mV)
+   * - DRC markers
+     - 0
+   * - Mutants killed
+     - 28 of 30 (93.3%); 90% in control logic
+   * - Line coverage
+     - 97.5%
+   * - Branch coverage
+     - 96.1%
+
+A's own checks passed:
+
+- the views built and read back with the committed pin order;
+- the four-state reset run;
+- scan shift through all 8 chains (8,220 flops, 0 wrong bits);
+- the layout figures: hold buffers 1,194 cells, 2.01% of cell area; ``core_clk`` flip-flop skew
+  1.553 ns at the slow corner;
+- TopMetal2.
+
+The clock insertion figures of A's views equal those of the build of b5e7c0c (the same
+``clock_latency.txt``).
+
+B. The B half (``make signoff-b``) began at 16:02. The B ECO took 78 minutes to 17:20. It read A's
+database at B's constraints as +0.248 ns of setup and -0.013 ns of hold. These are the flow's
+view, with the 60 ps uncertainty. The rounds::
+
+    round 1: 51 nets buffered for slew; 281 new or resized cells placed (123 on a free stretch,
+             136 on a cleared one, 22 by shifting 144 cells), 250 decoupling cells removed;
+             1,045 nets routed again; antenna pass 1: 7 nets, 14 diodes; pass 2: 1 net
+             (cs_rd_data[61]), its diode moved 7.56 um to its gate; no net left
+             -> setup +0.267, hold +0.023
+    round 2: 33 cells placed, 25 decoupling cells removed; 322 nets; antenna: 4 nets, 8 diodes,
+             none left -> setup +0.269, hold +0.022
+    round 3: 16 cells placed, 8 decoupling cells removed; 183 nets; antenna: 1 net, 2 diodes,
+             none left -> setup +0.268, hold +0.022; no pin over a slew, capacitance or
+             fanout limit
+    antenna nets left: 0
+
+The ECO changed 592 cells, 1.17% of the 50,504 standard cells of A's database, against an
+allowance of 3% (1,515 cells). Filler, decoupling cells and macros are left out of that base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - Added
+     - 247: 123 ``sg13g2_dlygate4sd3_1``, 68 ``sg13g2_buf_8``, 15 ``sg13g2_buf_4``, 16 ``sg13g2_buf_2``, 25 antenna diodes
+   * - Resized
+     - 108
+   * - Moved
+     - 237
+   * - Removed
+     - 0
+
+The ECO also removed 283 of A's 13,340 decoupling cells and moved none; these are outside the
+count.
+
+B's own checks passed:
+
+- B's views built and read back with the committed pin order;
+- scan shift on B's netlist through all 8 chains (0 wrong bits);
+- the layout figures: hold buffers 1,317 cells, 2.21% of cell area; ``core_clk`` flip-flop skew
+  1.560 ns at the slow corner;
+- TopMetal2;
+- ``scripts/compare_frozen.tcl``: 9 macros in place, 53,925 supply shapes unchanged.
+
+The B sign-off run (``signoff run signoff/afb_b.toml --release``, 17:25 to 17:46)::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS afb_b: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup (``func``)
+     - +0.376 ns
+   * - Setup (``shift``)
+     - +5.231 ns
+   * - Hold, with the 60 ps uncertainty
+     - +0.055 ns
+   * - Power
+     - 58.35 mW, of which 20.82 mW in the clock
+   * - Cell area
+     - 974,144 um2
+   * - Logic cells
+     - 33,259
+   * - Utilization
+     - 70.5%
+   * - IR drop
+     - 0.087% (1.04 mV)
+   * - DRC markers
+     - 0
+
+B's clock insertion figures equal those of the build of b5e7c0c.
+
+The preview. It ran the same ECO on the A database of the build of b5e7c0c (``make signoff-b`` with
+the default ``--release``, 14:13 to 16:02), and gave the same counts:
+
+- 592 changed cells;
+- the same antenna passes;
+- ``SIGNOFF PASS afb_b: 31 passed``, with setup +0.376 ns and hold +0.055 ns.
+
+``runs/signoff.csv`` is unchanged. A release run does not write it. It holds the figures of the
+recording runs of the build of b5e7c0c. B's figures there come from the run that failed on the
+antenna net. This build's figures are within 1% of them (hold +0.0548 ns against +0.0544 ns), and
+its ``record`` items passed.

@@ -145,3 +145,19 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 974,150
+   * - release, release 1.0 (build of 84d73d4), A
+     - GDS, release sign-off run (SIGNOFF PASS)
+     - +0.356
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 969,621
+   * - release, release 1.0 (build of 84d73d4), B
+     - GDS, release sign-off run (SIGNOFF PASS)
+     - +0.376
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 974,144

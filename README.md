@@ -11,56 +11,61 @@ about 32,000 logic cells and nine kit SRAMs.
 
 ## Status
 
-**A is signed off**: `SIGNOFF PASS afb: 29 passed`, from the release build of commit b5e7c0c, one
-`make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty `build/`. The clone started at
-84de81e and was moved to b5e7c0c before any step that reads the changed files had run
-(`runs/release.rst`, Release build of b5e7c0c). `runs/signoff.csv` holds that run's figures. B and release 1.0: see
-below.
+**Release 1.0 is commit 84d73d4.** One `make signoff` in a clean clone of that commit, with an empty
+`build/` and an empty `HOME`, rebuilt A, the B ECO and both sets of views. It ran
+`signoff run --release` on `signoff/afb.toml` and on `signoff/afb_b.toml`, and every own check of
+both steppings. The build exited 0 after 3 hours 34 minutes (`runs/release.rst`, Release 1.0).
 
-**B is not signed off**: the same build's B half (the ECO on that A database) gave `SIGNOFF FAIL
-afb_b: 28 passed; failed: antenna, electrical`. One net breaks the antenna rule (ratio 487.82
-against 200), and a pending row written for a fanout miss that sign-off does not see failed as
-stale; setup, hold at 60 ps, slew, `frozen`, `equiv`, DRC, LVS and IR passed. The ECO changed 593
-cells, **1.17% of the 50,504 standard cells of A's database, against the 3% allowance** (1,515
-cells). Release 1.0 has not been made.
+- **A is signed off**: `SIGNOFF PASS afb: 30 passed`.
+- **B is signed off**: `SIGNOFF PASS afb_b: 31 passed`.
+- **B's ECO changed 592 cells**: 1.17% of the 50,504 standard cells of A's database, against the 3%
+  allowance (1,515 cells).
+
+`signoff/pending` is empty. Later commits change only the documents and the project's own test
+targets.
 
 ## Targets and results
 
-The figures are from the sign-off runs of the release build of b5e7c0c (`runs/release.rst`).
+The figures are from the release sign-off runs of the build of 84d73d4, release 1.0 (`runs/release.rst`,
+Release 1.0).
 Slack is at the slow corner for setup and the fast corner for hold.
 
-| target | A: limit | A: measured | B: limit | B: measured |
-|---|---|---|---|---|
-| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; antenna (1 net) and a stale pending row |
-| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.356 ns | the same | +0.376 ns |
-| shift mode | 40 ns | +5.23 ns | the same | +5.23 ns |
-| hold | uncertainty 0.04 ns | +0.036 ns | uncertainty 0.06 ns | +0.054 ns |
-| max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | passed |
-| clock pin slew at typical | 150 ps | passed | 150 ps | passed |
-| hold buffers | under 8% of cell area | 1,194 cells, 2.01% | under 8% | 1,317 cells, 2.21% |
-| changed cells | | | at most 3% of the start's standard cells | 593 of 50,504 (1.17%): 248 added, 108 resized, 237 moved |
-| frozen tree, pins, outline, logic; macros and grid | | | unchanged from A | passed (`frozen`, `scripts/compare_frozen.tcl`) |
-| equivalence with A | | | proved | passed |
-| router latency | at most 4 cycles | 4 | the same | 4 |
-| lane load | at most 50% | 43.75% | the same | 43.75% |
-| outline | die 2,295,272 um2 | 2,295,271 um2, core 2,216.16 x 1,001.70 um | the same | the same |
-| size | about 32,000 cells, nine SRAMs | 32,764 logic cells, 8,220 flops, nine SRAMs | | |
-| layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | passed |
-| static IR drop | 3% per rail | 0.086% (1.03 mV) | the same | 0.087% (1.04 mV) |
-| power, workload | | 58.28 mW (clock 20.80 mW) | | 58.35 mW (clock 20.82 mW) |
-| decoupling | sized from the charge per clock edge | 397.8 pF, 13,340 cells | | 13,057 cells (283 removed by the ECO) |
-| DRC and LVS | clean | 0 markers, LVS passed | clean | 0 markers, LVS passed; antenna: 1 net at ratio 487.82 (limit 200) |
-| bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.5% lines and 96.1% branches by the own bench alone (98.4% and 97.2% with the MADI unit bench), 28 of 30 mutants (18 of 20 in control) | the same | passed |
-| scan shift, four-state reset | every chain, every flop | 8 chains, 8,220 flops, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits (B's netlist); passed |
+| target | A: limit | A: measured | B: limit | B: measured | run (build of 84d73d4) |
+|---|---|---|---|---|---|
+| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | SIGNOFF PASS | **SIGNOFF PASS**, 31 passed | sign-off runs |
+| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.356 ns | the same | +0.376 ns | sign-off: slack |
+| shift mode | 40 ns | +5.23 ns | the same | +5.23 ns | sign-off: slack |
+| hold | uncertainty 0.04 ns | +0.036 ns | uncertainty 0.06 ns | +0.055 ns | sign-off: slack |
+| max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | passed | sign-off: electrical |
+| clock pin slew at typical | 150 ps | passed | 150 ps | passed | sign-off: clocks |
+| hold buffers | under 8% of cell area | 1,194 cells, 2.01% | under 8% | 1,317 cells, 2.21% | `scripts/layout_figures.sh` |
+| changed cells | | | at most 3% of the start's standard cells | 592 of 50,504 (1.17%): 247 added, 108 resized, 237 moved | `make b-changes` |
+| frozen tree, pins, outline, logic; macros and grid | | | unchanged from A | passed (`frozen`, `scripts/compare_frozen.tcl`) | sign-off: frozen; `scripts/compare_frozen.tcl` |
+| equivalence with A | | | proved | passed | sign-off: equiv |
+| router latency | at most 4 cycles | 4 | the same | 4 | sign-off: bench |
+| lane load | at most 50% | 43.75% | the same | 43.75% | sign-off: bench |
+| outline | die 2,295,272 um2 | 2,295,271 um2, core 2,216.16 x 1,001.70 um | the same | the same | sign-off: size |
+| size | about 32,000 cells, nine SRAMs | 32,764 logic cells, 8,220 flops, nine SRAMs | | | sign-off: size, structure |
+| layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | passed | sign-off: routing, grid |
+| static IR drop | 3% per rail | 0.086% (1.03 mV) | the same | 0.087% (1.04 mV) | sign-off: ir |
+| power, workload | | 58.28 mW (clock 20.80 mW) | | 58.35 mW (clock 20.82 mW) | sign-off: power |
+| decoupling | sized from the charge per clock edge | 397.8 pF, 13,340 cells | | 13,057 cells (283 removed by the ECO) | A: `doc/plan.rst`, Power; B: `make b-changes` |
+| DRC, antenna and LVS | clean | 0 markers, no antenna net, LVS passed | clean | 0 markers, no antenna net, LVS passed | sign-off: drc, antenna, lvs |
+| bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.5% lines and 96.1% branches by the own bench alone (98.4% and 97.2% with the MADI unit bench), 28 of 30 mutants (18 of 20 in control) | the same | passed | sign-off: coverage, mutants; with the MADI unit bench, `runs/mutants.rst` (RTL of 9c136a7) |
+| scan shift, four-state reset | every chain, every flop | 8 chains, 8,220 flops, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits (B's netlist); passed | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
 
 ## What is closed and what is open
 
 Closed:
-- A's sign-off from one clean build of one commit, with every own check passing (scan shift
-  through all 8 chains, the four-state reset run, the layout figures, TopMetal2, the views'
-  read-back). The slew that stayed open in every earlier build came from the route ECO's
-  legalization, which put a resized flop 212 um from its logic; the ECOs now place their new,
+- Release 1.0: A and B signed off at the release bars from one clean build of one commit, with
+  every own check of both steppings passing: scan shift through all 8 chains, the four-state reset
+  run, the layout figures, TopMetal2, the views' read-back, and for B the frozen compare and the
+  changed-cell count. The slew that stayed open in every earlier build came from the route ECO's
+  legalization, which put a resized flop 212 um from its logic. The ECOs now place their new,
   resized and moved cells themselves among the decoupling cells (`runs/release.rst`, Sixth pass).
+- B's antenna net: the ECOs repeat antenna repair until `check_antennas` is clean. From the second
+  pass on they put a diode beside its gate. `make` fails when any net is left (`runs/release.rst`,
+  Release 1.0).
 - MADI links are isolated: a malformed stream on one link costs the other no subframe at the full
   symbol rate (`doc/design_review.rst`, P2), and a queue overflow has a defined outcome, tested by a
   unit bench with a forced overflow (P3). `ahb_irq` after a fabric reset is exact and tested (P4).
@@ -77,11 +82,6 @@ Closed:
   each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
 
 Open:
-- B's sign-off: one antenna net that the B ECO's last antenna pass left (`signoff/pending`,
-  `runs/release.rst`). The ECO's antenna loop ends after three passes without a last check; the
-  next build repeats it until `check_antennas` is clean and fails the ECO otherwise.
-- Release 1.0: both steppings from one `make signoff` with `signoff run --release` on both, after
-  B signs off.
 - The ``core_clk`` flip-flop skew is 1.55 ns at the slow corner, from the tree's structure
   (`doc/plan.rst`, Timing budget); timing closes with it, but it costs the worst hold paths their
   margin.
@@ -120,12 +120,13 @@ reset simulation, the MADI unit bench (`make madi-unit`), and the flow through g
 floorplan and scan targets, constraints that match nothing, unconstrained endpoints, illegal macros,
 unconnected supplies, and `signoff run --early` on the placed database). Other targets:
 
-| target | what it does |
+| target | what it does | run (build of 84d73d4) |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, under `build/flow`; `route` ends with the route ECO on extracted parasitics |
-| `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B half (`make signoff-b`: the B ECO, B's views, B's sign-off run and own checks) (`STEPPINGS=a` for A alone; `SIGNOFF_ARGS=--record` makes the sign-off runs recording runs that renew `runs/signoff.csv`, since the command records only outside a release run); the release build of b5e7c0c took 3.5 hours (A to GDS 80 minutes, the B ECO 86, each sign-off run about 32) |
+| `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B half (`make signoff-b`: the B ECO, B's views, B's sign-off run and own checks) (`STEPPINGS=a` for A alone; `SIGNOFF_ARGS=--record` makes the sign-off runs recording runs that renew `runs/signoff.csv`, since the command records only outside a release run); the release 1.0 build took 3 hours 34 minutes with another 8-thread run beside it for its first two (A to GDS 104 minutes, the B ECO 78, each sign-off run about 21); the build of b5e7c0c, alone on the machine, took 80 minutes to A's GDS and 86 for the B ECO |
 | `make signoff-b` | the B half alone, on A's routed database as it stands |
-| `make b-eco` | the B stepping's ECO on A's routed database, and its changed-cell count against the 3% allowance (fails when over) |
+| `make b-eco` | the B stepping's ECO on A's routed database, its changed-cell count against the 3% allowance (fails when over), and its antenna count (`make eco-antennas`, fails unless 0) |
+| `make eco-antennas-alone ANT_ODB=... ANT_SDC=...` | the ECOs' antenna loop alone on a routed database |
 | `make views VIEW_VARIANT=base` or `b` | the hand-off views of A or B under `build/views/`, read back by `scripts/check_views.sh` |
 | `make ir-half` | the static drop with the chip's TopMetal2 straps twice as far apart |
 | `make area-breakdown`, `worst-paths`, `layout-picture` | the records of a built database: area by cause, the five worst paths, the layout pictures in `runs/` |
