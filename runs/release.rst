@@ -603,7 +603,12 @@ the default ``--release``, 14:13 to 16:02), and gave the same counts:
 - the same antenna passes;
 - ``SIGNOFF PASS afb_b: 31 passed``, with setup +0.376 ns and hold +0.055 ns.
 
-``runs/signoff.csv`` is unchanged. A release run does not write it. It holds the figures of the
-recording runs of the build of b5e7c0c. B's figures there come from the run that failed on the
-antenna net. This build's figures are within 1% of them (hold +0.0548 ns against +0.0544 ns), and
-its ``record`` items passed.
+A release run does not write ``runs/signoff.csv``. During the build, the file held the figures
+of the recording runs of the build of b5e7c0c. B's rows there came from the run that failed on the
+antenna net, and this build's figures were within 1% of them (hold +0.0548 ns against +0.0544 ns),
+so its ``record`` items passed.
+
+After the build, a recording run (``signoff run signoff/afb_b.toml --record``) ran on this
+build's B database, 18:11 to 18:44. It gave ``SIGNOFF PASS afb_b: 30 passed`` (``record`` is not
+applicable in a recording run) and renewed B's rows in ``runs/signoff.csv``. A's rows stay those
+of the build of b5e7c0c, whose A figures this build repeated.

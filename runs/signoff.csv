@@ -16,16 +16,16 @@ afb,timed_endpoints,43001
 afb,wire_length_um,3.29676e+06
 afb_b,bench_lane_load_pct,43.75
 afb_b,bench_router_latency_cycles,4
-afb_b,cell_area_um2,974150
+afb_b,cell_area_um2,974144
 afb_b,core_area_um2,2.21993e+06
 afb_b,die_area_um2,2.29527e+06
 afb_b,excepted_endpoints,322
 afb_b,exceptions,15
-afb_b,hold_slack_ns,0.054415
+afb_b,hold_slack_ns,0.054781
 afb_b,max_delays_ns,7.142
 afb_b,period_ns,7.142
-afb_b,power_mw,58.3495
-afb_b,setup_slack_ns,0.37581
+afb_b,power_mw,58.3508
+afb_b,setup_slack_ns,0.376163
 afb_b,synth_cells,50388
 afb_b,timed_endpoints,43001
-afb_b,wire_length_um,3.30254e+06
+afb_b,wire_length_um,3.30249e+06

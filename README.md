@@ -99,8 +99,9 @@ Open:
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: what the chip needs to know to place the block.
 - `runs/`: the run table, a record of each run that decided something (`runs/release.rst` for the
-  build reported above), the pin order of each stepping, and `signoff.csv`, the figures of the
-  recorded sign-off run.
+  build reported above), the pin order of each stepping, and `signoff.csv`, the reference figures of the
+  recording sign-off runs (A's from the build of b5e7c0c, which release 1.0 repeated; B's from
+  release 1.0's B database).
 
 ## Tools
 
