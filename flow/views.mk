@@ -74,10 +74,17 @@ $(VIEW_DIR)/afb_shift_%.sdc: $(VIEW_DIR)/afb_%.spef
 	  $(VIEW_OPENROAD) $(AFB_HOME)/scripts/view_timing.tcl > $(VIEW_DIR)/logs/shift_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/logs/shift_$*.log; exit 1; }
 
-$(VIEW_DIR)/afb_%.lib: $(VIEW_DIR)/afb_func_%.sdc $(VIEW_DIR)/afb_%.spef
+# The model gives the pins, supplies and clock tree paths. Its arcs were up to 316 ps faster than
+# the netlist with the SPEF (slow corner, clock slew 1.2 ns): they are taken from the netlist with
+# the corner's SPEF instead, over the chip's loads and slews (scripts/view_characterize.tcl).
+$(VIEW_DIR)/afb_%.lib: $(VIEW_DIR)/afb_func_%.sdc $(VIEW_DIR)/afb_%.spef $(VIEW_DIR)/afb.v
 	$(VIEW_ENV) AFB_SPEF=$(VIEW_DIR)/afb_$*.spef AFB_CORNER=$* AFB_MODE=model \
 	  $(VIEW_OPENROAD) $(AFB_HOME)/scripts/view_timing.tcl > $(VIEW_DIR)/logs/model_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/logs/model_$*.log; exit 1; }
+	AFB_HOME=$(AFB_HOME) AFB_VIEW_DIR=$(VIEW_DIR) AFB_CORNER=$* AFB_RAW_LIB=$(VIEW_DIR)/logs/timing_model_$*.lib \
+	  timeout 1800 sta -no_init -no_splash -exit $(AFB_HOME)/scripts/view_characterize.tcl > $(VIEW_DIR)/logs/characterize_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/logs/characterize_$*.log; exit 1; }
+	@grep '^wrote ' $(VIEW_DIR)/logs/characterize_$*.log
 
 $(VIEW_DIR)/clock_latency.txt: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/afb_$(mode)_$(corner).sdc))
 	@{ echo "# clock arrival at the registers (ns) of 6_final.odb of FLOW_VARIANT $(VIEW_VARIANT), written by scripts/view_timing.tcl:"; \
@@ -91,12 +98,13 @@ views-pin-order:
 	$(VIEW_ENV) AFB_PIN_ORDER=$(VIEW_PIN_ORDER) \
 	  $(VIEW_OPENROAD) $(AFB_HOME)/scripts/pin_order.tcl
 
-# the read-back check must fail on a Liberty view that lacks a pin, on an abstract that lacks one,
+# the read-back check must fail on a Liberty view that lacks a pin, on one whose clock to output
+# and setup were made 50 ps faster than the netlist with its SPEF, on an abstract that lacks one,
 # on constraints that read a tool's file, and on a pin order with two pins swapped
 views-cases:
 	@test -s $(VIEW_DIR)/afb_slow.lib || { echo "no views in $(VIEW_DIR): run make views first"; exit 1; }
 	rm -rf $(VIEW_CASES)
-	for case in liberty lef sdc pins; do \
+	for case in liberty faster lef sdc pins; do \
 	  mkdir -p $(VIEW_CASES)/$$case && ln -s $(VIEW_DIR)/* $(VIEW_CASES)/$$case/ && rm -f $(VIEW_CASES)/$$case/check || exit 1; \
 	done
 	rm $(VIEW_CASES)/liberty/afb_slow.lib
@@ -104,6 +112,13 @@ views-cases:
 	! cmp -s $(VIEW_DIR)/afb_slow.lib $(VIEW_CASES)/liberty/afb_slow.lib
 	! $(AFB_HOME)/scripts/check_views.sh $(VIEW_CASES)/liberty $(VIEW_ODB) $(VIEW_PIN_ORDER) > $(VIEW_CASES)/liberty.log 2>&1
 	grep '^liberty_slow: FAIL: afb_slow.lib lacks ahb_hsel$$' $(VIEW_CASES)/liberty.log
+	rm $(VIEW_CASES)/faster/afb_slow.lib
+	python3 $(AFB_HOME)/tests/cases/faster_view.py $(VIEW_DIR)/afb_slow.lib $(VIEW_CASES)/faster/afb_slow.lib 50 \
+	  clock_to_output:rtr_rsp_valid setup:ahb_hsel
+	! $(AFB_HOME)/scripts/check_views.sh $(VIEW_CASES)/faster $(VIEW_ODB) $(VIEW_PIN_ORDER) > $(VIEW_CASES)/faster.log 2>&1
+	grep '^liberty_slow: FAIL: afb_slow.lib: rtr_rsp_valid clock to output \(rise\|fall\) [0-9.]* ps faster than the netlist with afb_slow.spef' $(VIEW_CASES)/faster.log
+	grep '^liberty_slow: FAIL: afb_slow.lib: ahb_hsel setup \(rise\|fall\) [0-9.]* ps faster than the netlist with afb_slow.spef' $(VIEW_CASES)/faster.log
+	! grep '^liberty_\(typical\|fast\): FAIL' $(VIEW_CASES)/faster.log
 	rm $(VIEW_CASES)/lef/afb.lef
 	sed '/^  PIN rtr_req_valid$$/,/^  END rtr_req_valid$$/d' $(VIEW_DIR)/afb.lef > $(VIEW_CASES)/lef/afb.lef
 	! cmp -s $(VIEW_DIR)/afb.lef $(VIEW_CASES)/lef/afb.lef

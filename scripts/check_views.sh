@@ -37,7 +37,12 @@ sessions=""
 openroad="openroad -threads 1"
 session terminals "$openroad" AFB_CHECK=terminals
 wait
+# the netlist's arcs with each corner's SPEF, which the Liberty parts compare the views with
+for corner in $corners; do
+  session arcs_$corner sta AFB_CHECK=arcs AFB_CORNER=$corner
+done
 session lef "$openroad" AFB_CHECK=lef
+wait
 session netlist "$openroad" AFB_CHECK=netlist
 session netlist_pg "$openroad" AFB_CHECK=netlist_pg
 for corner in $corners; do

@@ -36,10 +36,26 @@ proc read_kit_lefs {} {
 proc read_kit_liberty {corner} {
   set corners {slow {slow_1p08V_125C slow_1p08V_125C} typical {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
   lassign [dict get $corners $corner] cells macros
-  read_liberty $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  set files [list $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
   foreach sram $::srams {
-    read_liberty $::kit/sg13g2_sram/lib/${sram}_$macros.lib
+    lappend files $::kit/sg13g2_sram/lib/${sram}_$macros.lib
   }
+  foreach file $files { read_liberty $file }
+  return $files
+}
+
+# The points of the check: each end of the chip's range and a point inside it that is on no grid
+# of the views (0.3 of the way), for the clock slew, the data slew and each output's load.
+proc check_points {corner limits} {
+  set low $::arcs_slew_floor
+  set high [arcs_max_transition $::views/afb_func_$corner.sdc]
+  set slews [list [format %.6f $low] [format %.6f [expr {$low + 0.3 * ($high - $low)}]] [format %.6f $high]]
+  set loads {}
+  foreach line [split [string trim $limits] \n] {
+    lassign $line kind name limit
+    if {$kind eq "output"} { dict set loads $name [list 0.001000 [format %.6f [expr {0.001 + 0.3 * ($limit - 0.001)}]] [format %.6f $limit]] }
+  }
+  return [list $slews $loads]
 }
 
 # the database's terminals, {name {direction type}}, and the die in um
@@ -241,6 +257,109 @@ switch $part {
     close $handle
     if {!$timed} { fail "$file: no output is timed from a clock" }
     puts "$file: [llength $names] signal pins, supplies $supplies, $timed outputs timed from a clock"
+
+    # Every arc against the netlist with the corner's SPEF (part arcs), under the same test
+    # constraints, at both ends of the chip's loads and slews and inside: no slack of the view may
+    # be larger than the netlist's (a clock to output, setup or hold that is faster or less
+    # pessimistic), and no output transition smaller.
+    source $::env(AFB_HOME)/scripts/view_arcs.tcl
+    if {![file exists $work/arcs_netlist_$corner.txt]} {
+      fail "no arcs of the netlist in $work/arcs_netlist_$corner.txt"
+      verdict
+    }
+    set limits [read_file $work/limits_$corner.txt]
+    arcs_constraints $views/afb_func_$corner.sdc
+    lassign [check_points $corner $limits] slews loads
+    arcs_measure $work/arcs_view_$corner.txt $slews $slews $loads
+    set view {}
+    foreach line [split [string trim [read_file $work/arcs_view_$corner.txt]] \n] {
+      dict set view [lrange $line 0 3] [lrange $line 4 end]
+    }
+    set columns {out {max_rise max_fall min_rise min_fall slew_rise slew_fall} in {max_rise max_fall min_rise min_fall}}
+    set faster 0
+    set compared 0
+    set margins {}
+    set late 0.0
+    foreach line [split [string trim [read_file $work/arcs_netlist_$corner.txt]] \n] {
+      set key [lrange $line 0 3]
+      lassign $key kind name first second
+      if {![dict exists $view $key]} {
+        fail "$file: $kind $name not measured at $first $second"
+        continue
+      }
+      set values [lrange $line 4 end]
+      foreach column [dict get $columns $kind] netlist $values model [dict get $view $key] {
+        if {$netlist eq "INF"} continue
+        # an output's transition counts where the netlist times the output from a clock
+        if {[string match slew_* $column] && [lindex $values [lsearch [dict get $columns out] max_[string range $column 5 end]]] eq "INF"} continue
+        set what [dict get {out,max "clock to output" out,min "clock to output (early)" out,slew "output transition" in,max setup in,min hold} $kind,[lindex [split $column _] 0]]
+        set where "[expr {$kind eq "out" ? "clock slew $first ns, load $second pF" : "clock slew $first ns, data slew $second ns"}]"
+        if {$model eq "INF"} {
+          fail "$file: $name has no $what [lindex [split $column _] 1] arc, the netlist has ($where)"
+          incr faster
+          continue
+        }
+        # slacks: the view's must not be larger; transitions: the view's must not be smaller
+        set pessimism [expr {[string match slew_* $column] ? $model - $netlist : $netlist - $model}]
+        if {$kind eq "out" && [string match min_* $column]} {
+          # one table serves the late and the early clock to output: the early side is reported
+          set late [expr {max($late, -$pessimism)}]
+          continue
+        }
+        incr compared
+        lappend margins [list $pessimism $what $name $first $second]
+        if {$pessimism < -0.000001} {
+          incr faster
+          if {$faster <= 20} {
+            fail "$file: $name $what [lindex [split $column _] 1] [format %.1f [expr {-1000 * $pessimism}]] ps faster than the netlist with afb_$corner.spef ($where)"
+          }
+        }
+      }
+    }
+    if {$faster > 20} { fail "$file: [expr {$faster - 20}] more arcs faster than the netlist" }
+
+    # the view's limits: no output may take more load than its driver allows, and no input may
+    # show less capacitance than its net inside the block
+    set text [read_file $views/$file]
+    foreach line [split [string trim $limits] \n] {
+      lassign $line kind name value
+      set pattern "pin\\(\"[string map {[ \\[ ] \\]} $name]\"\\) .(\[^\}\]*)"
+      if {![regexp $pattern $text -> body]} continue
+      if {$kind eq "output"} {
+        if {![regexp {max_capacitance : ([0-9.]+);} $body -> limit]} { fail "$file: $name has no max_capacitance"
+        } elseif {$limit > $value + 0.00005} { fail "$file: $name max_capacitance $limit pF, its driver allows [format %.4f $value] pF" }
+      } elseif {[regexp {capacitance : ([0-9.]+);} $body -> capacitance] && $capacitance < $value - 0.00005} {
+        fail "$file: $name capacitance $capacitance pF, its net has [format %.4f $value] pF"
+      }
+    }
+
+    # the remaining error: how much later or more pessimistic the view is, by kind
+    set summary {}
+    foreach what {"clock to output" "output transition" setup hold} {
+      set list [lsort -real [lmap item $margins {if {[lindex $item 1] ne $what} continue; lindex $item 0}]]
+      if {![llength $list]} continue
+      set ends [lsort -real [lmap item $margins {if {[lindex $item 1] ne $what || [lindex $item 3] != [lindex $slews 0] || ([lindex $item 4] != [lindex $slews 0] && [lindex $item 4] != 0.001)} continue; lindex $item 0}]]
+      lappend summary "$what [format %.1f [expr {1000 * [lindex $list 0]}]] to [format %.1f [expr {1000 * [lindex $list end]}]] ps (median [format %.1f [expr {1000 * [lindex $list [expr {[llength $list] / 2}]]}]], at the low ends median [format %.1f [expr {1000 * [lindex $ends [expr {[llength $ends] / 2}]]}]])"
+    }
+    puts "$file: $compared arc values at [llength $slews] clock slews ([join $slews {, }] ns) and 3 loads or data slews against afb.v with afb_$corner.spef, $faster faster; the view is slower or more pessimistic by [join $summary {; }]; its early clock to output is later than the netlist's by up to [format %.1f [expr {1000 * $late}]] ps"
+  }
+
+  arcs {
+    # the netlist with the corner's SPEF at the check's points of the chip's range
+    source $::env(AFB_HOME)/scripts/view_arcs.tcl
+    set corner $::env(AFB_CORNER)
+    set liberty [read_kit_liberty $corner]
+    read_verilog $views/afb.v
+    link_design afb
+    read_spef $views/afb_$corner.spef
+    arcs_constraints $views/afb_func_$corner.sdc
+    set limits [arcs_limits $liberty]
+    set handle [open $work/limits_$corner.txt w]
+    puts -nonewline $handle $limits
+    close $handle
+    lassign [check_points $corner $limits] slews loads
+    arcs_measure $work/arcs_netlist_$corner.txt $slews $slews $loads
+    puts "afb.v with afb_$corner.spef: [dict size $loads] outputs at loads [lindex [dict values $loads] 0 0] pF to their maximum, slews [join $slews {, }] ns"
   }
 
   sdc {

@@ -40,7 +40,9 @@ if {$mode eq "model"} {
 
   # No timing query may run ahead of the model: after one, every clock-to-output arc came out
   # 69 ps longer than the timer's own path at the same load.
-  set library $out/afb_$corner.lib
+  # the model's pins, supplies and clock tree paths; scripts/view_characterize.tcl takes its arcs
+  # from the netlist and writes the view
+  set library $out/logs/timing_model_$corner.lib
   write_timing_model -library_name afb_$corner -cell_name afb $library
   set handle [open $library]
   set text [read $handle]
