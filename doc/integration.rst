@@ -192,13 +192,94 @@ The corners are those of sign-off. The capacitance scale of each corner is writt
 Timing views
 ~~~~~~~~~~~~
 
-Each Liberty view is written by OpenROAD's ``write_timing_model`` in a session that has only its own
-corner loaded, from the functional-mode constraints without a driving cell, so that no arc carries
-another corner's delays or the delay of a clock driver. The views hold no on-chip variation derate,
-and the chip applies its own. ``scan_en``, ``test_mode`` and ``scan_in`` are constant in the
-functional mode, and ``test_mode`` holds ``scan_out`` low, so none of them has an arc. Scan timing
-at the chip uses the netlist, the SPEF and the shift-mode constraints. ``VDD`` and ``VSS`` are
-supply pins of the views.
+Each Liberty view is built in two steps for its corner (``flow/views.mk``). OpenROAD's
+``write_timing_model`` writes a model in a session that has only its own corner loaded, from the
+functional-mode constraints without a driving cell, so that no arc carries another corner's delays
+or the delay of a clock driver. The view keeps the model's pins, supplies and clock tree paths, but
+none of its arcs: ``scripts/view_characterize.tcl`` times the netlist (``afb.v``) with the same
+corner's SPEF and writes every arc from it. The views hold no on-chip variation derate, and the
+chip applies its own. ``scan_en``, ``test_mode`` and ``scan_in`` are constant in the functional
+mode, and ``test_mode`` holds ``scan_out`` low, so none of them has an arc. Scan timing at the chip
+uses the netlist, the SPEF and the shift-mode constraints. ``VDD`` and ``VSS`` are supply pins of the
+views.
+
+The model's own arcs were faster than the netlist. Its clock-to-output table is the output buffer's
+delay at the chip's load without the wire inside the block, and its clock-to-output, setup and hold
+arcs are single figures at an ideal clock and data edge, so a slower edge from the chip made the
+netlist slower and the view did not follow. The release 1.0 views of A, read back as below, had
+arcs faster than the netlist at every corner: 2803, 2888 and 2939 of 6228 compared values at the
+slow, typical and fast corners; clock to output by up to 316.6, 232.5 and 168.1 ps (7.4, 7.3 and
+5.8 ps at 1 fF and the fastest clock edge, the case of the closing note's 6 to 52 ps), setup by up to
+442.6, 356.0 and 261.1 ps and hold by up to 310.4, 225.6 and 162.5 ps, each at a 1.2 ns edge.
+
+The views cover the chip's range, which the views also state as limits:
+
+* loads from 1 fF to each output's ``max_capacitance``, its output buffer's limit in the kit's
+  Liberty less the capacitance of its net inside the block (0.295 pF for most outputs). At the
+  top of that range an output's transition exceeds the block's transition limit, which the chip
+  checks itself. An output's ``capacitance`` is 0, because its tables hold its net; an input's is
+  that of its net inside the block (wire and pins);
+* clock and data transitions from 18.6 ps (the kit's smallest characterized slew) to the stepping's
+  maximum transition, 1.2 ns for A and 0.9 ns for B, the ``max_transition`` of every input pin.
+
+Clock-to-output delay and output transition are tables of clock transition and load, setup and
+hold constraints tables of clock transition and data transition, each 5 by 5, evenly spaced over the
+range. The netlist is timed at the points of the table and at their midpoints, under the
+functional-mode constraints with every port delay at 0 against its clock and without clock
+uncertainty, derate, driving cell and load; crossings between the clocks are false paths, and the
+max delay from ``rst_core_n`` is left out so that it is timed against its clock. Each table is
+raised by a margin: the largest amount by which its interpolation falls short of the netlist at the
+midpoints, plus 1 ps. The margins are 1.0 to 15.3 ps, 8 to 11 ps at the median.
+
+The read-back (``scripts/check_views.sh``, parts ``arcs`` and ``liberty``) times the netlist with
+the corner's SPEF and a wrapper around the view under the same test constraints, at each end of the
+load and transition ranges and at 0.3 of the way, which is on no table's grid: every output at 1 fF,
+0.3 of its maximum capacitance and its maximum at each of three clock transitions, every input at
+three clock and three data transitions. It fails when any clock-to-output delay of the view is
+faster than the netlist's, any output transition smaller, any setup or hold constraint less
+pessimistic, when the netlist has an arc that the view lacks, when an output's
+``max_capacitance`` exceeds its driver's limit, or when an input shows less capacitance than its
+net. ``make views-cases`` shows it failing on a view whose clock to output of ``rtr_rsp_valid`` and
+setup of ``ahb_hsel`` were made 50 ps faster (``tests/cases/faster_view.py``).
+
+The remaining error of the views was measured by ``make views VIEW_VARIANT=base`` of commit 115a5f0
+on release 1.0's A database (``6_final.odb`` of the release build, copied), read back with CHECK
+PASS: of 6228 compared values at each corner, none is faster than the netlist. The view is slower
+or more pessimistic than the netlist with its SPEF by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock to output (ps), median
+     - at 1 fF (ps)
+     - setup (ps), median
+     - hold (ps), median
+   * - slow
+     - 7.2 to 43.3, 8.4
+     - 7.2 to 14.7
+     - 4.6 to 13.7, 9.4
+     - 7.1 to 13.4, 11.7
+   * - typical
+     - 6.3 to 15.3, 7.3
+     - 6.3 to 15.3
+     - 8.4 to 13.5, 11.8
+     - 6.1 to 13.8, 12.5
+   * - fast
+     - 5.8 to 13.3, 6.7
+     - 5.8 to 13.3
+     - 8.5 to 12.4, 11.3
+     - 5.7 to 12.3, 11.1
+
+The worst clock to output, 43.3 ps at the slow corner, is ``rtr_rsp_sample[25]`` inside its load
+range, where its delay bends more than the grid's midpoints show. Output transitions are 1.0 to
+37.9 ps larger than the netlist's. One table serves the late and the early clock to output, and it
+holds the late one: for the chip's hold checks at the outputs, the view's clock to output is later
+than the netlist's earliest by up to 91.3, 55.9 and 49.0 ps at the slow, typical and fast corners
+(332.8, 199.9 and 124.5 ps in the release 1.0 views). The read-back reports this figure and does
+not fail on it; a chip whose hold margin at these outputs is smaller should time them with the
+netlist and the SPEF. The clock tree paths (``min_clock_tree_path``, ``max_clock_tree_path``) are
+the model's figures at an ideal clock edge; OpenSTA uses them only with an ideal clock.
 
 The clock-to-output arcs include the block's clock insertion delay, and each clock pin carries a
 minimum and a maximum clock tree path. The chip must time the views with propagated clocks, because
@@ -276,7 +357,9 @@ The Liberty views of the fourth run's database gave these clock tree paths and w
 clock-to-output delays (at 15 fF, over every output of the clock's domain), without derate. The
 read-back of the release build's A views gives the worst clock to output at 15 fF as 2.827, 1.813
 and 1.254 ns for ``core_clk`` and 1.730, 1.105 and 0.753 ns for ``fabric_clk`` at the slow,
-typical and fast corners; its clock tree paths were not read.
+typical and fast corners; its clock tree paths were not read. The views with the netlist's arcs (commit 115a5f0, same
+database) give 2.811, 1.811 and 1.259 ns for ``core_clk`` and 1.728, 1.108 and 0.758 ns for
+``fabric_clk``, at an ideal clock edge, below the tables' range.
 
 .. list-table::
    :header-rows: 1
