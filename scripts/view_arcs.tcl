@@ -15,10 +15,10 @@ proc arcs_read {name} {
 }
 
 proc arcs_max_transition {sdc} {
-  if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s} [arcs_read $sdc] -> limit]} {
-    error "$sdc: no set_max_transition"
-  }
-  return $limit
+  # the last one counts (B's constraints tighten the common limit)
+  set limits [regexp -all -inline -line {^\s*set_max_transition\s+([0-9.]+)\s} [arcs_read $sdc]]
+  if {![llength $limits]} { error "$sdc: no set_max_transition" }
+  return [lindex $limits end]
 }
 
 # The functional-mode constraints of the corner as a test bench for arcs: the clocks, the case
