@@ -271,12 +271,18 @@ or more pessimistic than the netlist with its SPEF by:
      - 8.5 to 12.4, 11.3
      - 5.7 to 12.3, 11.1
 
+B's views, made likewise from release 1.0's B database over transitions up to 0.9 ns (commit
+97b7763, which reads B's limit; CHECK PASS, none faster), are slower or more pessimistic by
+4.2 to 40.4, 3.6 to 12.5 and 3.8 to 10.6 ps in clock to output (median about 5 ps), 3.0 to 12.0,
+4.3 to 12.3 and 5.7 to 10.6 ps in setup and 4.2 to 11.9, 3.6 to 12.1 and 3.8 to 10.8 ps in hold at
+the slow, typical and fast corners. The same build's ``make views-cases`` passed for A.
+
 The worst clock to output, 43.3 ps at the slow corner, is ``rtr_rsp_sample[25]`` inside its load
 range, where its delay bends more than the grid's midpoints show. Output transitions are 1.0 to
 37.9 ps larger than the netlist's. One table serves the late and the early clock to output, and it
 holds the late one: for the chip's hold checks at the outputs, the view's clock to output is later
 than the netlist's earliest by up to 91.3, 55.9 and 49.0 ps at the slow, typical and fast corners
-(332.8, 199.9 and 124.5 ps in the release 1.0 views). The read-back reports this figure and does
+for A and 88.5, 53.1 and 46.5 ps for B (332.8, 199.9 and 124.5 ps in the release 1.0 views). The read-back reports this figure and does
 not fail on it; a chip whose hold margin at these outputs is smaller should time them with the
 netlist and the SPEF. The clock tree paths (``min_clock_tree_path``, ``max_clock_tree_path``) are
 the model's figures at an ideal clock edge; OpenSTA uses them only with an ideal clock.
