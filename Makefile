@@ -41,7 +41,7 @@ flow-checks:
 	cd $(BUILD) && AFB_ODB=$(PLACED) AFB_SYNTH_STAT=$(BUILD)/reports/ihp-sg13g2/afb/base/synth_stat.txt \
 	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/check_floorplan.tcl \
 	  > $(BUILD)/check_floorplan.log 2>&1 || { grep -v '^\[INFO' $(BUILD)/check_floorplan.log | tail -20; exit 1; }
-	@grep -h 'CHECK\|^core\|^chain\|^checked\|synchronizer' $(BUILD)/check_placed.log $(BUILD)/check_floorplan.log
+	@grep -h 'CHECK\|^core\|^chain\|^checked\|synchronizer\|^MADI' $(BUILD)/check_placed.log $(BUILD)/check_floorplan.log
 
 # each check must still fail on its bad input
 check-cases:
@@ -56,6 +56,11 @@ check-cases:
 	cd $(BUILD) && ! AFB_ODB=$(BUILD)/cases/split.odb AFB_SYNTH_STAT=$(BUILD)/reports/ihp-sg13g2/afb/base/synth_stat.txt \
 	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/check_floorplan.tcl > $(BUILD)/cases/check_split.log 2>&1
 	grep 'FAIL: chain 7 goes on from the first synchronizer stage .*u_ack_sync' $(BUILD)/cases/check_split.log
+	cd $(BUILD) && AFB_ODB=$(PLACED) AFB_CASE_ODB=$(BUILD)/cases/madi_west.odb \
+	  openroad -no_init -no_splash -exit $(AFB_HOME)/tests/cases/madi_west_strip.tcl > $(BUILD)/cases/madi_west.log 2>&1
+	cd $(BUILD) && ! AFB_ODB=$(BUILD)/cases/madi_west.odb AFB_SYNTH_STAT=$(BUILD)/reports/ihp-sg13g2/afb/base/synth_stat.txt \
+	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/check_floorplan.tcl > $(BUILD)/cases/check_madi_west.log 2>&1
+	grep 'FAIL: MADI decoder: .* flip-flops east of the context SRAMs, under 90%' $(BUILD)/cases/check_madi_west.log
 	cd $(BUILD) && ! AFB_ODB=$(PLACED) AFB_SDC=$(AFB_HOME)/tests/cases/unmatched_port.sdc \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(AFB_HOME)/scripts/check_placed.tcl > $(BUILD)/cases/check_placed.log 2>&1
 	grep 'FAIL: constraints: .*get_ports aes_lines\* matches nothing' $(BUILD)/cases/check_placed.log

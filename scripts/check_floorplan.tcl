@@ -95,6 +95,41 @@ foreach macro [afb_macros] {
 }
 if {!($frame_y(aes3) > $frame_y(madi0) && $frame_y(madi0) > $frame_y(madi1))} { fail "frame buffers out of order" }
 
+# MADI decoder: east of the context SRAMs, with the checker that reads its queues, not in the west
+# strip. At least 90% of its flip-flops (u_madi*, the only cells of it that flat synthesis names)
+# have their centre east of the context SRAMs' east edge.
+set ctx_east [afb_um [$core xMin]]
+foreach macro [afb_macros] {
+  lassign $macro role key inst
+  if {$role eq "ctx"} { set ctx_east [expr {max($ctx_east, [afb_um [[$inst getBBox] xMax]])}] }
+}
+set madi_flops 0
+set madi_east 0
+set madi_x 0.0
+set madi_y 0.0
+foreach inst [$block getInsts] {
+  if {![string match u_madi* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} continue
+  set box [$inst getBBox]
+  set x [afb_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [afb_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  incr madi_flops
+  if {$x > $ctx_east} { incr madi_east }
+  set madi_x [expr {$madi_x + $x}]
+  set madi_y [expr {$madi_y + $y}]
+}
+if {!$madi_flops} {
+  fail "no MADI decoder flip-flops (u_madi*)"
+} else {
+  puts [format "MADI decoder: %d of %d flip-flops (%.1f%%) east of the context SRAMs (x > %.1f um), centroid (%.0f, %.0f) um" \
+    $madi_east $madi_flops [expr {100.0 * $madi_east / $madi_flops}] $ctx_east \
+    [expr {$madi_x / $madi_flops}] [expr {$madi_y / $madi_flops}]]
+  if {$madi_east < 0.9 * $madi_flops} {
+    fail [format "MADI decoder: %d of %d flip-flops east of the context SRAMs, under 90%%" $madi_east $madi_flops]
+  }
+}
+
 # keep-outs: a blockage covers each macro's halo, and no cell centre lies inside one
 set keepouts {}
 foreach macro [afb_macros] {
