@@ -15,7 +15,7 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early clean-flow \
-  signoff signoff-b eco-antennas eco-antennas-alone power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
+  signoff signoff-b eco-antennas eco-antennas-alone power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit madi-placement
 
 ci:
 	scripts/ci.sh
@@ -205,6 +205,19 @@ madi-unit:
 	for seed in 1 2; do vvp -n $(MADI_UNIT)/sim +seed=$$seed > $(MADI_UNIT)/seed$$seed.log; \
 	  tail -2 $(MADI_UNIT)/seed$$seed.log; grep -q '^BENCH PASS' $(MADI_UNIT)/seed$$seed.log || exit 1; done
 	vvp -n $(MADI_UNIT)/sim +seed=1 +depth=9 > $(MADI_UNIT)/bad.log; grep '^BENCH FAIL' $(MADI_UNIT)/bad.log
+
+# where the MADI decoder sits and what it connects to (doc/plan.rst, Floorplan): on a placed or
+# routed database MADI_ODB, and the routed lengths from its DEF MADI_DEF when that is given
+MADI_ODB ?= $(PLACED)
+MADI_DEF ?=
+MADI_OUT := $(AFB_HOME)/build/checks/madi_placement
+madi-placement:
+	mkdir -p $(MADI_OUT)
+	cd $(MADI_OUT) && AFB_ODB=$(MADI_ODB) AFB_NETS=$(MADI_OUT)/nets.txt \
+	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/madi_placement.tcl > $(MADI_OUT)/figures.log 2>&1 \
+	  || { tail -20 $(MADI_OUT)/figures.log; exit 1; }
+	grep -v '^\[INFO' $(MADI_OUT)/figures.log
+	$(if $(MADI_DEF),python3 scripts/net_length.py $(MADI_DEF) $(MADI_OUT)/nets.txt)
 
 # each of the project's own checks fails on its bad input
 CHECKS := $(AFB_HOME)/build/checks
