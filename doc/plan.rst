@@ -322,7 +322,7 @@ happen in operation.
 MADI
 ----
 
-``afb_madi`` registers each link's symbol and valid at the west edge, decodes 4B5B, treats the JK
+``afb_madi`` registers each link's symbol and valid as they enter, decodes 4B5B, treats the JK
 pair as sync, assembles 32-bit subframes and counts channels from the frame start bit. Each link
 has its own queue of eight entries toward the checker, with the same in-order markers: abort (the
 partial frame is discarded, the last complete frame stays) and loss of sync (the link's frames are
@@ -581,8 +581,33 @@ Floorplan
 The core is about 2,180 by 990 um (2.2:1, long west to east), from an estimated 0.57 mm2 of cells
 and 0.59 mm2 of SRAM at 54% utilization. The outline is fixed at RTL freeze from the synthesized
 area (2,216.16 by 1,001.70 um, see RTL freeze below). The west strip is about 230 um wide, for
-each band's samplers, the MADI decoder at the south end and the vertical routes beside the context
-SRAMs.
+each band's samplers and the vertical routes beside the context SRAMs.
+
+The MADI decoder sits east of the context SRAMs, with the checker that reads its queues, not in the
+west strip. Its data flow is narrow at the west and wide at the east: 12 bits come in from the west
+pins (each link's 5-bit symbol and valid), while 624 of its 788 flip-flops are the two eight-entry
+queues, whose heads go to the checker as 2 x 41 bits (``mq_data`` and ``mq_valid``) with
+``mq_ready`` back. Traced through the logic in release 1.0, 638 of its flip-flops reach 55 of the
+checker's, and 12 input ports reach 12 of its own. Where it sits, the 12 input signals cross the
+block: 21.8 mm routed in release 1.0, 12.8 mm from the pins to the input registers (43 nets, with 31
+buffers and delay cells) and 8.9 mm on from those registers. The 156 nets from its cells to the
+checker's take 7.0 mm. At the south end of the west strip the queues' 84 wires would cross instead,
+about 1.9 mm each from the strip to the checker (some 156 mm). Its cells would not fit there either:
+67,000 um2 against 32,000 um2 that lane 0's end of the strip (230 by 200 um) holds at the placement
+density of 0.70 even if it held nothing else, and after global placement the strip already holds
+157,000 um2 of its 230,000 um2 (68%, design review R8).
+
+The placer keeps each link's decoder with its queue (only most of the frame timers' bits go to the
+router channel at the south-east corner) and the two links apart. In release 1.0 link 0's queue is
+among the checker logic between frame buffer aes3 and the state SRAM (its flip-flops' centroid at
+about (1,790, 730) um) and link 1's in the south between lane 0's logic and frame buffer madi1
+(about (1,330, 130) um). The input registers go where the placer puts them: the two valid registers
+at the west edge, the ten symbol registers 960 to 1,230 um east of it, at the south-east corner of
+lane 0's context SRAM. ``scripts/check_floorplan.tcl`` holds at least 90% of the decoder's
+flip-flops east of the context SRAMs' east edge (release 1.0: 785 of 788, all but the two valid
+registers and one symbol register), and ``make check-cases`` moves them into the west strip, where
+it must fail. ``make madi-placement`` gives these figures (``MADI_ODB``, and ``MADI_DEF`` for the
+routed lengths).
 
 ::
 
@@ -590,16 +615,17 @@ SRAMs.
    +-------+-----------------------------------+----------------------+---+
    |       | lane 4: ctx SRAM (R0, pins down)  | checker state SRAM   |   |
    | port  |   lane 4 logic below and east     | AHB bridge, registers| r |
-   | samp- |-----------------------------------| checker logic        | o |
-   | lers  | lane 3 ... same band              |----------------------| u |
-   | by    |-----------------------------------| FB aes3              | t |
-   | lane  | lane 2 ...                        |----------------------| e |
-   | band  |-----------------------------------| FB madi0             | r |
-   |       | lane 1 ...                        | writer, read logic   |   |
-   |-------|-----------------------------------| FB madi1             |   |
-   | MADI  | lane 0 ...                        |                      |   |
+   | samp- |-----------------------------------| checker logic,       | o |
+   | lers  | lane 3 ... same band              |   MADI link 0        | u |
+   | by    |-----------------------------------|----------------------| t |
+   | lane  | lane 2 ...                        | FB aes3              | e |
+   | band  |-----------------------------------|----------------------| r |
+   |       | lane 1 ...                        | FB madi0             |   |
+   |       |-----------------------------------| writer, read logic   |   |
+   |       | lane 0 ...           MADI link 1  | FB madi1             |   |
    +-------+-----------------------------------+----------------------+---+
     west: aes_line pins at their lane's band, MADI pins at the south end
+    MADI decoder: east of the context SRAMs, beside the checker and the frame buffers
     east: router pins along the router channel
     south: clocks, resets and scan near the middle
 

@@ -69,6 +69,11 @@ Closed:
 - MADI links are isolated: a malformed stream on one link costs the other no subframe at the full
   symbol rate (`doc/design_review.rst`, P2), and a queue overflow has a defined outcome, tested by a
   unit bench with a forced overflow (P3). `ahb_irq` after a fabric reset is exact and tested (P4).
+- The MADI decoder's place: the plan now puts it east of the context SRAMs with the checker that
+  reads its queues, not in the west strip, since its 12 inputs cross the block more cheaply than
+  its queues' 84 outputs would and its cells do not fit in the strip (`doc/plan.rst`, Floorplan).
+  The floorplan check holds at least 90% of its flip-flops there (785 of 788 in release 1.0) and
+  fails when they are moved into the west strip (`make check-cases`).
 - The flow repeats exactly: the thread count is pinned at 8 (`NUM_CORES` in the Makefile and
   `flow/afb/config.mk`), and two clean builds of the same flow inputs gave the same placement of
   all 63,847 instances.
@@ -85,8 +90,6 @@ Open:
 - The ``core_clk`` flip-flop skew is 1.55 ns at the slow corner, from the tree's structure
   (`doc/plan.rst`, Timing budget); timing closes with it, but it costs the worst hold paths their
   margin.
-- The MADI logic is placed beside the checker and the frame buffers, not in the west strip that the
-  floorplan gives it; the timing closes, but the plan's picture does not hold there.
 - Survivors of the mutants that no top-level run can catch (`runs/mutants.rst`): the overflow
   logic's two control mutants are caught only by the unit bench, which the mutation run does not
   use.
@@ -132,6 +135,7 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 | `make ir-half` | the static drop with the chip's TopMetal2 straps twice as far apart |
 | `make area-breakdown`, `worst-paths`, `layout-picture` | the records of a built database: area by cause, the five worst paths, the layout pictures in `runs/` |
 | `make madi-unit` | the MADI unit bench with a forced queue overflow, and its bad expectation |
+| `make madi-placement` | where the MADI decoder sits and what it connects to, on `MADI_ODB` (the placed database by default), with routed lengths from `MADI_DEF` |
 | `make rc-fit` | `flow/afb/rc.tcl` from a routed build and its sign-off extraction |
 | `make own-cases`, `views-cases` | each of the project's own checks on its bad input, where it must fail |
 | `make lane-standalone` | the recovery lane synthesized and timed alone |
