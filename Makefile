@@ -15,7 +15,7 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early clean-flow \
-  signoff signoff-b eco-antennas eco-antennas-alone power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
+  signoff signoff-b eco-antennas eco-antennas-alone power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit madi-placement
 
 ci:
 	scripts/ci.sh
@@ -41,7 +41,7 @@ flow-checks:
 	cd $(BUILD) && AFB_ODB=$(PLACED) AFB_SYNTH_STAT=$(BUILD)/reports/ihp-sg13g2/afb/base/synth_stat.txt \
 	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/check_floorplan.tcl \
 	  > $(BUILD)/check_floorplan.log 2>&1 || { grep -v '^\[INFO' $(BUILD)/check_floorplan.log | tail -20; exit 1; }
-	@grep -h 'CHECK\|^core\|^chain\|^checked\|synchronizer' $(BUILD)/check_placed.log $(BUILD)/check_floorplan.log
+	@grep -h 'CHECK\|^core\|^chain\|^checked\|synchronizer\|^MADI' $(BUILD)/check_placed.log $(BUILD)/check_floorplan.log
 
 # each check must still fail on its bad input
 check-cases:
@@ -56,6 +56,11 @@ check-cases:
 	cd $(BUILD) && ! AFB_ODB=$(BUILD)/cases/split.odb AFB_SYNTH_STAT=$(BUILD)/reports/ihp-sg13g2/afb/base/synth_stat.txt \
 	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/check_floorplan.tcl > $(BUILD)/cases/check_split.log 2>&1
 	grep 'FAIL: chain 7 goes on from the first synchronizer stage .*u_ack_sync' $(BUILD)/cases/check_split.log
+	cd $(BUILD) && AFB_ODB=$(PLACED) AFB_CASE_ODB=$(BUILD)/cases/madi_west.odb \
+	  openroad -no_init -no_splash -exit $(AFB_HOME)/tests/cases/madi_west_strip.tcl > $(BUILD)/cases/madi_west.log 2>&1
+	cd $(BUILD) && ! AFB_ODB=$(BUILD)/cases/madi_west.odb AFB_SYNTH_STAT=$(BUILD)/reports/ihp-sg13g2/afb/base/synth_stat.txt \
+	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/check_floorplan.tcl > $(BUILD)/cases/check_madi_west.log 2>&1
+	grep 'FAIL: MADI decoder: .* flip-flops east of the context SRAMs, under 90%' $(BUILD)/cases/check_madi_west.log
 	cd $(BUILD) && ! AFB_ODB=$(PLACED) AFB_SDC=$(AFB_HOME)/tests/cases/unmatched_port.sdc \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(AFB_HOME)/scripts/check_placed.tcl > $(BUILD)/cases/check_placed.log 2>&1
 	grep 'FAIL: constraints: .*get_ports aes_lines\* matches nothing' $(BUILD)/cases/check_placed.log
@@ -200,6 +205,19 @@ madi-unit:
 	for seed in 1 2; do vvp -n $(MADI_UNIT)/sim +seed=$$seed > $(MADI_UNIT)/seed$$seed.log; \
 	  tail -2 $(MADI_UNIT)/seed$$seed.log; grep -q '^BENCH PASS' $(MADI_UNIT)/seed$$seed.log || exit 1; done
 	vvp -n $(MADI_UNIT)/sim +seed=1 +depth=9 > $(MADI_UNIT)/bad.log; grep '^BENCH FAIL' $(MADI_UNIT)/bad.log
+
+# where the MADI decoder sits and what it connects to (doc/plan.rst, Floorplan): on a placed or
+# routed database MADI_ODB, and the routed lengths from its DEF MADI_DEF when that is given
+MADI_ODB ?= $(PLACED)
+MADI_DEF ?=
+MADI_OUT := $(AFB_HOME)/build/checks/madi_placement
+madi-placement:
+	mkdir -p $(MADI_OUT)
+	cd $(MADI_OUT) && AFB_ODB=$(MADI_ODB) AFB_NETS=$(MADI_OUT)/nets.txt \
+	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/madi_placement.tcl > $(MADI_OUT)/figures.log 2>&1 \
+	  || { tail -20 $(MADI_OUT)/figures.log; exit 1; }
+	grep -v '^\[INFO' $(MADI_OUT)/figures.log
+	$(if $(MADI_DEF),python3 scripts/net_length.py $(MADI_DEF) $(MADI_OUT)/nets.txt)
 
 # each of the project's own checks fails on its bad input
 CHECKS := $(AFB_HOME)/build/checks
