@@ -65,12 +65,14 @@ export TNS_END_PERCENT = 100
 # clock tree
 # Leaves of 8 keep the kit's fanout limit. Branch buffers are placed where the tree wants them
 # and then legalized: with obstruction-aware placement they were pushed out of the context
-# SRAMs into one column, and drove the sampler strip's leaves over 1,000 um of wire.
+# SRAMs into one column, and drove the sampler strip's leaves over 1,000 um of wire. The root
+# buffer is also the buffer of every upper level of each gate's tree, so it is the 8x buffer, not
+# the 16x (doc/plan.rst, Clocking).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 150 \
   -distance_between_buffers 300 -no_obstruction_aware \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_8
+  -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL = $(AFB_HOME)/flow/afb/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AFB_HOME)/flow/afb/cts.tcl

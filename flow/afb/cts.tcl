@@ -3,6 +3,10 @@ source $::env(AFB_HOME)/flow/afb/clock_fanout.tcl
 afb_advance_sram_clocks
 detailed_placement
 
+# gated and ungated branches to one latency, the SRAMs their advance ahead of it
+source $::env(AFB_HOME)/flow/afb/clock_balance.tcl
+afb_balance_clock core_clk 4 0.04
+
 # port budgets follow the built tree: read the constraints again, then repair
 set ::clock_tree_built 1
 read_sdc $::env(AFB_HOME)/flow/afb/afb.sdc
