@@ -1,6 +1,6 @@
-# Records drawn from a built database: cell area by cause, the floorplan picture and the worst
-# paths. Outputs go to RECORDS, the pictures to runs/. The worst paths read a sign-off run's
-# parasitics and report (SIGNOFF_DIR).
+# Records drawn from a built database: cell area by cause, the floorplan and clock tree pictures
+# and the worst paths. Outputs go to RECORDS, the pictures to runs/. The worst paths read a
+# sign-off run's parasitics and report (SIGNOFF_DIR).
 RECORDS ?= $(BUILD)/records
 SIGNOFF_DIR ?= $(AFB_HOME)/build/signoff/afb
 SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
@@ -11,7 +11,7 @@ DENSITY_PNG ?= $(AFB_HOME)/runs/afb_density.png
 # the run named in the pictures' caption, for example LAYOUT_RUN="fifth run"
 LAYOUT_RUN ?=
 
-.PHONY: area-breakdown layout-picture worst-paths
+.PHONY: area-breakdown layout-picture clock-image worst-paths
 
 area-breakdown:
 	mkdir -p $(RECORDS)
@@ -26,6 +26,20 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 layout-picture:
 	klayout -zz -r $(AFB_HOME)/flow/afb/layout_image.py -rd source=$(FINAL_DEF) -rd lef="$(LAYOUT_LEFS)" \
 	  -rd png=$(LAYOUT_PNG) -rd density=$(DENSITY_PNG) -rd run="$(LAYOUT_RUN)"
+
+CLOCK_ODB ?= $(FINAL_ODB)
+CLOCK_PNG ?= $(AFB_HOME)/runs/afb_clock_tree.png
+# the run named in the clock tree picture's caption
+CLOCK_RUN ?=
+
+clock-image:
+	mkdir -p $(RECORDS)
+	cd $(RECORDS) && AFB_ODB=$(CLOCK_ODB) AFB_DUMP=$(RECORDS)/clock_tree.txt \
+	  openroad -no_init -no_splash -threads 1 -exit $(AFB_HOME)/scripts/clock_tree_dump.tcl > clock_tree_dump.log 2>&1 \
+	  || { tail -20 clock_tree_dump.log; exit 1; }
+	grep -v '^\[INFO' $(RECORDS)/clock_tree_dump.log
+	klayout -zz -r $(AFB_HOME)/flow/afb/clock_tree_image.py -rd dump=$(RECORDS)/clock_tree.txt \
+	  -rd png=$(CLOCK_PNG) -rd run="$(CLOCK_RUN)"
 
 # setup at the slow corner in func, hold at the fast corner in both modes: corner:mode:extraction
 WORST_PATHS = slow:func:slow_1p08V_125C fast:func:fast_1p32V_m40C fast:shift:fast_1p32V_m40C

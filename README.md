@@ -134,6 +134,7 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 | `make views VIEW_VARIANT=base` or `b` | the hand-off views of A or B under `build/views/`, read back by `scripts/check_views.sh` |
 | `make ir-half` | the static drop with the chip's TopMetal2 straps twice as far apart |
 | `make area-breakdown`, `worst-paths`, `layout-picture` | the records of a built database: area by cause, the five worst paths, the layout pictures in `runs/` |
+| `make clock-image CLOCK_ODB=... CLOCK_RUN=...` | the clock tree picture of a routed or tree-step database (the routed one by default) in `runs/afb_clock_tree.png`: trunk, gates, gated branches, balance cells and leaf clusters |
 | `make madi-unit` | the MADI unit bench with a forced queue overflow, and its bad expectation |
 | `make madi-placement` | where the MADI decoder sits and what it connects to, on `MADI_ODB` (the placed database by default), with routed lengths from `MADI_DEF` |
 | `make rc-fit` | `flow/afb/rc.tcl` from a routed build and its sign-off extraction |
