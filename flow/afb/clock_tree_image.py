@@ -195,7 +195,8 @@ picture.label(text_layer, " and ".join(name for name, x, y in ports), max(x for 
 
 # legend and caption
 marks = [
-    (trunk_layer, "dot", 5, "trunk buffer (%d)" % counts.get("trunk", 0)),
+    (trunk_layer, "dot", 5, "trunk buffer (%d)" % len([cell for cell in cells if cell["kind"] == "trunk" and cell["clock"] != "fabric_clk"])),
+    (fabric_layer, "dot", 5, "fabric_clk trunk buffer (%d)" % len([cell for cell in cells if cell["kind"] == "trunk" and cell["clock"] == "fabric_clk"])),
     (gate_layer, "box", 5, "clock gate (%d)" % counts.get("gate", 0)),
     (branch_layer, "dot", 2.5, "buffer below a gate (%d)" % counts.get("branch", 0)),
     (leaf_layer, "dot", 3, "leaf buffer (%d)" % counts.get("leaf", 0)),
@@ -206,11 +207,14 @@ marks = [
 ]
 titles = {key: title for key, title, color, width in wire_styles}
 wires = [(wire_layers[key], "line", 0, titles[key]) for key in ("trunk", "branch", "balance", "leaf", "sram", "fabric")]
-columns = 4
+columns = 5
 step = (die[2] - die[0]) / columns
-for index, (layer, shape, size, title) in enumerate(marks + wires):
-    x = die[0] + (index % columns) * step + 20
-    y = die[1] - 50 - (index // columns) * 28
+rows = (len(marks) + columns - 1) // columns
+places = [(index % columns, index // columns) for index in range(len(marks))]
+places += [(index % columns, rows + index // columns) for index in range(len(wires))]
+for (column, row), (layer, shape, size, title) in zip(places, marks + wires):
+    x = die[0] + column * step + 20
+    y = die[1] - 50 - row * 28
     if shape == "line":
         picture.line(layer, x - 20, y, x + 20, y)
     elif shape == "box":
