@@ -86,13 +86,44 @@ Closed:
 - Hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty for each corner, standalone SDC for
   each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
 
-Open:
-- The ``core_clk`` flip-flop skew is 1.55 ns at the slow corner, from the tree's structure
-  (`doc/plan.rst`, Timing budget); timing closes with it, but it costs the worst hold paths their
-  margin.
+Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
+- The ``core_clk`` flip-flop skew is 1.553 ns for A and 1.560 ns for B at the slow corner, from the
+  tree's structure, with 1.218 ns on the worst path (layout figures of release 1.0; `doc/plan.rst`,
+  Timing budget). Timing closes with it, but it costs the worst hold paths their margin.
+- The clock tree takes 20.80 of A's 58.28 mW and 20.82 of B's 58.35 mW on the workload, with
+  ``sg13g2_buf_16`` for every buffer above the leaves (sign-off runs of release 1.0).
+- Release 1.0's Liberty views are faster than the netlist: 2,803 to 2,939 of 6,228 values per corner
+  for A, clock to output by up to 316.6 ps and setup by up to 442.6 ps at the slow corner (arc
+  read-back on release 1.0's A views; B's not measured; `doc/integration.rst`, Timing views).
+- The views model the functional mode only, so scan timing at the chip needs the netlist and the
+  SPEF (release 1.0's views; not measured).
+- The views' clock to output holds the late arc, so for hold at the outputs they are later than the
+  netlist's earliest by up to 332.8 ps in release 1.0's A views and 91.3 ps in those of commit
+  115a5f0 (arc read-back on release 1.0's database).
 - Survivors of the mutants that no top-level run can catch (`runs/mutants.rst`): the overflow
   logic's two control mutants are caught only by the unit bench, which the mutation run does not
-  use.
+  use (28 of 30 and 18 of 20 in the sign-off runs of release 1.0).
+- Survivors 1 and 19 are taken as equivalent without a proof, and sign-off's own proof left both
+  undecided (mutation run on the RTL of 9c136a7, `runs/mutants.rst`).
+- Sign-off times the standard cells with the platform's older Liberty. The kit's reads the worst
+  setup 0.107 ns and the worst hold 0.026 ns lower (`make worst-paths` on the fifth pass's
+  database; release 1.0 not measured).
+- Some nets read three times the estimated slew when extracted (``place24732/A`` 1.448 ns against
+  0.432 ns, on the fifth pass's database), and why was not analysed. The route ECO buffers them on
+  their extracted slew.
+- The wire RC was fitted once, on the first full pass, with detour factors (1.10 and 1.08) from a
+  session outside the repository. Its global-route estimate and the fast corner were not compared
+  with the extraction (`runs/rc_calibration.rst`).
+- A's final database in release 1.0 differs from that of the build of b5e7c0c with the same
+  sign-off figures, and the cause was not examined (not measured).
+- Release 1.0's build time (3 hours 34 minutes) was taken with another 8-thread run beside it for
+  its first two hours; no build of 84d73d4 was timed alone.
+- The droop at the clock edge was not analysed. The 400 pF of decoupling rest on an estimate of the
+  cells' own capacitance, and B's share after its ECO is not given in pF (not measured).
+- The power figure leaves out glitch power, since sign-off's activity comes from a run without cell
+  delays (sign-off runs of release 1.0; not measured).
+- How the static drop divides between the Metal1 rails and vias and the straps was not measured;
+  only the total (0.085% in the fifth pass, 0.086% at half the strap density) is known.
 
 ## Documents
 
