@@ -84,10 +84,10 @@ Open
        limit instead. Why the extracted net is slower (a detour or the layer it took) was not
        analysed.
      - ``place24732/A`` 1.448 ns extracted against 0.432 ns estimated
-     - a session on the fifth pass's database
+     - an OpenROAD run on the fifth pass's database
      - ``runs/release.rst``, Release build
    * - The wire RC of ``flow/afb/rc.tcl`` was fitted once, on the first full pass, and not
-       again. Its detour factors were measured in a session that is not in the repository and
+       again. Its detour factors were measured in an OpenROAD run that is not in the repository and
        reach the generator as numbers. Neither the global-route estimate with its layer values nor
        hold at the fast corner was compared with the extraction.
      - detour factors 1.10 (signal) and 1.08 (clock). Worst slack -1.031 ns with the fit against
@@ -116,7 +116,7 @@ Open
    * - The power figure leaves out glitch power, because sign-off takes the activity from a run
        without cell delays.
      - not measured
-     - sign-off runs of release 1.0 (power, its note)
+     - sign-off runs of release 1.0 (power, as its report states)
      - this record
    * - Where the static drop is taken, in the Metal1 rails and vias or along the straps, was not
        measured. Only the total is known.
