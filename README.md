@@ -112,8 +112,8 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
   0.432 ns, on the fifth pass's database), and why was not analysed. The route ECO buffers them on
   their extracted slew.
 - The wire RC was fitted once, on the first full pass, with detour factors (1.10 and 1.08) from a
-  scratch OpenROAD run outside the repository. Its global-route estimate and the fast corner were not compared
-  with the extraction (`runs/rc_calibration.rst`).
+  scratch OpenROAD run outside the repository. Its global-route estimate and the fast corner were
+  not compared with the extraction (`runs/rc_calibration.rst`).
 - A's final database in release 1.0 differs from that of the build of b5e7c0c with the same
   sign-off figures, and the cause was not examined (not measured).
 - Release 1.0's build time (3 hours 34 minutes) was taken with another 8-thread run beside it for
