@@ -209,7 +209,7 @@ arcs are single figures at an ideal clock and data edge, so a slower edge from t
 netlist slower and the view did not follow. The release 1.0 views of A, read back as below, had
 arcs faster than the netlist at every corner: 2803, 2888 and 2939 of 6228 compared values at the
 slow, typical and fast corners; clock to output by up to 316.6, 232.5 and 168.1 ps (7.4, 7.3 and
-5.8 ps at 1 fF and the fastest clock edge, the case of the closing note's 6 to 52 ps), setup by up to
+5.8 ps at 1 fF and the fastest clock edge), setup by up to
 442.6, 356.0 and 261.1 ps and hold by up to 310.4, 225.6 and 162.5 ps, each at a 1.2 ns edge.
 
 The views cover the chip's range, which the views also state as limits:
