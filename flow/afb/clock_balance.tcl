@@ -35,6 +35,7 @@ proc afb_balance_points {clock {level gate}} {
     }
     if {$level eq "gate" && [afb_is_gate $walk]} { set point $walk }
     dict lappend points [$point getName] $pin
+    set ::afb_gate_of([$point getName]) [expr {[afb_is_gate $walk] ? [$walk getName] : ""}]
   }
   return $points
 }
@@ -91,9 +92,10 @@ proc afb_balance_clock {clock rounds tolerance} {
   set block [afb_block]
   set added_to [dict create]
   set target ""
+  set local_targets [dict create]
   for {set round 1} {$round <= 2 * $rounds} {incr round} {
-    # gates and ungated leaves first, then every leaf within its gate
-    set level [expr {$round <= $rounds ? "gate" : "leaf"}]
+    # every leaf to the latest leaf of its gate first, then gates and ungated leaves to the latest
+    set level [expr {$round <= $rounds ? "leaf" : "gate"}]
     estimate_parasitics -placement
     set points [afb_balance_points $clock $level]
     set loads_of [dict create]
@@ -104,6 +106,7 @@ proc afb_balance_clock {clock rounds tolerance} {
       set loads [afb_point_loads $inst $pins]
       # a point's key is its loads, since a leaf point's driver changes as cells go in
       set key [lsort [lmap pin $loads { get_full_name $pin }]]
+      set point_of($key) $name
       dict set loads_of $key $loads
       dict set means $key [afb_mean_arrival $pins]
     }
@@ -119,13 +122,35 @@ proc afb_balance_clock {clock rounds tolerance} {
       }
     }
     set sorted [lsort -real [dict values $means]]
-    if {$target eq ""} { set target [lindex $sorted end] }
-    puts [format "clock balance %s round %d, %s points: %d points, mean arrival %.3f to %.3f ns, target %.3f ns" \
-      $clock $round $level [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target]
+    if {$level eq "gate" && $target eq ""} { set target [lindex $sorted end] }
+    # a leaf's target is the latest leaf of its gate, as the first leaf round found it; ungated
+    # leaves wait for the gate rounds
+    set targets [dict create]
+    dict for {key mean} $means {
+      set gate $::afb_gate_of($point_of($key))
+      if {$level eq "leaf"} {
+        if {$gate eq ""} continue
+        if {![dict exists $local_targets $gate] || ($round == 1 && $mean > [dict get $local_targets $gate])} {
+          dict set local_targets $gate $mean
+        }
+        dict set targets $key [dict get $local_targets $gate]
+      } else {
+        dict set targets $key $target
+      }
+    }
+    dict for {key mean} $sram_means {
+      if {$level eq "gate"} { dict set targets $key $target }
+    }
+    puts [format "clock balance %s round %d, %s points: %d points, mean arrival %.3f to %.3f ns, target %s" \
+      $clock $round $level [dict size $means] [lindex $sorted 0] [lindex $sorted end] \
+      [expr {$target eq "" ? "each gate's latest leaf" : [format "%.3f ns" $target]}]]
     set added 0
     set removed 0
+    set gone {}
+    set additions {}
     dict for {key mean} [dict merge $means $sram_means] {
-      set short [expr {$target - $mean}]
+      if {![dict exists $targets $key]} continue
+      set short [expr {[dict get $targets $key] - $mean}]
       set history [expr {[dict exists $added_to $key] ? [dict get $added_to $key] : {}}]
       if {$short < -$tolerance && [llength $history]} {
         # the cell nearest the loads steps down a size, a last buffer goes
@@ -136,7 +161,7 @@ proc afb_balance_clock {clock rounds tolerance} {
           set smaller [dict get {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
                                  sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_1 ""} $master]
           if {$smaller eq ""} {
-            remove_buffers [list [$cell getName]]
+            lappend gone $cell
           } else {
             $cell swapMaster [[ord::get_db] findMaster $smaller]
           }
@@ -155,13 +180,27 @@ proc afb_balance_clock {clock rounds tolerance} {
       }
       set cells [afb_delay_cells [expr {$short * $scale}]]
       if {![llength $cells]} continue
-      foreach cell $cells { afb_balance_buffer [dict get $loads_of $key] $cell }
+      foreach cell $cells { lappend additions [list [dict get $loads_of $key] $cell] }
       dict lappend added_to $key [list [expr {$short * $scale}] $mean]
       incr added [llength $cells]
     }
+    # a cell that goes is bypassed in the database, and the parasitics are estimated again before
+    # new cells go in (remove_buffers after a resize left them inconsistent, EST-0104)
+    foreach cell $gone {
+      set in [[$cell findITerm A] getNet]
+      set out [[$cell findITerm X] getNet]
+      foreach load [afb_net_loads $out] {
+        $load disconnect
+        $load connect $in
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $out
+    }
+    estimate_parasitics -placement
+    foreach addition $additions { afb_balance_buffer {*}$addition }
     puts "clock balance $clock round $round: $added cells added, $removed removed"
     detailed_placement
-    if {!$added && !$removed && $level eq "leaf"} break
+    if {!$added && !$removed && $level eq "gate"} break
     if {!$added && !$removed} { set round $rounds }
   }
 }
