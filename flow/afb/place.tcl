@@ -1,8 +1,11 @@
 source $::env(AFB_HOME)/flow/afb/setup.tcl
 source $::env(AFB_HOME)/flow/afb/scan.tcl
+source $::env(AFB_HOME)/flow/afb/spares.tcl
 
-# read-data registers at their SRAM pins, then chains in placed order
+# read-data registers at their SRAM pins, the spare-cell groups (whose flip-flops the chains
+# take in), then chains in placed order
 afb_place_read_registers
+afb_spare_groups
 afb_scan_stitch
 
 # supplies of the cells added since the grid
