@@ -15,7 +15,8 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/afb/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci synth floorplan global-place place cts route final gds ci-flow flow-checks check-cases early clean-flow \
-  signoff signoff-b eco-antennas eco-antennas-alone power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit
+  signoff signoff-b eco-antennas eco-antennas-alone power-sources lane-standalone own-cases rc-fit b-eco b-changes ir-half madi-unit \
+  spare-cells
 
 ci:
 	scripts/ci.sh
@@ -65,6 +66,17 @@ early:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
+
+# runs/spare_cells.txt: the spare-cell groups of flow/afb/spares.tcl, their places and state, from
+# a database of the build (SPARE_ODB, by default the final one; the detailed placement's serves
+# before routing), with the rows' farthest point from a group (fails beyond SPARE_REACH um)
+SPARE_ODB ?= $(RESULTS)/6_final.odb
+SPARE_REACH ?= 160
+spare-cells:
+	cd $(BUILD) && AFB_ODB=$(abspath $(SPARE_ODB)) AFB_LIST=$(AFB_HOME)/runs/spare_cells.txt AFB_SPARE_REACH=$(SPARE_REACH) \
+	  openroad -no_init -no_splash -exit $(AFB_HOME)/scripts/spare_cells.tcl > $(BUILD)/spare_cells.log 2>&1 \
+	  || { grep -v '^\[INFO' $(BUILD)/spare_cells.log | tail -20; exit 1; }
+	@grep -v '^\[INFO' $(BUILD)/spare_cells.log
 
 # feed points of the [power] table in signoff/afb.toml, from the grid of the built floorplan
 power-sources:

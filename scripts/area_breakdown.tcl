@@ -65,6 +65,7 @@ set categories {
   sram_pins   "SRAM input buffers of the route ECO (afb_sram_pin_buf)"
   eco         "other route ECO cells (afb_eco)"
   antenna     "antenna diodes"
+  spare       "spare-cell groups and their tie cells (spare_g)"
   decap       "decaps"
   other       "other"
 }
@@ -110,6 +111,8 @@ foreach inst [$block getInsts] {
     } else {
       set category resized
     }
+  } elseif {[string match spare_g* $name]} {
+    set category spare
   } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
     set category antenna
   } elseif {[string match sg13g2_decap_* $master_name]} {

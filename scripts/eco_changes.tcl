@@ -1,6 +1,9 @@
 # Cells that an ECO added, removed, resized and moved, against its start database, and their
 # share of the start's standard cells. Filler and decoupling cells are physical only and are
-# left out of both the count and its base, as are the macros.
+# left out of both the count and its base, as are the macros. A spare cell (spare_g*, see
+# flow/afb/spares.tcl) counts as used, and so as changed, when the ECO connected, in place and at
+# its size, a pin that was open or on its group's tie nets (the spare flop: its D or RESET_B; its
+# clock, scan pins and Q are on the tree and the chain, where repairs may buffer them).
 # AFB_START and AFB_ECO (databases), AFB_ALLOWANCE_PCT, AFB_REPORT (written as well as printed)
 
 proc cells_of {file} {
@@ -8,7 +11,17 @@ proc cells_of {file} {
   odb::read_db $db $file
   set cells [dict create]
   set ::decaps($file) [dict create]
+  set ::spares($file) [dict create]
   foreach inst [[[$db getChip] getBlock] getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+      }
+      dict set ::spares($file) [$inst getName] $pins
+    }
     set master [$inst getMaster]
     if {[string match {sg13g2_decap_*} [$master getName]]} {
       dict set ::decaps($file) [$inst getName] [$inst getLocation]
@@ -30,6 +43,7 @@ set added {}
 set removed {}
 set resized {}
 set moved {}
+set used {}
 dict for {name cell} $eco {
   if {![dict exists $start $name]} { lappend added $name; continue }
   set before [dict get $start $name]
@@ -37,6 +51,14 @@ dict for {name cell} $eco {
     lappend resized $name
   } elseif {$before ne $cell} {
     lappend moved $name
+  } elseif {[dict exists $::spares($::env(AFB_START)) $name]} {
+    set now [dict get $::spares($::env(AFB_ECO)) $name]
+    dict for {pin net} [dict get $::spares($::env(AFB_START)) $name] {
+      if {($net eq "" || [regexp {^spare_g\d+_(lo_a|lo_b|hi)$} $net]) && [dict get $now $pin] ne $net} {
+        lappend used $name
+        break
+      }
+    }
   }
 }
 dict for {name cell} $start {
@@ -44,15 +66,15 @@ dict for {name cell} $start {
 }
 
 set base [dict size $start]
-set total [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+set total [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved] + [llength $used]}]
 set share [expr {100.0 * $total / $base}]
 set lines {}
 lappend lines "start $::env(AFB_START)"
 lappend lines "eco $::env(AFB_ECO)"
 lappend lines "base: $base standard cells of the start (filler, decoupling cells and macros left out)"
-foreach kind {added removed resized moved} {
+foreach kind {added removed resized moved used} {
   set list [set $kind]
-  lappend lines [format "%-8s %6d" $kind [llength $list]]
+  lappend lines [format "%-8s %6d%s" $kind [llength $list] [expr {$kind eq "used" ? "  (spare cells connected otherwise, in place)" : ""}]]
 }
 lappend lines [format "total    %6d  %.2f%% of the base, allowance %s%% (%d cells)" $total $share \
   $::env(AFB_ALLOWANCE_PCT) [expr {int($base * $::env(AFB_ALLOWANCE_PCT) / 100.0)}]]

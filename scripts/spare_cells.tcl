@@ -85,10 +85,8 @@ foreach group [lsort [dict keys $groups]] {
       set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
       if {[$iterm isInputSignal] && $net eq "NULL"} { fail "[$inst getName]/$pin is open" }
       if {[string match sg13g2_tie* [$master getName]]} continue
-      if {$suffix eq "sdff" && $pin in {CLK SCD SCE Q}} {
-        if {$pin eq "Q" && ![string match "spare_g${group}_q" $net_name]} { set tied 0; lappend use "$pin=$net_name" }
-        continue
-      }
+      # the flop's clock, scan pins and output are on the tree and the chain
+      if {$suffix eq "sdff" && $pin in {CLK SCD SCE Q}} continue
       if {[$iterm isOutputSignal]} {
         if {$net ne "NULL"} { set tied 0; lappend use "$pin=$net_name" }
       } elseif {![string match "spare_g${group}_*" $net_name]} {

@@ -28,15 +28,16 @@ set ::clock_tree_built 1
 read_sdc $::env(AFB_HOME)/flow/afb/afb_b.sdc
 set_propagated_clock [all_clocks]
 
-# the tree's nets are kept out of every repair
-set tree_nets 0
+# the tree's nets are kept out of every repair (and freed again at the end; the spare cells' tie
+# nets stay dont_touch, as flow/afb/spares.tcl made them)
+set tree_nets {}
 foreach net [[afb_block] getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
-    incr tree_nets
+    lappend tree_nets [$net getName]
   }
 }
-puts "eco b: $tree_nets clock nets kept"
+puts "eco b: [llength $tree_nets] clock nets kept"
 
 afb_eco_extract $::env(RESULTS_DIR)/5_2_start.odb
 afb_eco_report "A as routed, B's constraints"
@@ -76,8 +77,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   afb_eco_report "round $round"
 }
 
-foreach net [[afb_block] getNets] {
-  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+foreach name $tree_nets {
+  set net [[afb_block] findNet $name]
+  if {$net ne "NULL"} { $net setDoNotTouch 0 }
 }
 if {![design_is_routed]} {
   error "eco b: the design has unrouted nets"
