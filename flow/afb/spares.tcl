@@ -9,7 +9,9 @@
 #
 # Ties: each tie cell drives 8 pins, the kit's fanout limit. The combinational spares, their
 # tie cells and the tie nets are dont_touch, so that no repair resizes, removes or buffers them
-# (repair_design, repair_timing, recover_power, remove_buffers, the route ECO's slew buffers).
+# (repair_design, repair_timing, recover_power, remove_buffers, the route ECO's slew buffers);
+# global_connect passes over dont_touch cells, so their supplies are connected first. An ECO that
+# uses a spare clears its dont_touch before connecting it.
 # The spare flip-flop is left free: it is a sink of the clock tree, and a dont_touch flop stops
 # the tree builder (ODB-0370). It is a scan flop like every other flop of the block: clock on
 # core_clk, SCE on scan_en, SCD and Q on a chain (afb_scan_stitch), D low, RESET_B high.
@@ -256,6 +258,7 @@ proc afb_spare_groups {} {
 
   set reach [expr {[info exists ::env(AFB_SPARE_REACH)] ? $::env(AFB_SPARE_REACH) : 148}]
   set centres [afb_spare_centres $columns $rows $reach]
+  set keep {}
   set group 0
   set cells 0
   set area 0.0
@@ -298,16 +301,19 @@ proc afb_spare_groups {} {
           [$inst findITerm SCE] connect $enable
           [$inst findITerm Q] connect [odb::dbNet_create $block "${tag}_q"]
         } else {
-          $inst setDoNotTouch 1
+          lappend keep $inst
         }
       }
     }
     dict for {net handle} $nets {
       set loads [llength [afb_net_loads $handle]]
       if {$loads > 8} { error "spares: $tag $net drives $loads pins, over the fanout limit of 8" }
-      $handle setDoNotTouch 1
+      lappend keep $handle
     }
   }
+  # supplies first: global_connect passes over dont_touch cells
+  global_connect
+  foreach object $keep { $object setDoNotTouch 1 }
   puts [format "spares: %d groups of %d cells from a %d x %d grid, %d cells, %.1f um2" \
     $group [expr {[llength $::afb_spare_mix] / 4}] $columns $rows $cells $area]
   return $group
