@@ -721,6 +721,136 @@ that have no reset, since every flip-flop of the kit has one, and the SRAMs' unu
 port and delay-select pins. The decoupling cells are sized under Power. The figures are from the
 fifth pass's database (runs/release.rst).
 
+Spare cells
+-----------
+
+A functional fix after tapeout must not need new base layers, so the block carries spare cells that
+a metal-only ECO can wire in. ``flow/afb/spares.tcl`` adds them right after global placement (from
+``flow/afb/place.tcl``, before the scan chains are stitched), so that detailed placement legalizes
+them; ``make spare-cells`` (``scripts/spare_cells.tcl``) lists them from a database of the build
+into ``runs/spare_cells.txt`` and measures how far the rows are from them.
+
+Mix
+^^^
+
+The fixes that this design is likely to need, from its structure and the reviews above, are small
+changes of control: a condition added to an enable, a load or a clock gate's enable (206 clock gates,
+each on a register group with a natural enable), a mux select (the lane's swap-in select, the read
+path's source select), an inverted polarity (active-low resets, the handshake's request and
+acknowledge levels, a strobe of the wrong sense), a strobe or flag one cycle late (the round
+schedule of ``afb_timebase`` and each lane's copy of it, the four-stage read pipeline, a
+synchronizer stage), a transition or parity term (the biphase-mark decode of the lanes, the
+checker's parity and CRC-8), and a buffer on a long net or an SRAM input. The synthesized netlist
+has the same emphasis: of its 33,002 logic cells, about 8,800 are NAND gates, 6,900 NOR gates,
+8,300 AOI and OAI gates (a21oi 2,313 and o21ai 2,612 of them), 3,360 inverters, 783 XOR and XNOR
+gates and 259 two-to-one muxes. A group therefore holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 50 22
+
+   * - cell
+     - count
+     - for
+     - inputs, output
+   * - ``sg13g2_inv_1``
+     - 2
+     - a polarity; with a NAND2 or NOR2 an AND or OR
+     - low, high
+   * - ``sg13g2_nand2_1``
+     - 2
+     - a condition ANDed into an enable or a valid (with an inverter)
+     - high, low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - an extra clear or set term; AND of active-low signals
+     - low, high
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR: a further load or set case in one gate
+     - low, high
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND: a further case of an enable in one gate
+     - high, low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or the hold mux of a register with an enable
+     - low, low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a transition, parity or CRC term
+     - low, low
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long net, an SRAM input, or delay for hold
+     - low, low
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - an extra register stage (the block's scan flop)
+     - see below
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2, 1
+     - the group's ties, 8 pins each
+     -
+
+That is 12 spare cells and 3 tie cells, 190.5 um2 a group (the flop 63.5 of it).
+
+Tie-off
+^^^^^^^
+
+Every input of a spare is tied, through tie cells of its own group, so that every output is static;
+each tie cell drives 8 pins, the kit's fanout limit (``spare_gNN_lo_a``, ``_lo_b`` and ``_hi``). The
+outputs of the combinational spares are left open: no net, so nothing they drive. The combinational
+spares, their tie cells and their tie nets are ``dont_touch``, so that no repair of the flow resizes,
+removes or buffers them (repair_design, repair_timing, recover_power, the route ECO's slew buffers);
+their supplies are connected before, since ``global_connect`` passes over ``dont_touch`` cells. The
+route ECO and the B ECO may shift a spare by a few sites to make room, as any other cell, and take
+out decoupling cells only, never a spare.
+
+The spare flop is a scan flop like every other flop of the block, and is not ``dont_touch`` (a
+``dont_touch`` flop stops the tree builder). Its clock is ``core_clk`` (a sink of the tree like the
+2,338 registers on the ungated clock), D is tied low, RESET_B high, SCE on ``scan_en``, and SCD and Q
+are on a scan chain: ``afb_scan_stitch`` takes the spare flops in by place like the others, so the
+chains hold 1,167 or 1,168 core flops and every flop stays on a chain (``scripts/check_floorplan.tcl``),
+and the scan shift check shifts through them. So none of the checks has cause to report a spare:
+no input is undriven and no port is constant (``structure``); no register is unclocked and no
+endpoint unconstrained (``constrained``, ``scripts/check_placed.tcl``); the flop's Q reaches only the
+next flop's scan input, which ``scan_en`` low deselects, so neither ``equiv`` nor ``rtl`` sees it,
+and the open outputs reach nothing; no tie net is over the fanout limit (``electrical``); an open
+pin is a terminal of its own in LVS; and the flop's clock is built and balanced (``clocks``). It
+has no reset, so in simulation it holds X until the first clock edge loads its D, behind the next
+flop's scan mux.
+
+To use a spare, an ECO clears its ``dont_touch``, moves its inputs from the tie nets to the fix's
+nets and connects its output. A used spare flop gets D (and RESET_B, if the register needs a
+reset, from a nearby reset net) and keeps its chain; its Q gains the new loads. ``scripts/eco_changes.tcl``
+counts a spare that an ECO connected so, in place and at its size, as used, which adds to its
+changed cells (the B stepping's allowance), and ``scripts/area_breakdown.tcl`` gives the spares a row.
+
+Count and places
+^^^^^^^^^^^^^^^^
+
+A fix placed more than about 150 um from its logic costs more wire than the fix itself at 140 MHz,
+so every point of the rows has a group within about 150 um. A square grid of pitch p reaches p / 1.41
+from its points; the core, 2,216 by 1,002 um, takes a grid of 9 by 6 (246 by 167 um, 149 um to the
+farthest corner of a cell). The SRAMs and their keep-outs cover 26 of its 54 points; each moves to
+the nearest place where a group fits, and points that then lie within 40 um of another merge, which
+leaves 51. While a point of the rows (every 8 um along every second row) is more than 148 um from
+every group, a group goes to the middle of the uncovered points around the farthest one (one, at
+the north end of the router channel), and groups that no point needs (each point they serve is
+within 148 um of another) are dropped, the most crowded first (six that grid points had been moved
+to: three above lane 2's context SRAM, one west of the frame buffers and two below the state
+SRAM). The flow's log names each moved, added and dropped group. That leaves 46 groups: 552 spare cells and 138 tie cells,
+8,764 um2.
+
+On the detailed placement of the first build with spares (``runs/spare_cells.txt``), the farthest
+point of the rows outside the keep-outs, sampled every 4 um, is the core's south-west corner,
+150.3 um from a group centre, and a group's cells lie within 25 um of its centre. The spares are
+1.03% of the 853,998 um2 of standard cells there (decoupling cells aside, which come later), and
+would be 0.90% of the fifth pass's routed logic (968,626 um2) and 0.78% with its decoupling cells:
+within the 0.5 to 1% that spare cells commonly take.
+
 RTL freeze
 ----------
 

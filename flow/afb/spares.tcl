@@ -123,6 +123,7 @@ proc afb_spare_centres {columns rows reach} {
   set half [afb_dbu 16]
   set free [afb_spare_free_rows]
   set centres {}
+  set moved 0
   set width [expr {[$core xMax] - [$core xMin]}]
   set tall [expr {[$core yMax] - [$core yMin]}]
   for {set j 0} {$j < $rows} {incr j} {
@@ -130,6 +131,11 @@ proc afb_spare_centres {columns rows reach} {
       set gx [expr {[$core xMin] + round($width * ($i + 0.5) / $columns)}]
       set gy [expr {[$core yMin] + round($tall * ($j + 0.5) / $rows)}]
       set best [afb_spare_snap $free $gx $gy $half $height]
+      if {$best ne [list $gx [expr {[tcl::mathfunc::min {*}[dict keys $free]] + (($gy - [tcl::mathfunc::min {*}[dict keys $free]]) / $height) * $height}]]} {
+        incr moved
+        puts [format "spares: grid point (%.1f, %.1f) moves to (%.1f, %.1f)" [afb_um $gx] [afb_um $gy] \
+          [afb_um [lindex $best 0]] [afb_um [expr {[lindex $best 1] + $height}]]]
+      }
       set same 0
       foreach c $centres {
         if {hypot([lindex $c 0] - [lindex $best 0], [lindex $c 1] - [lindex $best 1]) < [afb_dbu 40]} { set same 1 }
@@ -192,6 +198,8 @@ proc afb_spare_centres {columns rows reach} {
     }
     lappend centres $best
     incr added
+    puts [format "spares: a group added at (%.1f, %.1f) for the row point (%.1f, %.1f), %.1f um from the others" \
+      [afb_um $cx] [afb_um $cy] [afb_um $fx] [afb_um $fy] [afb_um $far_d]]
     set new {}
     foreach p $points d $near {
       lappend new [expr {min($d, hypot([lindex $p 0] - $cx, [lindex $p 1] - $cy))}]
@@ -235,9 +243,12 @@ proc afb_spare_centres {columns rows reach} {
       }
       if {$best < 0 || $crowd > $best_crowd} { set best $k; set best_crowd $crowd }
     }
+    lassign [centre_xy [lindex $centres $best] $height] kx ky
+    puts [format "spares: the group at (%.1f, %.1f) dropped, %d groups within reach" [afb_um $kx] [afb_um $ky] $best_crowd]
     set centres [lreplace $centres $best $best]
     incr dropped
   }
+  puts [format "spares: %d grid points moved out of the keep-outs"  $moved]
   puts [format "spares: %d centres from the %d x %d grid, %d added to reach every row point within %.0f um, %d dropped that no point needs" \
     $from_grid $columns $rows $added $reach $dropped]
   return $centres
