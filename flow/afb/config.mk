@@ -61,6 +61,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(AFB_HOME)/flow/afb/place.tcl
 export TNS_END_PERCENT = 100
+# the spare-cell groups stay where detailed placement put them (flow/afb/spares.tcl)
+export POST_DETAIL_PLACE_TCL = $(AFB_HOME)/flow/afb/spares_fixed.tcl
 
 # clock tree
 # Leaves of 8 keep the kit's fanout limit. Branch buffers are placed where the tree wants them

@@ -418,8 +418,9 @@ proc afb_eco_place_new {before far} {
   }
   set base [tcl::mathfunc::min {*}[dict keys $segments]]
   # what stands on each row: {x0 x1 kind inst}, kind cell (one row high and free to shift), decap
-  # or wall (macros, blockages, and the clock tree's buffers and gates, which B's [frozen] keeps
-  # in place: a trial that shifted them failed its clock_tree item on 11 of them)
+  # or wall (macros, blockages, the clock tree's buffers and gates, which B's [frozen] keeps in
+  # place: a trial that shifted them failed its clock_tree item on 11 of them, and the spare cells
+  # of flow/afb/spares.tcl, which are FIRM)
   set rows [dict create]
   foreach inst [$block getInsts] {
     if {[dict exists $changed_names [$inst getName]]} continue
@@ -427,7 +428,8 @@ proc afb_eco_place_new {before far} {
     set master [$inst getMaster]
     if {[string match {sg13g2_decap_*} [$master getName]]} {
       set kind decap
-    } elseif {[$master getHeight] == $height && ![$master isBlock] && ![afb_eco_tree_cell $inst]} {
+    } elseif {[$master getHeight] == $height && ![$master isBlock] && ![afb_eco_tree_cell $inst]
+              && [$inst getPlacementStatus] ne "FIRM"} {
       set kind cell
     } else {
       set kind wall

@@ -329,3 +329,18 @@ proc afb_spare_groups {} {
     $group [expr {[llength $::afb_spare_mix] / 4}] $columns $rows $cells $area]
   return $group
 }
+
+# After detailed placement (POST_DETAIL_PLACE_TCL, flow/afb/spares_fixed.tcl): the combinational
+# spares and their tie cells are FIXED where the legalizer put them, so that the later
+# legalizations (clock tree, global route repair, the ECOs) place new cells around them and a
+# group stays together. The spare flops stay PLACED, like every sink of the tree.
+proc afb_spare_fix {} {
+  set fixed 0
+  foreach inst [[afb_block] getInsts] {
+    if {![string match spare_g* [$inst getName]] || ![$inst isDoNotTouch]} continue
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+  puts "spares: $fixed spare and tie cells fixed in place"
+  return $fixed
+}
