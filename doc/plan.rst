@@ -804,9 +804,12 @@ each tie cell drives 8 pins, the kit's fanout limit (``spare_gNN_lo_a``, ``_lo_b
 outputs of the combinational spares are left open: no net, so nothing they drive. The combinational
 spares, their tie cells and their tie nets are ``dont_touch``, so that no repair of the flow resizes,
 removes or buffers them (repair_design, repair_timing, recover_power, the route ECO's slew buffers);
-their supplies are connected before, since ``global_connect`` passes over ``dont_touch`` cells. The
-route ECO and the B ECO may shift a spare by a few sites to make room, as any other cell, and take
-out decoupling cells only, never a spare.
+their supplies are connected before, since ``global_connect`` passes over ``dont_touch`` cells.
+After detailed placement they are fixed (FIRM, ``flow/afb/spares_fixed.tcl`` as
+``POST_DETAIL_PLACE_TCL``): the legalizations after the clock tree and the global route's repairs
+had otherwise pushed a group's cells up to 49 um apart and left a row point 154 um from the nearest
+group. The ECOs' room search (``afb_eco_place_new``) treats them as walls, so an ECO neither shifts
+them nor removes them (it takes out decoupling cells only).
 
 The spare flop is a scan flop like every other flop of the block, and is not ``dont_touch`` (a
 ``dont_touch`` flop stops the tree builder). Its clock is ``core_clk`` (a sink of the tree like the

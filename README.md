@@ -130,6 +130,7 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 | `make eco-antennas-alone ANT_ODB=... ANT_SDC=...` | the ECOs' antenna loop alone on a routed database |
 | `make views VIEW_VARIANT=base` or `b` | the hand-off views of A or B under `build/views/`, read back by `scripts/check_views.sh` |
 | `make ir-half` | the static drop with the chip's TopMetal2 straps twice as far apart |
+| `make spare-cells` | `runs/spare_cells.txt`: the spare-cell groups (`flow/afb/spares.tcl`, `doc/plan.rst` Spare cells), their places and state, and the rows' farthest point from a group, from the final database (`SPARE_ODB=...` for another) |
 | `make area-breakdown`, `worst-paths`, `layout-picture` | the records of a built database: area by cause, the five worst paths, the layout pictures in `runs/` |
 | `make madi-unit` | the MADI unit bench with a forced queue overflow, and its bad expectation |
 | `make rc-fit` | `flow/afb/rc.tcl` from a routed build and its sign-off extraction |
