@@ -3,9 +3,12 @@
 # detailed placement legalizes the groups and the spare flip-flops go onto the chains.
 #
 # Each group is twelve spare cells and their three tie cells, on two rows around a point of a
-# grid of AFB_SPARE_COLUMNS x AFB_SPARE_ROWS over the core (default 9 x 6: every point of the
-# rows within about 150 um of a group). A grid point inside an SRAM keep-out moves to the nearest
-# place in the rows outside it. Names begin with spare_ (cells and nets): spare_gNN_<cell>.
+# grid of AFB_SPARE_COLUMNS x AFB_SPARE_ROWS over the core (default 9 x 6). A grid point inside an
+# SRAM keep-out moves to the nearest place in the rows outside it; groups are then added and
+# dropped until every point of the rows is within AFB_SPARE_REACH um (default 148) of a group and
+# every group serves some point alone (afb_spare_centres). Names begin with spare_ (cells and
+# nets): spare_gNN_<cell>. After detailed placement afb_spare_fix (flow/afb/spares_fixed.tcl)
+# fixes the groups in place.
 #
 # Ties: each tie cell drives 8 pins, the kit's fanout limit. The combinational spares, their
 # tie cells and the tie nets are dont_touch, so that no repair resizes, removes or buffers them
