@@ -847,18 +847,20 @@ to: three above lane 2's context SRAM, one west of the frame buffers and two bel
 SRAM). The flow's log names each moved, added and dropped group. That leaves 46 groups: 552 spare cells and 138 tie cells,
 8,764 um2.
 
-On the first build with spares, after global routing (``runs/spare_cells.txt``), the farthest point
-of the rows outside the keep-outs, sampled every 4 um, is the core's south-west corner, 150.3 um
-from a group centre, and a group's cells lie within 25 um of its centre. The spares take 8,765 um2
-(the global route's repair upsized one spare flop to ``sg13g2_sdfrbpq_2`` on its scan path):
-0.90% of the 976,298 um2 of standard cells there (1.03% of the 853,998 um2 at detailed placement)
-and about 0.78% with the fifth pass's 146,787 um2 of decoupling cells, within the 0.5 to 1% that
-spare cells commonly take.
+On the first build with spares, after detailed routing (``runs/spare_cells.txt``), the farthest
+point of the rows outside the keep-outs, sampled every 4 um, is the core's south-west corner,
+150.3 um from a group centre, and a group's cells lie within 25 um of its centre. The spares take
+8,765 um2 (the global route's repair upsized one spare flop to ``sg13g2_sdfrbpq_2`` on its scan
+path): 0.90% of the 976,363 um2 of standard cells there (1.03% of the 853,998 um2 at detailed
+placement) and 0.78% with the 146,861 um2 of decoupling cells, within the 0.5 to 1% that spare
+cells commonly take.
 
 On that build ``make flow-checks`` passes (no open supply pin, ``check_timing`` clean, 8,266 flops
 on the eight chains), as do the early sign-off run (``constrained``, ``exceptions``, ``sdc``), the
 tree builder, sign-off's ``structure``, ``equiv``, ``crossings`` and ``rtl`` on the global route's
-database, and the scan shift check (8,266 scan flops, all on chains). The figures in
+database, and the scan shift check (8,266 scan flops, all on chains); decoupling insertion left
+every spare, and detailed routing ended with no violation. The route ECO, the B ECO and a whole
+sign-off run have not run on it yet. The figures in
 ``runs/signoff.csv`` move with the spares (the cell area by about 0.9%, B's ``synth_cells``, which
 counts A's final netlist, by 690 cells or 1.4%), within the ``record`` check's 2%; the next
 recording run renews them.
