@@ -825,7 +825,8 @@ pin is a terminal of its own in LVS; and the flop's clock is built and balanced 
 has no reset, so in simulation it holds X until the first clock edge loads its D, behind the next
 flop's scan mux.
 
-To use a spare, an ECO clears its ``dont_touch``, moves its inputs from the tie nets to the fix's
+To use a spare, an ECO clears the ``dont_touch`` of the spare and of the tie nets it leaves (ODB
+refuses to disconnect a pin from a ``dont_touch`` net), moves its inputs from the tie nets to the fix's
 nets and connects its output. A used spare flop gets D (and RESET_B, if the register needs a
 reset, from a nearby reset net) and keeps its chain; its Q gains the new loads. ``scripts/eco_changes.tcl``
 counts a spare that an ECO connected so, in place and at its size, as used, which adds to its

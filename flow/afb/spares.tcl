@@ -14,7 +14,7 @@
 # tie cells and the tie nets are dont_touch, so that no repair resizes, removes or buffers them
 # (repair_design, repair_timing, recover_power, remove_buffers, the route ECO's slew buffers);
 # global_connect passes over dont_touch cells, so their supplies are connected first. An ECO that
-# uses a spare clears its dont_touch before connecting it.
+# uses a spare clears its dont_touch, and that of the tie nets it leaves, before connecting it.
 # The spare flip-flop is left free: it is a sink of the clock tree, and a dont_touch flop stops
 # the tree builder (ODB-0370). It is a scan flop like every other flop of the block: clock on
 # core_clk, SCE on scan_en, SCD and Q on a chain (afb_scan_stitch), D low, RESET_B high.
