@@ -512,6 +512,97 @@ Register file to bridge (fabric domain, crossing): ``xreq``, ``xaddr[11:2]``, ``
 ``xwdata[31:0]`` in; ``xack``, ``xrdata[31:0]``, ``irq_core`` out. Reset synchronizer to bridge
 (crossing): ``core_alive``.
 
+Clocking
+--------
+
+``core_clk`` clocks 8,126 flip-flops, 206 clock gates and the 12 SRAM clock pins, and ``fabric_clk``
+the 94 flip-flops and two gates of the AHB slave. Both come in at the south edge near the middle.
+The ``core_clk`` tree has three parts, built in this order in the tree step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - built by
+     - cells
+     - drives
+   * - trunk
+     - the tree builder, on the gates, the ungated leaves and the SRAM clock pins as its sinks
+     - ``sg13g2_buf_8``, at most 300 um apart
+     - each clock gate and each ungated leaf buffer
+   * - gate branches
+     - the tree builder, one tree below each gate
+     - ``sg13g2_buf_8`` above the leaves, ``sg13g2_buf_4`` leaves
+     - leaves of at most 8 flip-flops within 60 um
+   * - balance cells
+     - ``flow/afb/clock_balance.tcl`` after the tree
+     - ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and ``sg13g2_buf_1``, ``sg13g2_buf_4`` where a tree
+       buffer also drives other branches
+     - the clock input of each early gate or leaf
+
+The trunk runs from the clock pin 527 um north to the root buffer at the centre of the core, then
+as an H-tree of three levels (2, 4 and 8 buffers) that divides the core into eighths: the west and
+east halves of the lane bands, the checker and writer column, and the east column of frame
+buffers. Below these the builder hangs its own delay buffers (75 in the first trial), the gates,
+the ungated leaves and the SRAM branches. ``fabric_clk`` has its own tree of 18 buffers to the
+AHB slave, balanced by the builder alone. Each clock gate is placed at the centre of its registers
+before the tree is built (``flow/afb/clock_gates.tcl``), so that its branch stays local. The gates
+clock 13 to 132 registers each, so their own trees have one to four levels, and the trunk reaches
+the gates at different times. In the tree of release 1.0 the gates saw their clock from 1.2 to
+1.9 ns and the flip-flops from 1.67 to 3.22 ns at the slow corner.
+
+Balancing works on points. A leaf is a buffer that drives flip-flops, and the point of an ungated
+leaf is the leaf itself. The point of a gated register is its gate. The balancer measures the mean
+arrival of each point's flip-flops at the slow corner on placement parasitics and puts delay cells
+on the clock input of every point that is more than 40 ps early. It runs in two stages of four
+rounds:
+
+#. Within each gate, every leaf is delayed to the gate's latest leaf, so that a gate's registers
+   see one clock whatever the depth of its own tree.
+#. Every gate and every ungated leaf is then delayed to the latest of them.
+
+A gate takes its cells on its ``CLK`` input, where they switch at the full clock rate, but one
+chain serves every register behind the gate. A leaf that also drives other branches first gets a
+``sg13g2_buf_4`` of its own for its flip-flops, so that no delay cell drives a register and no other
+branch moves. Each round measures again. A point that overshoots by more than the tolerance loses a
+size of its last cell, and the next cells for a point are scaled by what its earlier cells gave. The
+delay cells give 0.55, 0.30, 0.22 and 0.10 ns at the slow corner at a light load, and their delay
+scales from the slow to the fast corner by 2.2 (``sd2_1``, ``sd3_1``) against 2.1 for the tree
+buffers. 0.6 ns of balance at the slow corner is then 15 ps shorter at the fast corner than a
+buffer chain would be, which is the balance that the fast corner loses.
+
+Tree buffers above the leaves are 8x, not 16x. The tree builder uses its root buffer on every upper
+level of each gate's tree, and with ``sg13g2_buf_16`` there the tree of release 1.0 held 1,813 of
+them. Nets of the trunk that are over the fanout limit of 8 after the tree (the builder gives a
+small gated branch's root up to 32 loads) are split by ``flow/afb/clock_fanout.tcl`` before the
+balancer, which then counts the split buffer into its point's delay.
+
+The tree is routed on Metal2 to Metal5 with the signal nets, without a non-default rule or
+shielding. At 7.142 ns the slew limit of 1.2 ns leaves room, and the extraction of a routed build
+gave the clock nets 0.74 to 1.13 times the capacitance that the placement estimate gives them (10th
+to 90th percentile, ``flow/afb/rc.tcl``), which is the error that the balance carries into routing.
+
+SRAM clock pins are taken higher up the tree (Timing budget). The balancer then delays any SRAM
+clock pin that arrives more than 1.04 ns before the target, so that each macro is clocked about
+1.0 ns ahead of its registers. The window for that advance follows from the Timing budget. The read
+path into a register keeps 0.74 ns less its wire after the derated access time, so the advance may
+not be negative. The address, data and enable paths lose what the advance gains, and in release 1.0
+they kept at least 0.16 ns of slack at an advance of up to 1.28 ns, so the advance must stay within
+0 to 1.4 ns at the slow corner.
+
+The skew that this structure should give follows from its parts at the slow corner. Each point
+ends within the tolerance and half a step of its smallest cell of its target, 0.05 ns either side.
+The flip-flops of one leaf, at most 8 within 60 um, spread by up to 0.02 ns. The leaves of one gate
+are balanced to its latest leaf in the first stage, and the gate to the latest point in the second,
+so the two errors add to 0.10 ns either side, or 0.20 ns from the earliest to the latest register.
+Routing then moves each branch by the error of the placement estimate. The clock nets of a routed
+build had 0.74 to 1.13 times the estimated capacitance (10th to 90th percentile, ``flow/afb/rc.tcl``),
+and wire is about a quarter of the delay below a balanced point, so about 0.1 ns of the 2.8 ns can
+move at the extremes, and the skew should stay under 0.35 ns at the slow corner and under 0.17 ns
+at the fast one. The mean insertion delay rises from 2.1 to about 2.8 ns at the slow corner, since
+every point is delayed to the latest, and that latency adds no setup or hold cost inside the block
+beyond the derate on the part of a path's clock that two registers do not share.
+
 Timing budget
 -------------
 
