@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each finding below is a case that fails on the plan as first written,
 with the fix that the plan and the specification now carry and the test or run that covers it. A
 second round of cases (C1 to C5) was raised later by reading the plan; the plan change made while
-writing the lane (P1) went through the same review.
+writing the lane (P1) and the later plan changes (P2 to P5) went through the same review.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,8 @@ writing the lane (P1) went through the same review.
      - With the context SRAMs at x = 150 um, lane 0's band leaves 25,740 um2 for six samplers and the
        MADI decoder, 84% in flip-flops alone.
      - medium
-     - The west strip is about 230 um wide and the context SRAMs start near x = 250 um.
+     - The west strip is about 230 um wide and the context SRAMs start near x = 250 um. The MADI
+       decoder later left the strip (P5).
      - the placed density map; the floorplan check in CI
    * - C1
      - Software reads count 1, the 192 bits and count 1 again, while block 2 (with other status) has
@@ -170,3 +171,14 @@ writing the lane (P1) went through the same review.
        before the release.
      - ``test=resets`` (low after edges 1 and 2, high after edge 3); the mutant is caught
        (runs/mutants.rst)
+   * - P5
+     - The plan put the MADI decoder at the south end of the west strip, but its two queues send 84
+       wires to the checker about 1.9 mm east, and its 67,000 um2 of cells do not fit there (about
+       32,000 um2 at the placement density of 0.70). The placer put 785 of its 788 flip-flops east
+       of the context SRAMs, and the floorplan check did not look.
+     - low
+     - The plan places the decoder east of the context SRAMs with the checker that reads its
+       queues, so only its 12 input wires cross the block. The floorplan check requires at least
+       90% of its flip-flops there.
+     - ``scripts/check_floorplan.tcl`` in CI (``make flow-checks``) and its bad case
+       ``tests/cases/madi_west_strip.tcl`` (``make check-cases``); ``make madi-placement``
