@@ -126,9 +126,10 @@ Timing after the tree
 The repair in the tree step reported +0.006 ns in run E, while the same database read -0.315 ns
 in a separate session. The difference was the Liberty: the platform folder of the flow holds
 release 0.1.3 of the standard cells, which times these paths about 0.3 ns faster than the kit's
-0.1.4, and sign-off reads the kit's. Run E's database timed with the platform's copy gave +0.006 ns.
-The flow now reads the kit's Liberty at every corner (``SLOW_LIB_FILES``, ``FAST_LIB_FILES``,
-``TYP_LIB_FILES`` in ``flow/afb/config.mk``).
+0.1.4. Run E's database timed with the platform's copy gave +0.006 ns. The flow now reads the
+kit's Liberty at every corner (``SLOW_LIB_FILES``, ``FAST_LIB_FILES``, ``TYP_LIB_FILES`` in
+``flow/afb/config.mk``), so that its loads are at least those of sign-off, which reads the
+platform's copy.
 
 Legalizing the repaired cells moved some by over 100 um in the trial tree step. A second setup
 repair after that legalization found 19 endpoints again in the kept run and closed them::
