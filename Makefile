@@ -260,6 +260,11 @@ own-cases:
 	mkdir -p $(CHECKS)/antenna_case
 	echo 'antenna nets left: 1' > $(CHECKS)/antenna_case/5_eco_antenna.txt
 	! $(MAKE) --no-print-directory eco-antennas ECO_REPORTS=$(CHECKS)/antenna_case
+	mkdir -p $(CHECKS)/clock_case
+	AFB_ODB=$(RESULTS)/6_final.odb AFB_CASE_ODB=$(CHECKS)/clock_case/late.odb \
+	  openroad -no_init -no_splash -exit tests/cases/late_clock_leaf.tcl
+	! AFB_CHECK_DIR=$(CHECKS)/clock_case/report scripts/clock_tree_report.sh $(CHECKS)/clock_case/late.odb
+	grep 'FAIL: core_clk flip-flop skew' $(CHECKS)/clock_case/report/slow.log
 	mkdir -p $(CHECKS)/topmetal2
 	$(PYTHON_EXE) tests/cases/topmetal2_straps.py $(CHECKS)/topmetal2/straps.gds
 	! $(PYTHON_EXE) scripts/topmetal2.py $(CHECKS)/topmetal2/straps.gds

@@ -11,7 +11,7 @@ DENSITY_PNG ?= $(AFB_HOME)/runs/afb_density.png
 # the run named in the pictures' caption, for example LAYOUT_RUN="fifth run"
 LAYOUT_RUN ?=
 
-.PHONY: area-breakdown layout-picture clock-image worst-paths
+.PHONY: area-breakdown layout-picture clock-image clock-report worst-paths
 
 area-breakdown:
 	mkdir -p $(RECORDS)
@@ -63,3 +63,14 @@ worst-paths:
 	  echo; \
 	done; \
 	exit $$failed
+
+# the clock tree's latency, skew, fanout and power breakdown at every corner, on the routed
+# database with a sign-off run's parasitics and workload activity (CLOCK_SIGNOFF, A's by default)
+CLOCK_SIGNOFF ?= $(AFB_HOME)/build/signoff/afb
+CLOCK_REPORT_ODB ?= $(CLOCK_SIGNOFF)/layout/final.odb
+clock-report:
+	AFB_CHECK_DIR=$(RECORDS)/clock_tree_$(notdir $(CLOCK_SIGNOFF)) \
+	  AFB_STEPPING=$(if $(filter afb_b,$(notdir $(CLOCK_SIGNOFF))),b,) \
+	  $(AFB_HOME)/scripts/clock_tree_report.sh $(CLOCK_REPORT_ODB) \
+	  $(CLOCK_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(CLOCK_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  $(CLOCK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(CLOCK_SIGNOFF)/activity/activity.tcl

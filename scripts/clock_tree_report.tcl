@@ -1,7 +1,7 @@
 # usage: openroad -exit clock_tree_report.tcl with AFB_HOME, AFB_ODB, AFB_CORNER (slow, typical or
 # fast) and optionally AFB_SPEF, AFB_ACTIVITY (a sign-off activity file of the same netlist, for the
-# power breakdown), AFB_STEPPING (b) and AFB_TABLE (a file for the per-gate table); prints "figure"
-# lines and tables, then CHECK PASS or CHECK FAIL
+# power breakdown), AFB_STEPPING (b), AFB_SKEW_LIMIT (ns) and AFB_TABLE (a file for the per-gate
+# table); prints "figure" lines and tables, then CHECK PASS or CHECK FAIL
 set corner $::env(AFB_CORNER)
 set failures 0
 proc fail {message} {
@@ -170,6 +170,9 @@ foreach clock {core_clk fabric_clk} {
   figure ${clock}_latency_mean_ns [format %.3f $mean]
   figure ${clock}_latency_max_ns [format %.3f $high]
   figure ${clock}_flop_skew_ns [format %.3f $skew]
+  if {$clock eq "core_clk" && [info exists ::env(AFB_SKEW_LIMIT)] && $::env(AFB_SKEW_LIMIT) ne "" && $skew > $::env(AFB_SKEW_LIMIT)} {
+    fail [format "core_clk flip-flop skew %.3f ns over %s ns" $skew $::env(AFB_SKEW_LIMIT)]
+  }
 }
 
 puts "\nlatency by unit (ns)"
