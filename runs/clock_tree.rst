@@ -120,6 +120,84 @@ such loads into groups of 8 behind ``buf_8`` buffers by position. On the kept tr
 added 42 buffers and left no clock net over 8 loads. It came after the routed database of
 ``runs/route.rst``, and has not yet run through a whole pass.
 
+The balanced tree
+-----------------
+
+Release 1.0's tree came out of the tree step with 0.74 ns of flip-flop skew on placement
+parasitics and 1.55 ns on the routed database, and its clock network took 20.80 of the 58.28 mW of
+the workload. Its gates saw their clock from 1.2 to 1.9 ns, and their own trees were one to four
+levels deep. The tree builder's root buffer, ``sg13g2_buf_16``, was also the buffer of every upper
+level of each gate's tree, 1,813 of them. The tree is now built as ``doc/plan.rst`` (Clocking)
+describes: 8x and 4x buffers, then ``flow/afb/clock_balance.tcl``.
+
+Each trial below ran the tree step alone (``make do-cts`` of a variant) on the placed database of
+the release build of 84d73d4, with the balance in place of the step's own repair, and was read by
+``scripts/clock_tree_report.tcl`` at the slow corner on placement parasitics. The power is that
+script's clock network power with the slow Liberty and the activity of release 1.0's sign-off
+workload, so it compares the trials with each other, not with the sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree
+     - latency, min / mean / max (ns)
+     - flip-flop skew (ns)
+     - worst spread within a gate (ns)
+     - clock power (mW)
+   * - e0
+     - release 1.0's settings
+     - 1.931 / 2.252 / 2.668
+     - 0.737
+     - 0.509
+     - 16.63
+   * - e6
+     - 8x root and upper levels, 4x leaves, no fanout split (17 nets over 8 loads)
+     - 2.096 / 2.406 / 2.800
+     - 0.704
+     - 0.458
+     - 10.93
+   * - b6
+     - as e6 with the fanout split, then the balance, gates first
+     - 2.714 / 2.817 / 3.167
+     - 0.453
+     - 0.436
+     - 14.52
+   * - b7
+     - as b6, late leaves hung a level higher
+     - 2.714 / 3.018 / 4.073
+     - 1.359
+     - 0.378
+     - 14.57
+   * - b8
+     - as b6, each leaf to its gate's latest leaf first (kept)
+     - 2.729 / 2.833 / 2.943
+     - 0.215
+     - 0.174
+     - 14.79
+
+The 8x buffers alone took a third off the clock power (e6). The balance costs some of it back, in
+1,909 cells in b8: 749 ``sg13g2_buf_1``, 212 ``dlygate4sd1_1``, 432 ``dlygate4sd2_1``, 32
+``dlygate4sd3_1`` and 484 ``sg13g2_buf_4`` that give a leaf's flip-flops a buffer of their own. The
+latest registers of b6 were a gate's far leaves: the checker's output gate sits between two groups
+of its registers 400 um apart, and its far leaves came 0.37 ns after the target, which the balance
+cannot take out. Hanging such leaves from the net one level up (b7) lengthened their wire more
+than it saved and made them later. Balancing every leaf to its own gate's latest first (b8) makes
+each gate's registers one point, at the cost of a target 44 ps later.
+
+Balancing at the slow corner leaves b8 with 0.236 ns of skew at the fast corner. The fanout limit
+holds on every tree net. The first rounds overshot (a point's cells gave more delay than the light
+load suggests), and the rounds that follow remove or shrink the last cell of such a point::
+
+    clock balance core_clk round 5, gate points: 529 points, mean arrival 2.124 to 2.838 ns, target 2.838 ns
+    clock balance core_clk round 5: 586 cells added, 0 removed
+    clock balance core_clk round 6, gate points: 529 points, mean arrival 2.719 to 3.048 ns, target 2.838 ns
+    clock balance core_clk round 6: 39 cells added, 270 removed
+    clock balance core_clk round 7, gate points: 529 points, mean arrival 2.574 to 2.942 ns, target 2.838 ns
+    clock balance core_clk round 7: 233 cells added, 21 removed
+    clock balance core_clk round 8, gate points: 529 points, mean arrival 2.744 to 2.934 ns, target 2.838 ns
+    clock balance core_clk round 8: 23 cells added, 32 removed
+
 Timing after the tree
 ---------------------
 
