@@ -170,3 +170,173 @@ writing the lane (P1) went through the same review.
        before the release.
      - ``test=resets`` (low after edges 1 and 2, high after edge 3); the mutant is caught
        (runs/mutants.rst)
+
+Clock tree
+----------
+
+The rebuilt ``core_clk`` tree (plan, Clocking, and the SRAM advance of Timing budget) was reviewed
+in the same way, by trying to break it on a trial tree step on release 1.0's placement. That
+database holds the tree builder's output, the fanout split, the SRAM advance and the balancer, but
+not the hold and setup repair that follows them in ``flow/afb/cts.tcl``. Unless a row says
+otherwise, figures come from OpenROAD on that database with the placement estimate of
+``flow/afb/rc.tcl`` for the corner and the ``func`` constraints: the arrival at every clock pin, the
+worst path into every endpoint, and the tree traced from the clock port. The advance per SRAM port
+is ``scripts/layout_figures.tcl``'s own figure. These findings are open. The fix column gives the
+proposed change, which neither the plan nor the flow carries yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The router's read of MADI link 1's frame buffer (``u_router.request_channel[1]`` to
+       ``u_fb_madi1`` ``B_ADDR[7]``) is launched at 2.864 ns, and the ``B_CLK`` pin is clocked at
+       1.797 ns. That is an advance of 1.07 ns, and the setup slack is -0.245 ns at the slow corner
+       (-0.225 ns on ``u_fb_madi0``). Release 1.0's tree step had +0.051 ns on the same path at
+       0.96 ns. The window's 1.4 ns adds the third pass's design-wide 0.16 ns of slack to the
+       largest advance of the fifth pass (1.28 ns on lane 2's context SRAM). That SRAM's inputs
+       keep 4.7 ns. The ports with the least input slack, port B of the MADI buffers, had the least
+       advance (0.79 ns), so they have no room up to 1.4 ns. The lower bound of 0 is sound, because
+       the read registers keep at least 1.79 ns of setup slack at 1.0 ns.
+     - high
+     - Each SRAM port gets its own ceiling, its advance in a signed-off build plus its own input
+       slack less a margin. The balancer holds port B of the three frame buffers at about 0.8 ns
+       and the other ports at 1.0 ns. The plan derives the window per port.
+     - setup slack into every ``B_ADDR`` and ``B_MEN`` pin after the tree step's repair, and
+       ``advance_*`` of ``scripts/layout_figures.tcl`` against the per-port ceiling
+   * - K2
+     - The flip-flop skew is 0.236 ns at the fast corner, against 0.215 ns at the slow one, on the
+       placement estimate before any routing error. The plan expects under 0.17 ns after routing.
+       The wire part of the latency (0.36 ns mean at the slow corner) scales by only 1.53 from slow
+       to fast. The tree's cells scale by 2.50 and the delay cells by 2.31 (``sd3_1``) to 2.46
+       (``buf_1``), not 2.2 against 2.1. Points that were balanced on cell delay therefore end
+       early at the fast corner, and wire-heavy branches end late. Lane 2's queue gates (2.44 ns
+       of cells, 0.32 ns of wire, no balance cell) arrive at 1.135 ns, and the checker's
+       ``u_out_gate`` registers (0.65 ns of wire) at 1.371 ns. From ``u_regs.snoop_flags[2]`` (an
+       ungated leaf) to ``u_checker.out_word_q[26]`` (behind ``u_out_gate``), the skew is
+       +0.055 ns at the slow corner and +0.175 ns at the fast one. Its chain hop misses hold by
+       -0.093 ns at the fast corner. Before repair, 146 flop-to-flop endpoints miss hold at the fast
+       corner (-3.30 ns in total), every one of them a scan chain hop with no logic between the
+       registers.
+     - medium
+     - The balancer measures both corners and sizes each point's cells to the smaller of the two
+       deviations. Wire-heavy branches are shortened (split buffers on their driver's side, no
+       leaf net over 300 um), so that every point has about the same share of wire. The plan quotes
+       the fast skew from measurement, and the hold buffer budget allows for it.
+     - ``core_clk_flop_skew_ns`` of ``scripts/layout_figures.tcl`` at both corners, and the count
+       of hold buffers of the tree step
+   * - K3
+     - The balancer stops without converging. After its eighth and last round the points' mean
+       arrivals span 2.736 to 2.914 ns at the slow corner against a target of 2.838 ns. Of 529
+       points, 90 lie outside the 0.04 ns tolerance and 48 outside the plan's 0.05 ns. Within
+       lane 1's ``u_wdata_gate`` the leaves spread by 0.174 ns: those below ``clksplit_41`` and
+       ``clksplit_42`` arrive at 2.73 to 2.75 ns, three leaves padded with ``sg13g2_buf_1`` at 2.89
+       to 2.90 ns, and the rest near 2.81 ns. The plan expects 0.10 ns at most. The log shows 586
+       cells added in round 5, a latest point of 3.048 ns in round 6 with 270 cells removed, and 23
+       added and 32 removed in round 8, which was never measured. The delays in the cell table are
+       below the measured ones (``buf_1`` 0.144 ns against 0.10, ``sd3_1`` 0.63 against 0.55), so
+       small requests overshoot. Leaf points are not checked again once the gate rounds start, and
+       nothing fails when the loop ends outside the tolerance.
+     - medium
+     - The cell delays are taken from the timer at the cell's place and load. A final measurement
+       reports the span, and the tree step fails when a point, or a leaf within its gate, is
+       outside the tolerance. The gate rounds step leaf overshoots down too.
+     - a ``clock balance`` summary line after the last round, with a check against the tolerance
+   * - K4
+     - The tree builder leaves 531 dummy loads (``clkload*``, mostly ``sg13g2_inv_1``) on its
+       nets. ``afb_point_loads`` counts a dummy as another branch. For that reason alone, 475 extra
+       ``sg13g2_buf_4`` were put above 2,030 flip-flops, about 0.165 ns each at the slow corner,
+       which then had to be balanced against the rest with delay cells.
+     - low
+     - Loads whose output drives no net are ignored when a leaf's loads are counted, or the
+       builder's dummy loads are removed before balancing, since the balancer sets the latencies
+       anyway.
+     - the count of ``clkbal`` ``sg13g2_buf_4`` cells and ``clock_power_mw`` of
+       ``scripts/clock_tree_report.tcl``
+   * - K5
+     - The builder takes the 206 gates and 12 SRAM pins as macro sinks and builds two trees from
+       the pin. One (``clkbuf_0_core_clk``) holds the gates and SRAMs, and the other
+       (``core_clk_regs``) the 2,120 ungated flip-flops, behind six ``sg13g2_buf_8`` in series at
+       the pin. The trees share no cell. So 8,054 of the 19,582 flop-to-flop endpoints get no
+       reconvergence credit, and the 5% derate applies to their whole latency (0.28 ns for setup
+       at the slow corner). This includes 103 of the 146 hold misses of K2. The plan describes one
+       trunk.
+     - low
+     - The register tree's root is hung from the gate tree's root buffer at the centre of the core
+       and its six delay buffers are removed, so that every register shares the trunk to the
+       centre (about 0.44 ns at the slow corner, 0.04 ns of credit). The plan describes the tree
+       as built.
+     - the reconvergence pessimism on a path from an ungated leaf to a gated register
+   * - K6
+     - In 154 parent-to-child links of the tree, the cells stand more than 300 um apart: 68 the
+       builder's, 31 balance cells, 27 split buffers and 25 sinks. The plan gives 300 um at most.
+       The longest is lane 2's context SRAM clock, whose delay cell (``clkbal_1673``) is placed at
+       the SRAM, 746 um from its ``sg13g2_buf_8``. Its input slew is 0.451 ns at the slow corner
+       and 0.372 ns at the typical one. These links are the wire-heavy branches of K2.
+     - low
+     - An SRAM's delay cells are placed at their driver, not at the pin. Split buffers go on the
+       driver's side of their group, and a link over 300 um gets a buffer.
+     - a check on the longest link of the tree in ``scripts/clock_tree_report.tcl``
+   * - K7
+     - The plan says that leaves are ``sg13g2_buf_4``. In fact 4,222 of the 8,126 flip-flops hang
+       directly from the builder's ``sg13g2_buf_8``, 2,039 from balance ``sg13g2_buf_4``, 1,765
+       from the builder's ``sg13g2_buf_4`` and 100 from split buffers. ``fabric_clk`` has 28 cells
+       (25 tree buffers, two delay buffers and a ``sg13g2_buf_16`` from placement repair at its
+       pin), not 18.
+     - low
+     - The plan's table of tree parts states the cells that drive the flip-flops.
+     - ``tree_cells_*`` of ``scripts/clock_tree_report.tcl``
+   * - K8
+     - ``scripts/layout_figures.tcl`` estimates an unrouted database with the platform's
+       ``setRC.tcl``, not with ``flow/afb/rc.tcl``. On this database it gives 0.268 ns of flip-flop
+       skew at the slow corner, where the balancer's own parasitics give 0.215 ns, so the two scripts
+       disagree before routing.
+     - low
+     - Without a SPEF or routed wires, the script reads the corner's lines of ``flow/afb/rc.tcl``,
+       as ``scripts/clock_tree_report.tcl`` does.
+     - both scripts on one tree-step database give the same skew
+
+Several attacks found no fault on this database. They are listed with what was measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - attack
+     - result
+   * - misidentified points
+     - None was found. No gate is nested in another, and no gate drives a flip-flop directly. The
+       only inverters on ``core_clk`` are the dummy loads of K4, none of which lies on a path to
+       a clock pin. Split buffers below a gate are counted in that gate's point.
+   * - fanout
+     - No net of either tree drives more than 8 pins, counting dummy loads.
+   * - clock pin slew
+     - Flip-flop clock pins see at most 0.128 ns at the typical corner (nominal capacitance, the
+       slow wire estimate over 1.12). Every SRAM clock pin is driven directly by a delay cell or
+       ``sg13g2_buf_1`` and sees 0.078 to 0.093 ns. Both are within the 150 ps limit, though with
+       only 22 ps to spare before routing. At the slow corner 6 flip-flops see more than 0.150 ns
+       (0.161 ns at most).
+   * - SRAM advance inside the window
+     - ``scripts/layout_figures.tcl`` (platform RC, see K8) gives 0.919 to 1.086 ns at the slow
+       corner and 0.386 to 0.444 ns at the fast one. Read setup slack is at least 1.786 ns at the
+       slow corner, and read hold slack 1.366 ns at the fast one, with no hold buffer on an SRAM
+       pin. The window itself is the fault in K1.
+   * - chain hop between differently padded points
+     - The largest difference in balance delay on a chain hop, 0.279 ns at the slow corner, lies
+       between lane 1's ``u_loop_gate`` and ``u_wdata_gate``. It keeps +0.038 ns of hold at the fast
+       corner.
+   * - scan shift with the gates open
+     - In ``shift`` at the fast corner, hold on every one of the 8,212 chain hops (``SCD``) equals
+       the ``func`` figure within 0.1 ps, because the clock paths are the same. The only endpoints
+       that are worse in ``shift`` are reset pins. ``rst_core_n`` to the reset synchronizer misses
+       removal by -0.037 ns, a port constraint that the tree step's hold repair must take.
+   * - insertion delay and setup
+     - The mean flip-flop latency is 2.833 ns at the slow corner, as the plan derives. Before
+       repair, 1,304 flop-to-flop endpoints miss setup at the slow corner (-590 ns in total). Skew
+       accounts for -24 ns of that, so the rest is logic that the repair must take, outside this
+       review.
