@@ -221,8 +221,8 @@ proposed change, which neither the plan nor the flow carries yet.
        ungated leaf) to ``u_checker.out_word_q[26]`` (behind ``u_out_gate``), the skew is
        +0.055 ns at the slow corner and +0.175 ns at the fast one. Its chain hop misses hold by
        -0.093 ns at the fast corner. Before repair, 146 flop-to-flop endpoints miss hold at the fast
-       corner (-3.30 ns in total), every one of them a scan chain hop with no logic between the
-       registers.
+       corner (-3.30 ns in total), all with no logic between the registers: 121 scan chain hops and
+       25 functional inputs (``g_sampler[27]``'s ``line_q`` to ``word0[7]`` by -0.042 ns).
      - medium
      - The balancer measures both corners and sizes each point's cells to the smaller of the two
        deviations. Wire-heavy branches are shortened (split buffers on their driver's side, no
