@@ -225,7 +225,9 @@ foreach line $sram_lines { puts $line }
 
 # clock power: each tree cell's internal power and the switching power of the net that it drives,
 # split by the capacitance on that net into flip-flop clock pins, clock gates, tree buffers and wire
-if {[info exists ::env(AFB_ACTIVITY)] && $::env(AFB_ACTIVITY) ne ""} {
+if {![info exists ::env(AFB_ACTIVITY)] || $::env(AFB_ACTIVITY) eq ""} {
+  puts "\nactivity: the timer's defaults, no workload"
+} else {
   # names in the file are Tcl strings with the database's backslashes taken out
   array set by_plain {}
   foreach inst [$block getInsts] { set by_plain([string map {\\ {}} [$inst getName]]) [$inst getName] }
@@ -250,59 +252,60 @@ if {[info exists ::env(AFB_ACTIVITY)] && $::env(AFB_ACTIVITY) ne ""} {
   }
   close $handle
   puts "\nactivity: $annotated pins and ports annotated, $missing names not in this netlist"
-  array set power {flop_pins 0.0 gate_pins 0.0 buffer_pins 0.0 sram_pins 0.0 wire 0.0 gate_internal 0.0 buffer_internal 0.0}
-  set scene [sta::cmd_scene]
-  foreach inst $tree_cells {
-    set sta_inst [sta::find_instance [$inst getName]]
-    lassign [sta::instance_power $sta_inst $scene] internal switching leakage total
-    if {[is_gate $inst]} {
-      set power(gate_internal) [expr {$power(gate_internal) + $internal + $leakage}]
-    } else {
-      set power(buffer_internal) [expr {$power(buffer_internal) + $internal + $leakage}]
-    }
-    if {$switching == 0.0} continue
-    # the net that the cell drives: its loads' pin capacitance by kind, the rest is wire
-    set out ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { set out $iterm }
-    }
-    if {$out eq ""} continue
-    set sta_net [sta::find_net [[$out getNet] getName]]
-    set wire_cap [$sta_net wire_capacitance $scene max]
-    array set cap {flop_pins 0.0 gate_pins 0.0 buffer_pins 0.0 sram_pins 0.0}
-    foreach load [[$out getNet] getITerms] {
-      if {[$load getIoType] ne "INPUT"} continue
-      set load_inst [$load getInst]
-      set port [[sta::find_pin "[$load_inst getName]/[[$load getMTerm] getName]"] liberty_port]
-      set pin_cap [expr {$port eq "NULL" ? 0.0 : [$port capacitance $scene max]}]
-      if {[[$load_inst getMaster] isBlock]} {
-        set kind sram_pins
-      } elseif {[is_gate $load_inst]} {
-        set kind gate_pins
-      } elseif {[is_sink $load]} {
-        set kind flop_pins
-      } else {
-        set kind buffer_pins
-      }
-      set cap($kind) [expr {$cap($kind) + $pin_cap}]
-    }
-    set pins_cap [expr {$cap(flop_pins) + $cap(gate_pins) + $cap(buffer_pins) + $cap(sram_pins)}]
-    set total_cap [expr {$pins_cap + $wire_cap}]
-    if {$total_cap <= 0.0} continue
-    foreach kind {flop_pins gate_pins buffer_pins sram_pins} {
-      set power($kind) [expr {$power($kind) + $switching * $cap($kind) / $total_cap}]
-    }
-    set power(wire) [expr {$power(wire) + $switching * $wire_cap / $total_cap}]
-  }
-  set sum 0.0
-  foreach kind [array names power] { set sum [expr {$sum + $power($kind)}] }
-  figure clock_power_mw [format %.3f [expr {$sum * 1e3}]]
-  figure clock_power_flop_pins_mw [format %.3f [expr {$power(flop_pins) * 1e3}]]
-  figure clock_power_sram_pins_mw [format %.3f [expr {$power(sram_pins) * 1e3}]]
-  figure clock_power_gates_mw [format %.3f [expr {($power(gate_internal) + $power(gate_pins)) * 1e3}]]
-  figure clock_power_buffers_mw [format %.3f [expr {($power(buffer_internal) + $power(buffer_pins)) * 1e3}]]
-  figure clock_power_wire_mw [format %.3f [expr {$power(wire) * 1e3}]]
 }
+
+array set power {flop_pins 0.0 gate_pins 0.0 buffer_pins 0.0 sram_pins 0.0 wire 0.0 gate_internal 0.0 buffer_internal 0.0}
+set scene [sta::cmd_scene]
+foreach inst $tree_cells {
+  set sta_inst [sta::find_instance [$inst getName]]
+  lassign [sta::instance_power $sta_inst $scene] internal switching leakage total
+  if {[is_gate $inst]} {
+    set power(gate_internal) [expr {$power(gate_internal) + $internal + $leakage}]
+  } else {
+    set power(buffer_internal) [expr {$power(buffer_internal) + $internal + $leakage}]
+  }
+  if {$switching == 0.0} continue
+  # the net that the cell drives: its loads' pin capacitance by kind, the rest is wire
+  set out ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { set out $iterm }
+  }
+  if {$out eq ""} continue
+  set sta_net [sta::find_net [[$out getNet] getName]]
+  set wire_cap [$sta_net wire_capacitance $scene max]
+  array set cap {flop_pins 0.0 gate_pins 0.0 buffer_pins 0.0 sram_pins 0.0}
+  foreach load [[$out getNet] getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    set load_inst [$load getInst]
+    set port [[sta::find_pin "[$load_inst getName]/[[$load getMTerm] getName]"] liberty_port]
+    set pin_cap [expr {$port eq "NULL" ? 0.0 : [$port capacitance $scene max]}]
+    if {[[$load_inst getMaster] isBlock]} {
+      set kind sram_pins
+    } elseif {[is_gate $load_inst]} {
+      set kind gate_pins
+    } elseif {[is_sink $load]} {
+      set kind flop_pins
+    } else {
+      set kind buffer_pins
+    }
+    set cap($kind) [expr {$cap($kind) + $pin_cap}]
+  }
+  set pins_cap [expr {$cap(flop_pins) + $cap(gate_pins) + $cap(buffer_pins) + $cap(sram_pins)}]
+  set total_cap [expr {$pins_cap + $wire_cap}]
+  if {$total_cap <= 0.0} continue
+  foreach kind {flop_pins gate_pins buffer_pins sram_pins} {
+    set power($kind) [expr {$power($kind) + $switching * $cap($kind) / $total_cap}]
+  }
+  set power(wire) [expr {$power(wire) + $switching * $wire_cap / $total_cap}]
+}
+set sum 0.0
+foreach kind [array names power] { set sum [expr {$sum + $power($kind)}] }
+figure clock_power_mw [format %.3f [expr {$sum * 1e3}]]
+figure clock_power_flop_pins_mw [format %.3f [expr {$power(flop_pins) * 1e3}]]
+figure clock_power_sram_pins_mw [format %.3f [expr {$power(sram_pins) * 1e3}]]
+figure clock_power_gates_mw [format %.3f [expr {($power(gate_internal) + $power(gate_pins)) * 1e3}]]
+figure clock_power_buffers_mw [format %.3f [expr {($power(buffer_internal) + $power(buffer_pins)) * 1e3}]]
+figure clock_power_wire_mw [format %.3f [expr {$power(wire) * 1e3}]]
 
 puts [expr {$failures ? "CHECK FAIL" : "CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

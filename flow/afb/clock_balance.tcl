@@ -4,6 +4,7 @@
 # other branches, which must not move), until each point's mean arrival at the slow corner is
 # within half a buffer of the latest point's. Each SRAM clock pin is held the designed advance ahead of that
 # target. The rounds measure again, since a buffer's delay depends on where it lands.
+set ::afb_leaf_buffer [expr {[info exists ::env(AFB_LEAF_BUFFER)] ? $::env(AFB_LEAF_BUFFER) : "sg13g2_buf_4"}]
 set ::afb_sram_advance [expr {[info exists ::env(AFB_SRAM_ADVANCE_NS)] ? $::env(AFB_SRAM_ADVANCE_NS) : 1.0}]
 
 proc afb_is_gate {inst} {
@@ -40,6 +41,16 @@ proc afb_balance_points {clock {level gate}} {
   return $points
 }
 
+# earliest and latest flip-flop clock arrival of a clock
+proc afb_clock_spread {clock} {
+  set times {}
+  dict for {name pins} [afb_balance_points $clock] {
+    foreach pin $pins { lappend times [get_property $pin arrival_max_rise] }
+  }
+  set times [lsort -real $times]
+  return [list [lindex $times 0] [lindex $times end]]
+}
+
 proc afb_mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
@@ -68,7 +79,7 @@ proc afb_point_loads {inst pins} {
   if {[afb_is_gate $inst]} { return [list [afb_pin $inst CLK]] }
   set loads [llength [afb_net_loads [[$inst findITerm X] getNet]]]
   if {$loads == [llength $pins]} { return [list [afb_pin $inst A]] }
-  afb_balance_buffer $pins sg13g2_buf_4
+  afb_balance_buffer $pins $::afb_leaf_buffer
   set inst [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
   return [list [afb_pin $inst A]]
 }

@@ -7,6 +7,13 @@ detailed_placement
 source $::env(AFB_HOME)/flow/afb/clock_balance.tcl
 afb_balance_clock core_clk 4 0.04
 
+# the route starts only with the skew well inside its target of 0.50 ns at the slow corner
+estimate_parasitics -placement
+lassign [afb_clock_spread core_clk] early late
+set limit [expr {[info exists ::env(AFB_CTS_SKEW_LIMIT)] ? $::env(AFB_CTS_SKEW_LIMIT) : 0.40}]
+puts [format "clock tree: core_clk flip-flops from %.3f to %.3f ns, skew %.3f ns" $early $late [expr {$late - $early}]]
+if {$late - $early > $limit} { error [format "core_clk flip-flop skew %.3f ns over %.2f ns" [expr {$late - $early}] $limit] }
+
 # port budgets follow the built tree: read the constraints again, then repair
 set ::clock_tree_built 1
 read_sdc $::env(AFB_HOME)/flow/afb/afb.sdc
