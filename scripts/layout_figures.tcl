@@ -54,6 +54,12 @@ if {[info exists ::env(AFB_SPEF)] && $::env(AFB_SPEF) ne ""} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   set parasitics "extracted"
 } else {
+  # the flow's own wire RC of the corner, as the tree step estimated it
+  set handle [open $::env(AFB_HOME)/flow/afb/rc.tcl]
+  foreach line [split [read $handle] \n] {
+    if {[string match "* -corner $corner" $line]} { eval [regsub { -corner \S+$} $line {}] }
+  }
+  close $handle
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
