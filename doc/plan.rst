@@ -517,7 +517,7 @@ Clocking
 
 ``core_clk`` clocks 8,126 flip-flops, 206 clock gates and the 12 SRAM clock pins, and ``fabric_clk``
 the 94 flip-flops and two gates of the AHB slave. Both come in at the south edge near the middle.
-The ``core_clk`` tree has three parts, built in this order in the tree step.
+The ``core_clk`` tree is built in the tree step in three parts.
 
 .. list-table::
    :header-rows: 1
@@ -526,36 +526,45 @@ The ``core_clk`` tree has three parts, built in this order in the tree step.
      - built by
      - cells
      - drives
-   * - trunk
-     - the tree builder, on the gates, the ungated leaves and the SRAM clock pins as its sinks
-     - ``sg13g2_buf_8``, at most 300 um apart
-     - each clock gate and each ungated leaf buffer
+   * - gate tree
+     - the tree builder, with the gates and the SRAM clock pins as its sinks
+     - ``sg13g2_buf_8``, at most 300 um apart, and the builder's own delay buffers
+     - each clock gate and each SRAM branch
+   * - register tree
+     - the tree builder, on the 2,120 ungated flip-flops
+     - ``sg13g2_buf_8`` above, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` at the leaves
+     - ungated flip-flops, at most 8 a leaf within 60 um
    * - gate branches
      - the tree builder, one tree below each gate
-     - ``sg13g2_buf_8`` above the leaves, ``sg13g2_buf_4`` leaves
-     - leaves of at most 8 flip-flops within 60 um
+     - as the register tree
+     - each gate's flip-flops, at most 8 a leaf within 60 um
    * - balance cells
      - ``flow/afb/clock_balance.tcl`` after the tree
-     - ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and ``sg13g2_buf_1``, ``sg13g2_buf_4`` where a tree
-       buffer also drives other branches
+     - ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and ``sg13g2_buf_1``, and ``sg13g2_buf_4`` where a
+       tree buffer also drives other branches
      - the clock input of each early gate or leaf
 
-The trunk runs from the clock pin 527 um north to the root buffer at the centre of the core, then
-as an H-tree of three levels (2, 4 and 8 buffers) that divides the core into eighths: the west and
-east halves of the lane bands, the checker and writer column, and the east column of frame
-buffers. Below these the builder hangs its own delay buffers (75 in the first trial), the gates,
-the ungated leaves and the SRAM branches. ``fabric_clk`` has its own tree of 18 buffers to the
-AHB slave, balanced by the builder alone. Each clock gate is placed at the centre of its registers
-before the tree is built (``flow/afb/clock_gates.tcl``), so that its branch stays local. The gates
-clock 13 to 132 registers each, so their own trees have one to four levels, and the trunk reaches
-the gates at different times. In the tree of release 1.0 the gates saw their clock from 1.2 to
-1.9 ns and the flip-flops from 1.67 to 3.22 ns at the slow corner.
+The gate tree runs from the clock pin 527 um north to its root buffer at the centre of the core,
+then as an H-tree of three levels (2, 4 and 8 buffers) that divides the core into eighths: the west
+and east halves of the lane bands, the checker and writer column, and the east column of frame
+buffers. Below these the builder hangs its own delay buffers (75 in the trial b8), the gates and the
+SRAM branches. The register tree starts at the pin behind six 8x buffers in series and shares no
+cell with the gate tree, so a path between an ungated register and a gated one gets no credit for
+a common clock path. A leaf is whatever tree cell drives flip-flops. In the trial b8, 4,222
+flip-flops hung from the builder's 8x buffers, 1,765 from its 4x leaves, 2,039 from the balancer's
+4x buffers and 100 from split buffers. ``fabric_clk`` has its own tree of 25 buffers, two delay
+buffers and a 16x buffer at its pin from the placement repair, balanced by the builder alone.
 
-Balancing works on points. A leaf is a buffer that drives flip-flops, and the point of an ungated
-leaf is the leaf itself. The point of a gated register is its gate. The balancer measures the mean
-arrival of each point's flip-flops at the slow corner on placement parasitics and puts delay cells
-on the clock input of every point that is more than 40 ps early. It runs in two stages of four
-rounds:
+Each clock gate is placed at the centre of its registers before the tree is built
+(``flow/afb/clock_gates.tcl``), so that its branch stays local. The gates clock 13 to 132 registers
+each, so their own trees have one to four levels, and the gate tree reaches the gates at different
+times. In the tree of release 1.0 the gates saw their clock from 1.2 to 1.9 ns and the flip-flops
+from 1.67 to 3.22 ns at the slow corner.
+
+Balancing works on points. A leaf of the register tree is a point of its own, and the point of a
+gated register is its gate. The balancer measures the mean arrival of each point's flip-flops at the
+slow corner on placement parasitics and puts delay cells on the clock input of every point that is
+more than 40 ps early. It runs in two stages of four rounds:
 
 #. Within each gate, every leaf is delayed to the gate's latest leaf, so that a gate's registers
    see one clock whatever the depth of its own tree.
@@ -564,16 +573,17 @@ rounds:
 A gate takes its cells on its ``CLK`` input, where they switch at the full clock rate, but one
 chain serves every register behind the gate. A leaf that also drives other branches first gets a
 ``sg13g2_buf_4`` of its own for its flip-flops, so that no delay cell drives a register and no other
-branch moves. Each round measures again. A point that overshoots by more than the tolerance loses a
-size of its last cell, and the next cells for a point are scaled by what its earlier cells gave. The
-delay cells give 0.55, 0.30, 0.22 and 0.10 ns at the slow corner at a light load, and their delay
-scales from the slow to the fast corner by 2.2 (``sd2_1``, ``sd3_1``) against 2.1 for the tree
-buffers. 0.6 ns of balance at the slow corner is then 15 ps shorter at the fast corner than a
-buffer chain would be, which is the balance that the fast corner loses.
+branch moves. The builder's dummy loads (``clkload*``) count as such branches, which adds about 475
+of these buffers. Each round measures again. A point that overshoots by more than the tolerance
+loses a size of its last cell, and the next cells for a point are scaled by what its earlier cells
+gave. The delay cells give 0.55, 0.30, 0.22 and 0.10 ns at the slow corner at a light load, and
+more where they land (``sd3_1`` 0.63 ns and ``buf_1`` 0.14 ns in the trial b8), so the first
+rounds overshoot and the later ones step back. Four rounds leave some points outside the
+tolerance, which is why the tree step checks the skew itself before the route.
 
 Tree buffers above the leaves are 8x, not 16x. The tree builder uses its root buffer on every upper
 level of each gate's tree, and with ``sg13g2_buf_16`` there the tree of release 1.0 held 1,813 of
-them. Nets of the trunk that are over the fanout limit of 8 after the tree (the builder gives a
+them. Nets of the tree that are over the fanout limit of 8 after the tree (the builder gives a
 small gated branch's root up to 32 loads) are split by ``flow/afb/clock_fanout.tcl`` before the
 balancer, which then counts the split buffer into its point's delay.
 
@@ -584,24 +594,26 @@ to 90th percentile, ``flow/afb/rc.tcl``), which is the error that the balance ca
 
 SRAM clock pins are taken higher up the tree (Timing budget). The balancer then delays any SRAM
 clock pin that arrives more than 1.04 ns before the target, so that each macro is clocked about
-1.0 ns ahead of its registers. The window for that advance follows from the Timing budget. The read
-path into a register keeps 0.74 ns less its wire after the derated access time, so the advance may
-not be negative. The address, data and enable paths lose what the advance gains, and in release 1.0
-they kept at least 0.16 ns of slack at an advance of up to 1.28 ns, so the advance must stay within
-0 to 1.4 ns at the slow corner.
+1.0 ns ahead of its registers. The read path into a register keeps 0.74 ns less its wire after the
+derated access time, so the advance may not be negative. The address, data and enable paths lose
+what the advance gains, and their slack differs by port. The context SRAMs' inputs keep several
+nanoseconds, but port B of the frame buffers, which the router's request registers address, has
+the least slack. Each port's window therefore runs from 0 to its advance plus its own input slack
+in the routed build, given in the Timing budget.
 
 The skew that this structure should give follows from its parts at the slow corner. Each point
 ends within the tolerance and half a step of its smallest cell of its target, 0.05 ns either side.
 The flip-flops of one leaf, at most 8 within 60 um, spread by up to 0.02 ns. The leaves of one gate
 are balanced to its latest leaf in the first stage, and the gate to the latest point in the second,
 so the two errors add to 0.10 ns either side, or 0.20 ns from the earliest to the latest register.
-Routing then moves each branch by the error of the placement estimate. The clock nets of a routed
-build had 0.74 to 1.13 times the estimated capacitance (10th to 90th percentile, ``flow/afb/rc.tcl``),
-and wire is about a quarter of the delay below a balanced point, so about 0.1 ns of the 2.8 ns can
-move at the extremes, and the skew should stay under 0.35 ns at the slow corner and under 0.17 ns
-at the fast one. The mean insertion delay rises from 2.1 to about 2.8 ns at the slow corner, since
-every point is delayed to the latest, and that latency adds no setup or hold cost inside the block
-beyond the derate on the part of a path's clock that two registers do not share.
+The trial b8 gave 0.215 ns. Routing then moves each branch by the error of the placement
+estimate, 0.74 to 1.13 times the capacitance of the clock nets, on the wire part of their delay
+(0.36 ns of the 2.83 ns mean at the slow corner), so about 0.1 ns can move at the extremes, and the
+skew should stay under 0.35 ns at the slow corner. The balance holds less well at the fast corner.
+From the slow to the fast corner the cells' delay shrinks by 2.3 to 2.5 and the wire's by only 1.5,
+so branches balanced on cell delay end early there and wire-heavy branches late. The trial b8 had
+0.236 ns at the fast corner before routing, more than at the slow corner. The mean insertion delay
+rises from 2.1 to about 2.8 ns at the slow corner, since every point is delayed to the latest.
 
 Timing budget
 -------------
