@@ -208,6 +208,14 @@ foreach pin $sram_pins {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   figure advance_${short}_${port}_ns [format %.3f [expr {$mean - [get_property $pin arrival_max_rise]}]]
 
+  # and out of the input paths' setup margin, which bounds the port's advance
+  if {[llength $inputs]} {
+    set paths [find_timing_paths -path_delay max -to $inputs -group_path_count 1]
+    if {[llength $paths]} {
+      figure input_setup_${short}_${port}_ns [format %.3f [get_property [lindex $paths 0] slack]]
+    }
+  }
+
   # the advance comes out of the read registers' hold margin
   if {[llength $outputs]} {
     set paths [find_timing_paths -path_delay min -from $outputs -group_path_count 1]
