@@ -598,8 +598,41 @@ clock pin that arrives more than 1.04 ns before the target, so that each macro i
 derated access time, so the advance may not be negative. The address, data and enable paths lose
 what the advance gains, and their slack differs by port. The context SRAMs' inputs keep several
 nanoseconds, but port B of the frame buffers, which the router's request registers address, has
-the least slack. Each port's window therefore runs from 0 to its advance plus its own input slack
-in the routed build, given in the Timing budget.
+the least slack. Each port's window therefore runs from 0 to its advance plus its own input slack.
+In the routed build of beaba7a (``scripts/layout_figures.tcl``, slow corner, after the repair)
+those upper bounds were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - advance (ns)
+     - input setup slack (ns)
+     - window (ns)
+   * - context SRAMs, lanes 0 to 4
+     - 0.89 to 1.61
+     - 3.82 to 4.84
+     - 0 to at least 4.8
+   * - checker state SRAM
+     - 1.09
+     - 4.67
+     - 0 to 5.76
+   * - frame buffers, port A
+     - 1.03 to 1.43
+     - 1.47 to 2.25
+     - 0 to 2.50 (aes3)
+   * - frame buffer aes3, port B
+     - 0.90
+     - 0.82
+     - 0 to 1.72
+   * - frame buffers madi0 and madi1, port B
+     - 1.03 and 1.01
+     - 0.47 and 0.49
+     - 0 to 1.50
+
+Port B of the MADI frame buffers, which the router's request registers address, binds. Before the
+repair of the tree step its input paths missed setup by up to 0.245 ns at 1.07 ns of advance, so
+that repair takes them.
 
 The skew that this structure should give follows from its parts at the slow corner. Each point
 ends within the tolerance and half a step of its smallest cell of its target, 0.05 ns either side.

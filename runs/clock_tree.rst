@@ -198,6 +198,52 @@ load suggests), and the rounds that follow remove or shrink the last cell of suc
     clock balance core_clk round 8, gate points: 529 points, mean arrival 2.744 to 2.934 ns, target 2.838 ns
     clock balance core_clk round 8: 23 cells added, 32 removed
 
+The routed build of beaba7a
+---------------------------
+
+The build of beaba7a (spare cells, the b8 balance) reached 0.263 ns of flip-flop skew at the tree
+step, with WNS -0.422 ns and 792 hold buffers there against release 1.0's -0.384 ns and 959. On its
+routed database with the route ECO's SPEF, ``make clock-report``'s script gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - release 1.0, slow
+     - beaba7a, slow
+     - release 1.0, fast
+     - beaba7a, fast
+   * - ``core_clk`` latency, min / mean / max
+     - 1.666 / 2.116 / 3.219
+     - 2.453 / 2.766 / 3.665
+     - 0.732 / 0.934 / 1.647
+     - 1.012 / 1.128 / 1.710
+   * - ``core_clk`` flip-flop skew
+     - 1.553
+     - 1.213
+     - 0.916
+     - 0.698
+   * - worst spread within a gate
+     - 0.994
+     - 1.068
+     - 0.665
+     - 0.619
+
+The skew missed its target of 0.50 ns, and the cause is the wire of a few long branches. Over all
+4,414 clock nets the extracted wire capacitance equals the estimate (64.9 pF each), but 23 nets
+carry more than twice their estimate and over 100 fF. They are the branches that cross the column
+of frame buffers or the context SRAMs, which block Metal1 to Metal4, and detour round them. The
+latest register, ``u_writer.entry_word[26]`` at 3.665 ns, hangs from the writer's entry gate,
+whose registers sit on both sides of the frame buffers::
+
+    clknet_2_0_0_u_writer.entry_clk: extracted 459.4 fF, estimated 111.1 fF
+    clkbuf_2_0_0_u_writer.entry_clk/X at 2.057 ns -> clkbuf_4_3__f_u_writer.entry_clk/A at 2.464 ns, slew 0.815 ns
+    clknet_2_1_0_u_checker.out_clk: extracted 441.1 fF, estimated 93.5 fF
+
+The balance on placement parasitics cannot see such a detour. The flow therefore balances again
+after the global route, on the routed nets, and first makes the driver of each clock net with more
+than 150 fF of routed wire a 16x buffer (``flow/afb/grt.tcl``).
+
 Timing after the tree
 ---------------------
 
