@@ -193,8 +193,8 @@ not the hold and setup repair that follows them in ``flow/afb/cts.tcl``. Unless 
 otherwise, figures come from OpenROAD on that database with the placement estimate of
 ``flow/afb/rc.tcl`` for the corner and the ``func`` constraints: the arrival at every clock pin, the
 worst path into every endpoint, and the tree traced from the clock port. The advance per SRAM port
-is ``scripts/layout_figures.tcl``'s own figure. These findings are open. The fix column gives the
-proposed change, which neither the plan nor the flow carries yet.
+is ``scripts/layout_figures.tcl``'s own figure. The fix column gives the change proposed at the
+review. What was done with each, and what the routed build of beaba7a showed, follows the tables.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +352,41 @@ Several attacks found no fault on this database. They are listed with what was m
        repair, 1,304 flop-to-flop endpoints miss setup at the slow corner (-590 ns in total). Skew
        accounts for -24 ns of that, so the rest is logic that the repair must take, outside this
        review.
+
+The routed build of beaba7a carries the tree as reviewed, and its figures settle some findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - id
+     - state
+   * - K1
+     - The plan now derives the window port by port (Clocking). After the repair of the tree step,
+       global route and route ECO, every port's inputs met setup in the routed build of beaba7a,
+       port B of the MADI frame buffers by +0.465 and +0.490 ns at 1.03 and 1.01 ns of advance
+       (``scripts/layout_figures.tcl``, which now reports each port's input slack). The balancer
+       still holds every port at 1.0 ns. Open: a per-port target in the balancer.
+   * - K2
+     - Confirmed after routing, and larger than the review found. On the routed database the
+       skew is 1.213 ns at the slow corner and 0.698 ns at the fast one, since 23 clock nets that
+       detour round the SRAMs carry two to five times their estimated wire (``runs/clock_tree.rst``,
+       The routed build of beaba7a). The plan quotes the fast skew from measurement. The fix under
+       trial balances again on the global routes (``flow/afb/grt.tcl``). Open.
+   * - K3
+     - The tree step now stops the flow when the skew at the slow corner exceeds 0.40 ns on
+       placement parasitics, and prints the spread. The per-point check and the timer's cell
+       delays are not done. Open.
+   * - K4
+     - A trial that ignores dummy loads (tree step on release 1.0's placement) had 458 fewer
+       ``sg13g2_buf_4`` and 0.4 mW less clock power, but 0.367 ns of skew against 0.215 ns, so the
+       flow keeps the count with dummies. Open.
+   * - K5
+     - The plan describes the two trees as built. The shared trunk is not made. Open.
+   * - K6
+     - Open. The detoured nets of K2 are these links.
+   * - K7
+     - The plan states what drives the flip-flops and ``fabric_clk``'s cells. Closed.
+   * - K8
+     - ``scripts/layout_figures.tcl`` estimates an unrouted database with ``flow/afb/rc.tcl``; both
+       scripts give 0.215 ns on the b8 tree step. Closed.
