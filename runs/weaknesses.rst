@@ -32,6 +32,15 @@ Open
      - 20.80 of 58.28 mW for A, 20.82 of 58.35 mW for B
      - sign-off runs of release 1.0 (power)
      - ``doc/plan.rst``, Area by cause; ``runs/release.rst``, Release 1.0
+   * - The balanced tree on main misses its skew, clock power and hold buffer targets. Its
+       balance works on placement parasitics, and 23 clock nets that detour round the SRAMs carry
+       two to five times their estimated wire after routing.
+     - Flip-flop skew 1.213 ns at the slow corner (0.263 ns at the tree step), 0.698 ns at the
+       fast corner; clock power 18.91 mW (-9.1% against 20.80); 1,288 hold buffers against
+       1,194
+     - build of beaba7a (``make signoff SIGNOFF_ARGS=--record``)
+     - ``runs/clock_tree.rst``, The routed build of beaba7a; ``doc/design_review.rst``, Clock
+       tree
    * - Release 1.0's Liberty views are faster than the netlist. Their arcs are those of
        ``write_timing_model``: single figures at an ideal clock and data edge, and a clock to
        output without the wire inside the block, so a slower edge or a larger load at the chip

@@ -21,8 +21,30 @@ both steppings. The build exited 0 after 3 hours 34 minutes (`runs/release.rst`,
 - **B's ECO changed 592 cells**: 1.17% of the 50,504 standard cells of A's database, against the 3%
   allowance (1,515 cells).
 
-`signoff/pending` is empty. Later commits change only the documents and the project's own test
-targets.
+`signoff/pending` is empty.
+
+**Release 1.1 is not built yet.** Main carries the work toward it since release 1.0: a balanced
+clock tree with 8x and 4x buffers (`doc/plan.rst`, Clocking), 46 spare-cell groups (`doc/plan.rst`,
+Spare cells; `runs/spare_cells.txt`), Liberty views built from the netlist with its SPEF and read
+back against it at both ends of the load and slew range (`doc/integration.rst`), the MADI decoder's
+place in the plan and the floorplan check, and the design review of the clock tree
+(`doc/design_review.rst`, Clock tree). One build of beaba7a with `make signoff SIGNOFF_ARGS=--record`
+measured the tree on a routed database against release 1.0 (`runs/clock_tree.rst`, The routed build
+of beaba7a):
+
+| figure | release 1.0 | build of beaba7a | target |
+|---|---|---|---|
+| `core_clk` flip-flop skew, slow / fast | 1.553 / 0.916 ns | 1.213 / 0.698 ns | at most 0.50 ns slow: missed |
+| `core_clk` latency, mean at the slow corner | 2.116 ns | 2.766 ns | |
+| clock network power, workload | 20.80 mW | 18.91 mW (-9.1%) | at least 10% below: missed by 0.19 mW |
+| total power, workload | 58.28 mW | 56.57 mW | below 58.28 mW: met |
+| hold buffers, A | 1,194 | 1,288 | at most 1,194: missed |
+| spare-cell groups | none | 46 | every core point within about 150 um |
+
+The skew was 0.263 ns at the tree step and grew in routing on 23 clock nets that detour round the
+SRAMs with two to five times their estimated wire. A third attempt, which balances again on the
+global routes (`flow/afb/grt.tcl`), has been tried only to the global route. The clock power and
+total power are those of the sign-off run's clock group and instance table of that build.
 
 ## Targets and results
 
@@ -90,6 +112,9 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - The ``core_clk`` flip-flop skew is 1.553 ns for A and 1.560 ns for B at the slow corner, from the
   tree's structure, with 1.218 ns on the worst path (layout figures of release 1.0; `doc/plan.rst`,
   Timing budget). Timing closes with it, but it costs the worst hold paths their margin.
+- The balanced tree on main misses its targets in the build of beaba7a: 1.213 ns of flip-flop skew
+  at the slow corner against 0.50 ns, 18.91 mW of clock power against at most 18.72 mW, and 1,288
+  hold buffers against release 1.0's 1,194 (`runs/clock_tree.rst`, The routed build of beaba7a).
 - The clock tree takes 20.80 of A's 58.28 mW and 20.82 of B's 58.35 mW on the workload, with
   ``sg13g2_buf_16`` for every buffer above the leaves (sign-off runs of release 1.0).
 - Release 1.0's Liberty views are faster than the netlist: 2,803 to 2,939 of 6,228 values per corner
@@ -155,7 +180,7 @@ reset simulation, the MADI unit bench (`make madi-unit`), and the flow through g
 floorplan and scan targets, constraints that match nothing, unconstrained endpoints, illegal macros,
 unconnected supplies, and `signoff run --early` on the placed database). Other targets:
 
-| target | what it does | run (build of 84d73d4) |
+| target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, under `build/flow`; `route` ends with the route ECO on extracted parasitics |
 | `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B half (`make signoff-b`: the B ECO, B's views, B's sign-off run and own checks) (`STEPPINGS=a` for A alone; `SIGNOFF_ARGS=--record` makes the sign-off runs recording runs that renew `runs/signoff.csv`, since the command records only outside a release run); the release 1.0 build took 3 hours 34 minutes with another 8-thread run beside it for its first two (A to GDS 104 minutes, the B ECO 78, each sign-off run about 21); the build of b5e7c0c, alone on the machine, took 80 minutes to A's GDS and 86 for the B ECO |
