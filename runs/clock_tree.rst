@@ -240,6 +240,9 @@ whose registers sit on both sides of the frame buffers::
     clkbuf_2_0_0_u_writer.entry_clk/X at 2.057 ns -> clkbuf_4_3__f_u_writer.entry_clk/A at 2.464 ns, slew 0.815 ns
     clknet_2_1_0_u_checker.out_clk: extracted 441.1 fF, estimated 93.5 fF
 
+``runs/afb_clock_tree.png`` is that database's tree (``make clock-image``): the gates, the trunk
+and the leaf clusters, with the long branches across the frame buffer column on the east side.
+
 The balance on placement parasitics cannot see such a detour. The flow therefore balances again
 after the global route, on the routed nets, and first makes the driver of each clock net with more
 than 150 fF of routed wire a 16x buffer (``flow/afb/grt.tcl``).
