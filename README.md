@@ -39,12 +39,15 @@ of beaba7a):
 | clock network power, workload | 20.80 mW | 18.91 mW (-9.1%) | at least 10% below: missed by 0.19 mW |
 | total power, workload | 58.28 mW | 56.57 mW | below 58.28 mW: met |
 | hold buffers, A | 1,194 | 1,288 | at most 1,194: missed |
-| spare-cell groups | none | 46 | every core point within about 150 um |
+| spare-cell groups | none | 46 (552 spares, 138 ties, 0.91% of the cell area) | every core point within about 150 um |
+| A's sign-off run (recording) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed; setup +0.282 ns, hold +0.022 ns | |
 
 The skew was 0.263 ns at the tree step and grew in routing on 23 clock nets that detour round the
 SRAMs with two to five times their estimated wire. A third attempt, which balances again on the
 global routes (`flow/afb/grt.tcl`), has been tried only to the global route. The clock power and
-total power are those of the sign-off run's clock group and instance table of that build.
+total power are the figures of A's sign-off run of that build. Its B half had not ended when these
+figures were taken, and its record was not kept, since the flow that release 1.1 will use differs
+from beaba7a's.
 
 ## Targets and results
 
