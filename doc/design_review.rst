@@ -371,8 +371,8 @@ The routed build of beaba7a carries the tree as reviewed, and its figures settle
      - Confirmed after routing, and larger than the review found. On the routed database the
        skew is 1.213 ns at the slow corner and 0.698 ns at the fast one, since 23 clock nets that
        detour round the SRAMs carry two to five times their estimated wire (``runs/clock_tree.rst``,
-       The routed build of beaba7a). The plan quotes the fast skew from measurement. The fix under
-       trial balances again on the global routes (``flow/afb/grt.tcl``). Open.
+       The routed build of beaba7a). The plan quotes the fast skew from measurement. A balance on the
+       global routes did not get through the global route (``runs/clock_tree.rst``). Open.
    * - K3
      - The tree step now stops the flow when the skew at the slow corner exceeds 0.40 ns on
        placement parasitics, and prints the spread. The per-point check and the timer's cell

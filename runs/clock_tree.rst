@@ -243,9 +243,20 @@ whose registers sit on both sides of the frame buffers::
 ``runs/afb_clock_tree.png`` is that database's tree (``make clock-image``): the gates, the trunk
 and the leaf clusters, with the long branches across the frame buffer column on the east side.
 
-The balance on placement parasitics cannot see such a detour. The flow therefore balances again
-after the global route, on the routed nets, and first makes the driver of each clock net with more
-than 150 fF of routed wire a 16x buffer (``flow/afb/grt.tcl``).
+The balance on placement parasitics cannot see such a detour. A third attempt balanced again after
+the global route, on the routed nets, after making the driver of each clock net with more than
+150 fF of routed wire (29 of them) a 16x buffer. It ran on the tree step of the build of beaba7a
+and did not get through the global route:
+
+- ``insert_buffer`` stopped on ``EST-0104`` (inconsistent parasitics state) at the first delay cell
+  on global-route parasitics, twice, once with the balance's edits inside an incremental global
+  route and once outside it;
+- with the cells put in through the database instead, the legalizer crashed (signal 11 in
+  ``dpl::Opendp::updateDbInstLocations``) inside the incremental global route that followed the
+  first round, which had added 111 cells.
+
+The attempt is not in the flow. Its first round measured the leaves from 2.611 to 3.931 ns on the
+global routes, which puts the detoured branches about 1 ns after the rest before routing.
 
 Timing after the tree
 ---------------------
