@@ -161,3 +161,11 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 974,144
+   * - clock_tree, build of beaba7a, A (balanced tree, spare cells)
+     - GDS, recording sign-off run (SIGNOFF PASS); flip-flop skew 1.213 ns
+     - +0.282
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 960,868
