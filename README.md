@@ -45,10 +45,9 @@ of beaba7a):
 The skew was 0.263 ns at the tree step and grew in routing on 23 clock nets that detour round the
 SRAMs with two to five times their estimated wire. A third attempt, which balances again on the
 global routes, did not get through the global route (`runs/clock_tree.rst`), and is not in the
-flow. The clock power and
-total power are the figures of A's sign-off run of that build. Its B half had not ended when these
-figures were taken, and its record was not kept, since the flow that release 1.1 will use differs
-from beaba7a's.
+flow. The clock power and total power are the figures of A's sign-off run of that build. Its B half
+was stopped before it ended, and its record was not kept, since the tree is to change before
+release 1.1.
 
 ## Targets and results
 
