@@ -707,9 +707,8 @@ split buffers of ``flow/afb/clock_fanout.tcl`` add a level and stand at the cent
 so their input wire can be long. The latest flip-flops, the checker's ``fetch_entry_q`` at
 3.22 ns, hang from ``clksplit_69``, which a buffer 0.48 ns away drives over 0.40 pF and which
 itself takes 0.67 ns. The register tree's last stages also run up to about 600 um (traced on the
-fourth run). Setup and hold close with this skew. If more margin were needed, the split buffers
-would be placed next to their driver's side of the group and the gated branches balanced by a
-buffer above the shallow gates.
+fourth run). Setup and hold close with this skew. The tree has since been rebuilt and balanced
+(Clocking), and the figures of the build of beaba7a are in runs/clock_tree.rst.
 
 Floorplan
 ---------
