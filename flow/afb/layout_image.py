@@ -17,9 +17,11 @@ units = [
     ("router", r"u_router", "#b8b000"),
     ("bridge", r"u_bridge", "#e41a1c"),
     ("registers", r"u_regs", "#f0c808"),
+    ("spare cells", r"spare_", "#000000"),
     ("other", r"", "#a8a8a8"),
 ]
 other = len(units) - 1
+spare = other - 1
 
 pin_groups = [
     ("AES3 lines", r"aes_line", "#e69f00"),
@@ -96,7 +98,8 @@ for entry in section.split("\n    - ")[1:]:
         nets.append([name.replace("\\", "") for name in members])
 
 # Flat synthesis names its logic cells _N_, so each of them takes the unit that most of its
-# neighbors on small nets have, round after round. Clock tree and repair cells stay "other".
+# neighbors on small nets have, round after round. Clock tree and repair cells stay "other". A spare
+# cell gives no vote, since the spare flip-flop shares its scan nets with the logic round it.
 unit_of = {}
 unnamed = set()
 for name, x, y, width, height in cells:
@@ -117,7 +120,7 @@ for round_number in range(50):
     for name in sorted(unnamed - set(unit_of)):
         votes = [0] * len(units)
         for neighbor in neighbors[name]:
-            if unit_of.get(neighbor, other) != other:
+            if unit_of.get(neighbor, other) not in (other, spare):
                 votes[unit_of[neighbor]] += 1
         if max(votes):
             changes[name] = votes.index(max(votes))
