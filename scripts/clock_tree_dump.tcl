@@ -15,59 +15,7 @@ proc centre_of {box} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# tree walk as in clock_tree_report.tcl
-proc is_gate {inst} {
-  return [string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]
-}
-proc is_sink {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} { return 1 }
-  if {[is_gate $inst]} { return 0 }
-  return [expr {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
-}
-array set parent {}
-array set level {}
-array set gate_of {}
-array set clock_of {}
-array set drives_sinks {}
-array set drives_cells {}
-set tree_cells {}
-set sinks {}
-foreach clock {core_clk fabric_clk} {
-  set port [$block findBTerm $clock]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "no clock port $clock" }
-  set queue [list [list [$port getNet] port 0 ""]]
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net driver depth gate
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[is_sink $iterm]} {
-        lappend sinks [list $clock $iterm $driver [expr {$depth + 1}] $gate]
-        set drives_sinks($driver) 1
-        continue
-      }
-      # a clock gate's enable or test input is data
-      if {[is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} continue
-      if {[info exists parent($name)]} continue
-      set parent($name) $driver
-      set drives_cells($driver) 1
-      set level($name) [expr {$depth + 1}]
-      set clock_of($name) $clock
-      set below $gate
-      if {[is_gate $inst]} { set below $name }
-      set gate_of($name) $gate
-      lappend tree_cells $inst
-      foreach out [$inst getITerms] {
-        if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
-        lappend queue [list [$out getNet] $name [expr {$depth + 1}] $below]
-      }
-    }
-  }
-}
-if {![llength $sinks]} { error "no clock sinks found from core_clk or fabric_clk" }
+source [file join [file dirname [info script]] clock_tree_walk.tcl]
 
 # drivers by name: the ports and the tree cells
 array set place {}
@@ -137,7 +85,7 @@ foreach sink $sinks {
   }
   incr kinds($kind)
   set gate [expr {$gate eq "" ? "-" : $gate}]
-  puts $handle "sink $clock $kind [$inst getName] $pin $where $depth [driver_of $clock $driver] $gate"
+  puts $handle "sink $clock $kind [$inst getName] $pin $where [expr {$depth + 1}] [driver_of $clock $driver] $gate"
 }
 close $handle
 

@@ -47,53 +47,8 @@ if {[info exists ::env(AFB_SPEF)] && $::env(AFB_SPEF) ne ""} {
 }
 puts "corner $corner, parasitics $parasitics, database $::env(AFB_ODB)"
 
-# the tree from each clock port: for every cell on it, its driver cell (or the port) and its level
-# counted in cells from the port; flip-flops and SRAMs end it
-proc is_gate {inst} {
-  return [string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]
-}
-proc is_sink {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} { return 1 }
-  if {[is_gate $inst]} { return 0 }
-  return [expr {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
-}
-array set parent {}
-array set level {}
-array set gate_of {}
-array set clock_of {}
-set tree_cells {}
-set sinks {}
-foreach clock {core_clk fabric_clk} {
-  set queue [list [list [[$block findBTerm $clock] getNet] port 0 ""]]
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net driver depth gate
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[is_sink $iterm]} {
-        lappend sinks [list $clock $iterm $driver $depth $gate]
-        continue
-      }
-      # a clock gate's enable or test input is data
-      if {[is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} continue
-      if {[info exists parent($name)]} continue
-      set parent($name) $driver
-      set level($name) [expr {$depth + 1}]
-      set clock_of($name) $clock
-      set below $gate
-      if {[is_gate $inst]} { set below $name }
-      set gate_of($name) $gate
-      lappend tree_cells $inst
-      foreach out [$inst getITerms] {
-        if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
-        lappend queue [list [$out getNet] $name [expr {$depth + 1}] $below]
-      }
-    }
-  }
-}
+# the tree from each clock port
+source [file join [file dirname [info script]] clock_tree_walk.tcl]
 
 # fanout of the tree's nets, against the kit's limit of 8
 set fanout_max 0

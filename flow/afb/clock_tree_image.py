@@ -1,8 +1,13 @@
 # Draws the clock tree from the file that scripts/clock_tree_dump.tcl writes:
 # klayout -zz -r clock_tree_image.py -rd dump=FILE -rd png=PNG [-rd run=NAME]
+import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture import Picture  # noqa: E402
 
 macro_titles = [
     (r"g_lane\\?\[(\d+)\\?\]\.u_lane\.u_ctx_sram", r"lane \1 context SRAM"),
@@ -46,71 +51,8 @@ if not die or not core or not macros or not cells or not sinks:
     raise RuntimeError("no outline, macros, tree cells or sinks in " + dump)
 
 
-class Picture:
-    def __init__(self):
-        self.layout = pya.Layout()
-        self.layout.dbu = 0.001
-        self.top = self.layout.create_cell("clock_tree")
-        self.styles = []
-
-    def layer(self, fill, frame, width=1):
-        layer = self.layout.layer(len(self.styles) + 1, 0)
-        self.styles.append((layer, fill, frame, width))
-        return layer
-
-    def box(self, layer, x0, y0, x1, y1):
-        self.top.shapes(layer).insert(pya.DBox(x0, y0, x1, y1))
-
-    def outline(self, layer, x0, y0, x1, y1):
-        for edge in ((x0, y0, x1, y0), (x1, y0, x1, y1), (x1, y1, x0, y1), (x0, y1, x0, y0)):
-            self.line(layer, *edge)
-
-    def line(self, layer, x0, y0, x1, y1):
-        self.top.shapes(layer).insert(pya.DEdge(x0, y0, x1, y1))
-
-    def dot(self, layer, x, y, radius):
-        self.top.shapes(layer).insert(pya.DPolygon.ellipse(pya.DBox(x - radius, y - radius, x + radius, y + radius), 16))
-
-    def diamond(self, layer, x, y, radius):
-        points = [pya.DPoint(x - radius, y), pya.DPoint(x, y + radius), pya.DPoint(x + radius, y), pya.DPoint(x, y - radius)]
-        self.top.shapes(layer).insert(pya.DPolygon(points))
-
-    def triangle(self, layer, x, y, radius):
-        points = [pya.DPoint(x - radius, y - radius), pya.DPoint(x, y + radius), pya.DPoint(x + radius, y - radius)]
-        self.top.shapes(layer).insert(pya.DPolygon(points))
-
-    def label(self, layer, words, x, y, size, halign=1):
-        shape = pya.DText(words, pya.DTrans(x, y))
-        shape.size = size
-        shape.halign = halign
-        shape.valign = 1
-        self.top.shapes(layer).insert(shape)
-
-    def save(self, png, world, width):
-        view = pya.LayoutView()
-        view.set_config("background-color", "#ffffff")
-        view.set_config("grid-visible", "false")
-        view.set_config("text-visible", "true")
-        view.set_config("text-color", "#000000")
-        view.set_config("text-font", "2")
-        view.set_config("apply-text-trans", "true")
-        view.show_layout(self.layout, False)
-        view.clear_layers()
-        for layer, fill, frame, line in self.styles:
-            properties = pya.LayerPropertiesNode()
-            info = self.layout.get_info(layer)
-            properties.source = "%d/%d@1" % (info.layer, info.datatype)
-            properties.frame_color = int(frame[1:], 16)
-            properties.fill_color = int((fill or frame)[1:], 16)
-            properties.dither_pattern = 0 if fill else 1
-            properties.width = line
-            view.insert_layer(view.end_layers(), properties)
-        view.max_hier()
-        view.save_image_with_options(png, width, int(width * world.height() / world.width()), 0, 0, 0, world, False)
-
-
 # layers from the bottom up
-picture = Picture()
+picture = Picture("clock_tree", line_width=1, text_font="2")
 core_layer = picture.layer(None, "#d0d0d0")
 macro_layer = picture.layer("#f2f2f2", "#909090")
 die_layer = picture.layer(None, "#808080", 2)

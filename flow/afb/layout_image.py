@@ -1,8 +1,13 @@
 # Draws the floorplan of a placed or routed DEF: klayout -zz -r layout_image.py -rd source=DEF
 # -rd lef="LEF ..." -rd png=PNG [-rd density=PNG] [-rd run=NAME]
+import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture import Picture  # noqa: E402
 
 units = [
     ("sampler", r"g_sampler", "#e69f00"),
@@ -129,49 +134,6 @@ for round_number in range(50):
     unit_of.update(changes)
 
 
-class Picture:
-    def __init__(self):
-        self.layout = pya.Layout()
-        self.layout.dbu = 0.001
-        self.top = self.layout.create_cell("floorplan")
-        self.styles = []
-
-    def layer(self, fill, frame, width=0):
-        layer = self.layout.layer(len(self.styles) + 1, 0)
-        self.styles.append((layer, fill, frame, width))
-        return layer
-
-    def box(self, layer, x0, y0, x1, y1):
-        self.top.shapes(layer).insert(pya.DBox(x0, y0, x1, y1))
-
-    def label(self, layer, words, x, y, size, halign=1):
-        shape = pya.DText(words, pya.DTrans(x, y))
-        shape.size = size
-        shape.halign = halign
-        shape.valign = 1
-        self.top.shapes(layer).insert(shape)
-
-    def save(self, png, world, width):
-        view = pya.LayoutView()
-        view.set_config("background-color", "#ffffff")
-        view.set_config("grid-visible", "false")
-        view.set_config("text-visible", "true")
-        view.set_config("text-color", "#000000")
-        view.show_layout(self.layout, False)
-        view.clear_layers()
-        for layer, fill, frame, line in self.styles:
-            properties = pya.LayerPropertiesNode()
-            info = self.layout.get_info(layer)
-            properties.source = "%d/%d@1" % (info.layer, info.datatype)
-            properties.frame_color = int(frame[1:], 16)
-            properties.fill_color = int((fill or frame)[1:], 16)
-            properties.dither_pattern = 0 if fill else 1
-            properties.width = line
-            view.insert_layer(view.end_layers(), properties)
-        view.max_hier()
-        view.save_image_with_options(png, width, int(width * world.height() / world.width()), 0, 0, 0, world, False)
-
-
 # the die, the macros with their titles, and the pins by group
 def frame(picture, text_layer):
     outline = picture.layer(None, "#404040", 1)
@@ -228,7 +190,7 @@ def legend(picture, text_layer, items, caption):
 world = pya.DBox(die[0] - 200.0, die[1] - 130.0, die[2] + 200.0, die[3] + 55.0)
 
 # standard cells colored by unit
-picture = Picture()
+picture = Picture("floorplan")
 unit_layers = [picture.layer(color, color) for title, pattern, color in units]
 counts = [0] * len(units)
 for name, x, y, width, height in cells:
@@ -265,7 +227,7 @@ if "density" in globals() and density:
         spread(used, x, y, x + width, y + height)
     for name, x, y, width, height in macros:
         spread(blocked, x, y, x + width, y + height)
-    picture = Picture()
+    picture = Picture("floorplan")
     step_layers = [picture.layer(color, color) for limit, title, color in density_steps]
     for row in range(rows):
         for column in range(columns):
