@@ -260,6 +260,12 @@ own-cases:
 	mkdir -p $(CHECKS)/antenna_case
 	echo 'antenna nets left: 1' > $(CHECKS)/antenna_case/5_eco_antenna.txt
 	! $(MAKE) --no-print-directory eco-antennas ECO_REPORTS=$(CHECKS)/antenna_case
+	mkdir -p $(CHECKS)/eco_case
+	AFB_ODB=$(B_RESULTS)/5_2_eco.odb AFB_SPEF_SLOW=$(B_RESULTS)/5_2_eco_slow.spef AFB_SPEF_FAST=$(B_RESULTS)/5_2_eco_fast.spef \
+	  AFB_STEPPING=b openroad -no_init -no_splash -exit tests/cases/eco_unclean.tcl > $(CHECKS)/eco_case/clean.log 2>&1
+	! AFB_ODB=$(B_RESULTS)/5_2_eco.odb AFB_SPEF_SLOW=$(B_RESULTS)/5_2_eco_slow.spef AFB_SPEF_FAST=$(B_RESULTS)/5_2_eco_fast.spef \
+	  AFB_STEPPING=b AFB_CASE_BREAK=1 openroad -no_init -no_splash -exit tests/cases/eco_unclean.tcl > $(CHECKS)/eco_case/broken.log 2>&1
+	grep 'the ECO ends with violations in its own view' $(CHECKS)/eco_case/broken.log
 	mkdir -p $(CHECKS)/clock_case
 	AFB_ODB=$(RESULTS)/6_final.odb AFB_CASE_ODB=$(CHECKS)/clock_case/late.odb \
 	  openroad -no_init -no_splash -exit tests/cases/late_clock_leaf.tcl

@@ -94,7 +94,7 @@ export PRE_DETAIL_ROUTE_TCL = $(AFB_HOME)/flow/afb/decap.tcl
 # repair on the extracted routed design, then route the changed nets again (ahead of the filler)
 export PRE_FILLCELL_TCL = $(AFB_HOME)/flow/afb/eco_route.tcl
 # a third round: the fifth pass's second round rerouted a net of lane 0's bit mask to 2.35 ns
-export AFB_ECO_ROUNDS ?= 3
+export AFB_ECO_ROUNDS ?= 6
 
 # finishing: filler only, since decaps placed after routing would break the Metal1 rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

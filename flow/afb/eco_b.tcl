@@ -14,7 +14,9 @@ set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 set ::afb_eco_estimate 1
 source $::env(AFB_HOME)/flow/afb/eco_common.tcl
 
-set rounds [expr {[info exists ::env(AFB_B_ECO_ROUNDS)] ? $::env(AFB_B_ECO_ROUNDS) : 3}]
+# Rounds: AFB_B_ECO_ROUNDS (default 6). A round that leaves nothing to repair ends the loop, and the
+# ECO fails if its own view still shows a violation at the end.
+set rounds [expr {[info exists ::env(AFB_B_ECO_ROUNDS)] ? $::env(AFB_B_ECO_ROUNDS) : 6}]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
 
@@ -84,4 +86,5 @@ foreach name $tree_nets {
 if {![design_is_routed]} {
   error "eco b: the design has unrouted nets"
 }
+afb_eco_require_clean b
 afb_eco_antenna_record

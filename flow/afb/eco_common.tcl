@@ -40,6 +40,33 @@ proc afb_eco_report {tag} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 }
 
+# The ECO's own view at its end: no pin over a slew, capacitance or fanout limit at any corner
+# loaded, and no negative setup or hold slack; else the stage fails. The B ECO of the build of
+# beaba7a ended its third and last round with two pins over 0.9 ns in its own view and wrote the
+# database anyway, and B's sign-off run failed on them.
+proc afb_eco_require_clean {tag} {
+  # the report first: without it, the fanout count crashed a session of its own (signal 11 in
+  # sta::CheckFanouts::check); its violators must agree with the counts
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+  }
+  puts -nonewline $report
+  set listed [regexp -all -line {\(VIOLATED\)\s*$} $report]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco %s end: %d slew, %d capacitance and %d fanout violations; setup %+.3f ns, hold %+.3f ns" \
+    $tag $slew $capacitance $fanout $setup $hold]
+  if {$listed != $slew + $capacitance + $fanout} {
+    error "eco $tag: report_check_types lists $listed violators, the counts give [expr {$slew + $capacitance + $fanout}]"
+  }
+  if {$slew || $capacitance || $fanout || $setup < 0 || $hold < 0} {
+    error "eco $tag: the ECO ends with violations in its own view"
+  }
+}
+
 # instance master and location, and each net's pins, to find what a repair touched
 proc afb_eco_snapshot {} {
   set insts [dict create]

@@ -7,11 +7,12 @@
 # are; new and resized cells are legalized around them, the nets whose pins changed lose their
 # wires, and those nets alone are routed again, globally and then in detail.
 #
-# Rounds: AFB_ECO_ROUNDS (default 3). A round that leaves nothing to repair ends the stage.
+# Rounds: AFB_ECO_ROUNDS (default 6). A round that leaves nothing to repair ends the loop, and the
+# stage fails if its own view still shows a violation at the end.
 
 source $::env(AFB_HOME)/flow/afb/setup.tcl
 
-set ::afb_eco_rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO_ROUNDS) : 3}]
+set ::afb_eco_rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO_ROUNDS) : 6}]
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 # nets that the repairs make or change get placement estimates, the others keep the SPEF
 set ::afb_eco_estimate 1
@@ -73,4 +74,5 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
+afb_eco_require_clean routed
 afb_eco_antenna_record
