@@ -4,7 +4,8 @@ Fifth pass and the release builds
 The fourth run was signed off on a database put together from stages of three commits. This record
 covers the changes made after it, the fifth pass that tested them, the first release build, and the
 sixth pass: the placement inside the ECOs, the release build of commit b5e7c0c, and release 1.0,
-the build of commit 84d73d4 that the README's targets table reports.
+the build of commit 84d73d4 that the README's targets table reports. The last section records the
+runs that wrote release 1.1's record.
 
 Changes after the fourth run
 ----------------------------
@@ -612,3 +613,139 @@ After the build, a recording run (``signoff run signoff/afb_b.toml --record``) r
 build's B database, 18:11 to 18:44. It gave ``SIGNOFF PASS afb_b: 30 passed`` (``record`` is not
 applicable in a recording run) and renewed B's rows in ``runs/signoff.csv``. A's rows stay those
 of the build of b5e7c0c, whose A figures this build repeated.
+
+Release 1.1
+-----------
+
+Release 1.1 carries the balanced clock tree and the spare cells (``doc/plan.rst``, Clocking and
+Spare cells), Liberty views taken from the netlist with its SPEF (``doc/integration.rst``), and
+the MADI decoder's place in the plan and the floorplan check. The RTL and the test bench are those
+of release 1.0.
+
+The record
+~~~~~~~~~~
+
+``runs/signoff.csv`` holds figures of one database, which the release build must reproduce: A's
+rows from A's recording sign-off run of the build of beaba7a, and B's rows from a recording run of
+the B half on that build's A database.
+
+A. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of beaba7a with an empty ``build/`` and
+an empty ``HOME``, from 23:45. Trial runs of the clock tree shared the machine, so its times are
+longer than a build alone. The tree step ended at 00:01 with 0.263 ns of flip-flop skew on
+placement parasitics, global route at 00:11, detailed route at 00:55, and the route ECO
+(00:55 to 01:34) took three rounds::
+
+    round 1: 24 SRAM input pins and 5 register clock pins buffered, 25 nets given 28 buffers;
+             65 new or resized cells placed (28 on a free stretch, 27 on a cleared one, 10 by
+             shifting 118 cells), 56 decoupling cells removed; 450 nets routed again;
+             antenna pass 1: 7 nets, none left
+    round 2: 3 SRAM input pins, 2 clock pins, 3 nets; 8 cells placed, 16 decoupling cells
+             removed; 16 nets routed again; no antenna net
+    round 3: nothing to repair
+    antenna nets left: 0
+
+GDS at 01:39. The sign-off run (``signoff run signoff/afb.toml --record``, 01:39 to 02:20)::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS afb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.282 ns (slow corner, ``func``), hold +0.022 ns (fast corner), 56.57 mW on the workload
+(18.91 mW in the clock), cell area 960,868 um2, wire 3,344,440 um. A's own checks passed: the
+views built (556 tables a corner from the netlist with its SPEF) and read back, the four-state
+reset run, scan shift through all 8 chains (8,266 flops with the 46 spare flip-flops, 256 bits a
+chain, 0 wrong), the layout figures (hold buffers 1,288 cells, 2.19% of cell area; ``core_clk``
+flip-flop skew 1.213 ns at the slow corner) and TopMetal2. The build's B half was stopped by hand
+at 02:50, before its ECO ended.
+
+B, first run. ``make signoff-b SIGNOFF_ARGS=--record`` on that A database, in the same clone moved
+to commit 51190e2 with an empty ``HOME``, from 02:57. From beaba7a to 51190e2 no file that the B
+ECO, B's views or the sign-off configurations read changed. The B ECO read A's database at B's
+constraints as +0.161 ns of setup and -0.015 ns of hold (the flow's view, with the 60 ps
+uncertainty) and ran its three rounds::
+
+    round 1: 67 buffers on 66 nets over 0.81 ns; 543 new or resized cells placed (224 on a free
+             stretch, 291 on a cleared one, 28 by shifting 212 cells), 545 decoupling cells
+             removed; 1,709 nets routed again; antenna pass 1: 19 nets, none left
+             -> setup +0.253, hold +0.010
+    round 2: 15 SRAM input pins and 9 nets buffered; 67 cells placed, 79 decoupling cells
+             removed; 353 nets; antenna pass 1: 5 nets, none left -> setup +0.279, hold +0.038
+    round 3: 1 SRAM input pin and 2 nets buffered; 13 cells placed, 16 decoupling cells removed;
+             81 nets; no antenna net -> setup +0.290, hold +0.035, and two pins over 0.9 ns:
+             afb_sram_pin_buf_131025/A 1.038 ns, hold31003/X 1.034 ns
+
+The third round had put a ``sg13g2_buf_8`` at lane 1's ``A_BM[39]``, whose slew was 0.738 ns
+against the SRAM's 0.595 ns, at the far end of a long wire from A's hold buffer ``hold31003``. The
+wire of the new net was estimated from its placement, so the round's repair saw no fault; after
+routing, its extraction gave the buffer's input 1.038 ns. The ECO then stopped, since three rounds
+were its limit, and wrote the database with the two pins over. It changed 914 cells (1.72% of
+53,262). Every own check of B passed, but the sign-off run failed::
+
+    FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 2 pins over; worst afb_sram_pin_buf_131025/A 1.035 ns (at most 0.9), hold31003/X 1.031 ns (at most 0.9)
+    SIGNOFF FAIL afb_b (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+Both ECOs now run up to six rounds, a round that leaves nothing to repair ends the loop, and the
+stage fails when its own view still shows a pin over a slew, capacitance or fanout limit or a
+negative slack (``afb_eco_require_clean`` in ``flow/afb/eco_common.tcl``, commit 561373e). Run
+alone (``tests/cases/eco_unclean.tcl``) on this B database after its third round, the check failed
+on the same two pins; on A's database after the route ECO it passed (0 violations, setup
++0.161 ns, hold +0.005 ns). A's route ECO of the build ended in its third round with nothing to
+repair, so six rounds and the end check leave A's database as it was. ``make own-cases`` shows the
+check failing on B's database with a 5 pF load on one register's output.
+
+B, second run. ``make signoff-b SIGNOFF_ARGS=--record`` on the same A database, in the clone moved
+to commit 561373e with an empty ``HOME``, from 04:58. Its first three rounds repeated those of the
+first run, count for count. The fourth buffered one net over 0.81 ns beside its driver, and its
+report then showed no pin over a limit::
+
+    round 4: 1 net over 0.81 ns given a buffer beside its driver; 5 cells placed, 8 decoupling
+             cells removed; 31 nets routed again -> setup +0.290, hold +0.019, no pin over a limit
+    round 5: 3 cells placed by the hold repair, 1 decoupling cell removed; 6 nets
+             -> setup +0.290, hold +0.040
+    round 6: nothing to repair
+    eco b end: 0 slew, 0 capacitance and 0 fanout violations; setup +0.290 ns, hold +0.040 ns
+    antenna nets left: 0
+
+The ECO changed 929 cells, 1.74% of the 53,262 standard cells of A's database, against the
+allowance of 3% (1,597 cells): 548 added (368 ``sg13g2_dlygate4sd3_1``, 117 ``sg13g2_buf_8``, 17
+``sg13g2_buf_4``, 8 ``sg13g2_buf_2``, 38 antenna diodes), 121 resized, 260 moved, none removed,
+and no spare cell used. It removed 649 of A's 13,383 decoupling cells, which are outside the
+count. B's own checks passed: B's views built (556 tables a corner) and read back with no arc
+faster than the netlist, scan shift on B's netlist through all 8 chains (0 wrong bits), the layout
+figures (hold buffers 1,656 cells, 2.79% of cell area; ``core_clk`` flip-flop skew 1.193 ns at the
+slow corner, 0.687 ns at the fast one), TopMetal2, and ``scripts/compare_frozen.tcl`` (9 macros,
+53,925 supply shapes unchanged).
+
+The B sign-off run (``signoff run signoff/afb_b.toml --record``, 06:49 to 07:23)::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS afb_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.415 ns (slow corner, ``func``), +5.423 ns in ``shift``; hold +0.054 ns with the 60 ps
+uncertainty; 56.73 mW on the workload (18.94 mW in the clock); cell area 970,637 um2; 33,779 logic
+cells; IR drop 0.076% (0.91 mV). ``runs/signoff.csv`` holds A's rows from A's run above and B's
+rows from this run; B's rows of the first run were written over.
+
+The record's figures are those of this database. The release build, one ``make signoff`` in a
+clean clone of the commit that holds them, rebuilds A from the same flow inputs (the tree step's
+skew gate reproduces the placement of the build of beaba7a, and six rounds with the end check
+leave its route ECO as it was) and runs the B ECO as in the second run; its release runs compare
+their figures with these.

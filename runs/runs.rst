@@ -169,3 +169,19 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 960,868
+   * - release, build of beaba7a, B, first run at 51190e2
+     - GDS, recording sign-off run (SIGNOFF FAIL: electrical, two pins over 0.9 ns)
+     - +0.415
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 970,499
+   * - release, build of beaba7a, B, second run at 561373e (release 1.1's record)
+     - GDS, recording sign-off run (SIGNOFF PASS)
+     - +0.415
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 970,637

@@ -1,31 +1,31 @@
 name,figure,value
 afb,bench_lane_load_pct,43.75
 afb,bench_router_latency_cycles,4
-afb,cell_area_um2,969621
+afb,cell_area_um2,960868
 afb,core_area_um2,2.21993e+06
 afb,die_area_um2,2.29527e+06
 afb,excepted_endpoints,322
 afb,exceptions,15
-afb,hold_slack_ns,0.035705
+afb,hold_slack_ns,0.022022
 afb,max_delays_ns,7.142
 afb,period_ns,7.142
-afb,power_mw,58.2791
-afb,setup_slack_ns,0.355937
+afb,power_mw,56.5697
+afb,setup_slack_ns,0.282272
 afb,synth_cells,41012
-afb,timed_endpoints,43001
-afb,wire_length_um,3.29676e+06
+afb,timed_endpoints,43093
+afb,wire_length_um,3.34444e+06
 afb_b,bench_lane_load_pct,43.75
 afb_b,bench_router_latency_cycles,4
-afb_b,cell_area_um2,974144
+afb_b,cell_area_um2,970637
 afb_b,core_area_um2,2.21993e+06
 afb_b,die_area_um2,2.29527e+06
 afb_b,excepted_endpoints,322
 afb_b,exceptions,15
-afb_b,hold_slack_ns,0.054781
+afb_b,hold_slack_ns,0.054365
 afb_b,max_delays_ns,7.142
 afb_b,period_ns,7.142
-afb_b,power_mw,58.3508
-afb_b,setup_slack_ns,0.376163
-afb_b,synth_cells,50388
-afb_b,timed_endpoints,43001
-afb_b,wire_length_um,3.30249e+06
+afb_b,power_mw,56.7295
+afb_b,setup_slack_ns,0.414913
+afb_b,synth_cells,53150
+afb_b,timed_endpoints,43093
+afb_b,wire_length_um,3.37446e+06

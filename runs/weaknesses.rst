@@ -32,14 +32,15 @@ Open
      - 20.80 of 58.28 mW for A, 20.82 of 58.35 mW for B
      - sign-off runs of release 1.0 (power)
      - ``doc/plan.rst``, Area by cause; ``runs/release.rst``, Release 1.0
-   * - The balanced tree on main misses its skew, clock power and hold buffer targets. Its
-       balance works on placement parasitics, and 23 clock nets that detour round the SRAMs carry
-       two to five times their estimated wire after routing.
+   * - The balanced tree misses its skew, clock power and hold buffer targets, each after three
+       attempts. Its balance works on placement parasitics, and 23 clock nets that detour round
+       the SRAMs carry two to five times their estimated wire after routing.
      - Flip-flop skew 1.213 ns at the slow corner (0.263 ns at the tree step), 0.698 ns at the
-       fast corner; clock power 18.91 mW (-9.1% against 20.80); 1,288 hold buffers against
-       1,194
-     - build of beaba7a (``make signoff SIGNOFF_ARGS=--record``)
-     - ``runs/clock_tree.rst``, The routed build of beaba7a; ``doc/design_review.rst``, Clock
+       fast corner; clock power 18.91 mW (-9.1% against 20.80); hold buffers 1,288 for A
+       against 1,194 and 1,656 for B against 1,317
+     - build of beaba7a (``make signoff SIGNOFF_ARGS=--record``) and B's second recording run on
+       it
+     - ``runs/clock_tree.rst``, Release 1.1 against release 1.0; ``doc/design_review.rst``, Clock
        tree
    * - Release 1.0's Liberty views are faster than the netlist. Their arcs are those of
        ``write_timing_model``: single figures at an ideal clock and data edge, and a clock to
@@ -143,6 +144,15 @@ Closed
    * - weakness and the run that found it
      - fix and the run that shows it
      - where it is recorded
+   * - The ECOs ended after a fixed number of rounds without a last check. B's ECO in the first
+       recording run for release 1.1 stopped after its third round with two pins over 0.9 ns
+       (afb_sram_pin_buf_131025/A 1.038 ns, hold31003/X 1.034 ns), whose new net had been judged
+       on its placement estimate, and B's sign-off run failed electrical on them.
+     - Up to six rounds, and the stage fails unless its own view is clean at the end (commit
+       561373e, ``afb_eco_require_clean``). B's second run: a fourth round buffered the net, the
+       sixth found nothing to repair, and the end check read 0 violations, setup +0.290 ns and
+       hold +0.040 ns. ``make own-cases`` fails the check on a 5 pF load.
+     - ``runs/release.rst``, Release 1.1
    * - The ECOs' antenna loop ended without a last check, and B's sign-off found one net
        (ratio 487.82 against 200) in the release build of b5e7c0c.
      - Repair and routing repeat until ``check_antennas`` is clean, and ``make`` fails unless the

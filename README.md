@@ -28,26 +28,29 @@ clock tree with 8x and 4x buffers (`doc/plan.rst`, Clocking), 46 spare-cell grou
 Spare cells; `runs/spare_cells.txt`), Liberty views built from the netlist with its SPEF and read
 back against it at both ends of the load and slew range (`doc/integration.rst`), the MADI decoder's
 place in the plan and the floorplan check, and the design review of the clock tree
-(`doc/design_review.rst`, Clock tree). One build of beaba7a with `make signoff SIGNOFF_ARGS=--record`
-measured the tree on a routed database against release 1.0 (`runs/clock_tree.rst`, The routed build
-of beaba7a):
+(`doc/design_review.rst`, Clock tree). `runs/signoff.csv` now holds the figures of one database,
+which release 1.1's build is to reproduce: A's from the recording build of beaba7a, and B's from a
+recording run of the B half on that build's A database (`runs/release.rst`, Release 1.1). Against
+release 1.0 (`runs/clock_tree.rst`, Release 1.1 against release 1.0):
 
 | figure | release 1.0 | build of beaba7a | target |
 |---|---|---|---|
 | `core_clk` flip-flop skew, slow / fast | 1.553 / 0.916 ns | 1.213 / 0.698 ns | at most 0.50 ns slow: missed |
 | `core_clk` latency, mean at the slow corner | 2.116 ns | 2.766 ns | |
-| clock network power, workload | 20.80 mW | 18.91 mW (-9.1%) | at least 10% below: missed by 0.19 mW |
-| total power, workload | 58.28 mW | 56.57 mW | below 58.28 mW: met |
-| hold buffers, A | 1,194 | 1,288 | at most 1,194: missed |
+| clock network power, workload, A / B | 20.80 / 20.82 mW | 18.91 / 18.94 mW (-9.1%) | at least 10% below: missed by 0.19 mW |
+| total power, workload, A / B | 58.28 / 58.35 mW | 56.57 / 56.73 mW | below 58.28 mW: met |
+| hold buffers, A / B | 1,194 / 1,317 | 1,288 / 1,656 | no more than release 1.0: missed |
+| B's changed cells | 592 (1.17%) | 929 (1.74%) of 53,262 | at most 3% |
 | spare-cell groups | none | 46 (552 spares, 138 ties, 0.91% of the cell area) | every core point within about 150 um |
-| A's sign-off run (recording) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed; setup +0.282 ns, hold +0.022 ns | |
+| A's sign-off run | release run: SIGNOFF PASS, 30 passed | recording run: SIGNOFF PASS, 29 passed; setup +0.282 ns, hold +0.022 ns | |
+| B's sign-off run | release run: SIGNOFF PASS, 31 passed | recording run: SIGNOFF PASS, 30 passed; setup +0.415 ns, hold +0.054 ns | |
 
 The skew was 0.263 ns at the tree step and grew in routing on 23 clock nets that detour round the
-SRAMs with two to five times their estimated wire. A third attempt, which balances again on the
-global routes, did not get through the global route (`runs/clock_tree.rst`), and is not in the
-flow. The clock power and total power are the figures of A's sign-off run of that build. Its B half
-was stopped before it ended, and its record was not kept, since the tree is to change before
-release 1.1.
+SRAMs with two to five times their estimated wire. Each missed target is listed with its three
+attempts and its cause in `runs/clock_tree.rst` (Release 1.1 against release 1.0); of those
+attempts only the kept tree is in the flow. The next step is the release build: one `make signoff`
+in a clean clone of the commit that holds the record, whose release runs compare their figures with
+it.
 
 ## Targets and results
 
@@ -91,6 +94,11 @@ Closed:
 - B's antenna net: the ECOs repeat antenna repair until `check_antennas` is clean. From the second
   pass on they put a diode beside its gate. `make` fails when any net is left (`runs/release.rst`,
   Release 1.0).
+- The ECOs end on their own check: both run up to six rounds, and the stage fails when its own
+  view still shows a pin over a slew, capacitance or fanout limit or a negative slack. B's first
+  recording run for release 1.1 had stopped after three rounds with two pins at 1.038 and
+  1.034 ns against 0.9 ns and failed sign-off on them; the second ended its sixth round clean
+  (`runs/release.rst`, Release 1.1). `make own-cases` shows the check failing on a bad input.
 - MADI links are isolated: a malformed stream on one link costs the other no subframe at the full
   symbol rate (`doc/design_review.rst`, P2), and a queue overflow has a defined outcome, tested by a
   unit bench with a forced overflow (P3). `ahb_irq` after a fabric reset is exact and tested (P4).
@@ -115,9 +123,10 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - The ``core_clk`` flip-flop skew is 1.553 ns for A and 1.560 ns for B at the slow corner, from the
   tree's structure, with 1.218 ns on the worst path (layout figures of release 1.0; `doc/plan.rst`,
   Timing budget). Timing closes with it, but it costs the worst hold paths their margin.
-- The balanced tree on main misses its targets in the build of beaba7a: 1.213 ns of flip-flop skew
-  at the slow corner against 0.50 ns, 18.91 mW of clock power against at most 18.72 mW, and 1,288
-  hold buffers against release 1.0's 1,194 (`runs/clock_tree.rst`, The routed build of beaba7a).
+- The balanced tree misses three targets in the build of beaba7a, each after three attempts:
+  1.213 ns of flip-flop skew at the slow corner against 0.50 ns, 18.91 mW of clock power against
+  at most 18.72 mW, and 1,288 and 1,656 hold buffers for A and B against release 1.0's 1,194 and
+  1,317 (`runs/clock_tree.rst`, Release 1.1 against release 1.0).
 - The clock tree takes 20.80 of A's 58.28 mW and 20.82 of B's 58.35 mW on the workload, with
   ``sg13g2_buf_16`` for every buffer above the leaves (sign-off runs of release 1.0).
 - Release 1.0's Liberty views are faster than the netlist: 2,803 to 2,939 of 6,228 values per corner
