@@ -744,6 +744,10 @@ uncertainty; 56.73 mW on the workload (18.94 mW in the clock); cell area 970,637
 cells; IR drop 0.076% (0.91 mV). ``runs/signoff.csv`` holds A's rows from A's run above and B's
 rows from this run; B's rows of the first run were written over.
 
+``make own-cases`` on the databases of these runs (at commit 04a3959) then passed: each own check
+failed on its bad input, the ECOs' end check among them (0 violations on B's database as the ECO
+left it, and a failure with a 5 pF load on one register's output).
+
 The record's figures are those of this database. The release build, one ``make signoff`` in a
 clean clone of the commit that holds them, rebuilds A from the same flow inputs (the tree step's
 skew gate reproduces the placement of the build of beaba7a, and six rounds with the end check
