@@ -74,3 +74,17 @@ clock-report:
 	  $(AFB_HOME)/scripts/clock_tree_report.sh $(CLOCK_REPORT_ODB) \
 	  $(CLOCK_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(CLOCK_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 	  $(CLOCK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(CLOCK_SIGNOFF)/activity/activity.tcl
+
+# extracted against estimated slew (scripts/slew_extracted.tcl) and routed against half-perimeter
+# length (scripts/net_detour.py), on the final database with a sign-off run's slow-corner
+# extraction (SIGNOFF_DIR)
+.PHONY: slew-extracted
+slew-extracted:
+	mkdir -p $(RECORDS)
+	cd $(RECORDS) && AFB_HOME=$(AFB_HOME) AFB_ODB=$(FINAL_ODB) AFB_OUT=$(RECORDS)/slew_extracted \
+	  AFB_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	  AFB_STEPPING=$(if $(filter afb_b,$(notdir $(SIGNOFF_DIR))),b,a) \
+	  timeout 3600 openroad -no_init -no_splash -threads 1 -exit $(AFB_HOME)/scripts/slew_extracted.tcl \
+	  > slew_extracted.log 2>&1 || { tail -20 slew_extracted.log; exit 1; }
+	grep -v '^\[INFO\|^\[WARNING' $(RECORDS)/slew_extracted.log
+	python3 $(AFB_HOME)/scripts/net_detour.py $(FINAL_DEF) $(RECORDS)/slew_extracted/nets.tsv

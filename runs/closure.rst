@@ -151,3 +151,41 @@ area). The stages before the route ECO come from commit 36e8e9b (with the constr
 from the route ECO on), not from the final commit, whose placement and tree steps were changed
 since (tie cells moved with the read registers, the ``rst_core_n`` hold relation in the tree
 step's repair). A clean ``make signoff`` of the final commit has not been run.
+
+Extracted against estimated slew
+--------------------------------
+
+Some nets read far more slew extracted than the placement estimate gives them, so that
+``repair_design`` before routing sees no fault on them and the route ECO must buffer them on
+their extracted slew. ``make slew-extracted`` (``scripts/slew_extracted.tcl`` and
+``scripts/net_detour.py``) compares both for every signal net at the slow corner, and the routed
+length of each net with its pins' half perimeter. On A's database of the build of beaba7a (release
+1.1's record), with its sign-off run's slow-corner extraction::
+
+    nets: 48040
+    ratio of extracted to estimated load slew, quantile 0.50: 0.973
+    ratio of extracted to estimated load slew, quantile 0.90: 1.058
+    ratio of extracted to estimated load slew, quantile 0.99: 1.384
+    ratio of extracted to estimated load slew, quantile 0.999: 2.527
+    nets with an extracted load slew over 0.5 ns: 1093, of which at least twice the estimate: 40
+    nets: 48040; with pins north and south of an SRAM within its width: 261
+    half perimeter 200-400 um: 1777 nets, routed over half perimeter median 1.05, p90 1.29, p99 3.35, over 2: 61
+    nets routed over twice their half perimeter: 124, of which with pins north and south of an SRAM: 100
+      _17467_ sg13g2_nor2_2 294 um 801 um yes 0.434 -> 1.072 ns
+      cs_rd_data[152] sg13g2_sdfrbpq_1 233 um 875 um yes 0.378 -> 1.064 ns
+
+The cause is the route round an SRAM. Each SRAM's obstructions cover Metal1 to Metal4, and the
+block routes no signal above Metal5, which runs horizontally; no vertical layer crosses an SRAM.
+A net with pins north and south of one, within its width, must go round an end of it, and a lane's
+context SRAM is 784 um wide. ``_17467_``, which drives ``place24732`` (1.448 ns against 0.432 ns
+on the fifth pass's database), runs from y = 291 um to y = 431 um across lane 1's SRAM and is
+routed 801 um for a half perimeter of 294 um. Of the 100 nets that cross an SRAM so, 49 join
+repair buffers (``net`` and a number), 17 are a lane's ``cs_rd_data`` registers, placed north of
+the context SRAM with the logic that feeds them south of it, where the SRAM's pins are, 13 join
+other logic, 12 are the route ECO's own slew buffers (``afb_slew_net_``), and 9 are other register
+outputs. The placement estimate follows the straight Steiner tree with a detour
+factor of 1.10, so it gives such a net a third or less of its routed wire.
+
+The route ECO buffers these nets, so sign-off passes, but the placer does not keep the two ends of
+such a net on one side of an SRAM. Placement blockage that the placer reads, or a routing estimate
+that counts the macros, was not tried.

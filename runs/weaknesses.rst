@@ -91,11 +91,17 @@ Open
      - ``runs/release.rst``, Worst paths
    * - Some nets read a far higher slew extracted than estimated, so ``repair_design`` sees no
        violation on them. The route ECO buffers every net whose extracted slew is over 90% of its
-       limit instead. Why the extracted net is slower (a detour or the layer it took) was not
-       analysed.
-     - ``place24732/A`` 1.448 ns extracted against 0.432 ns estimated
-     - an OpenROAD run on the fifth pass's database
-     - ``runs/release.rst``, Release build
+       limit instead. The cause is a detour round an SRAM: the macros block Metal1 to Metal4 and
+       no vertical signal layer crosses them, so a net with pins north and south of one goes
+       round its end, while the estimate follows the straight tree. The placer does not keep such
+       a net's ends on one side.
+     - ``place24732/A`` 1.448 ns extracted against 0.432 ns estimated on the fifth pass's
+       database. In the build of beaba7a: 40 nets over 0.5 ns at twice their estimate or more;
+       124 nets routed over twice their half perimeter, 100 of them across an SRAM
+       (``_17467_``: 801 um for 294 um, 1.072 ns against 0.434 ns)
+     - an OpenROAD run on the fifth pass's database; ``make slew-extracted`` on A's database of
+       the build of beaba7a
+     - ``runs/release.rst``, Release build; ``runs/closure.rst``, Extracted against estimated slew
    * - The wire RC of ``flow/afb/rc.tcl`` was fitted once, on the first full pass, and not
        again. Its detour factors were measured in an OpenROAD run that is not in the repository and
        reach the generator as numbers. Neither the global-route estimate with its layer values nor

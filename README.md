@@ -146,8 +146,11 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
   setup 0.107 ns and the worst hold 0.026 ns lower (`make worst-paths` on the fifth pass's
   database; release 1.0 not measured).
 - Some nets read three times the estimated slew when extracted (``place24732/A`` 1.448 ns against
-  0.432 ns, on the fifth pass's database), and why was not analysed. The route ECO buffers them on
-  their extracted slew.
+  0.432 ns, on the fifth pass's database). They route round an SRAM: the macros block Metal1 to
+  Metal4, so a net with pins north and south of one goes round its end, and the estimate does not
+  see it. In the build of beaba7a, 124 nets route over twice their half perimeter, 100 of them
+  across an SRAM (`make slew-extracted`, `runs/closure.rst`). The route ECO buffers them on their
+  extracted slew; the placement does not avoid them.
 - The wire RC was fitted once, on the first full pass, with detour factors (1.10 and 1.08) from a
   scratch OpenROAD run outside the repository. Its global-route estimate and the fast corner were
   not compared with the extraction (`runs/rc_calibration.rst`).
@@ -203,6 +206,7 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 | `make ir-half` | the static drop with the chip's TopMetal2 straps twice as far apart |
 | `make spare-cells` | `runs/spare_cells.txt`: the spare-cell groups (`flow/afb/spares.tcl`, `doc/plan.rst` Spare cells), their places and state, and the rows' farthest point from a group, from the final database (`SPARE_ODB=...` for another) |
 | `make area-breakdown`, `worst-paths`, `layout-picture` | the records of a built database: area by cause, the five worst paths, the layout pictures in `runs/` |
+| `make slew-extracted` | each signal net's slew at the slow corner from the placement estimate and from a sign-off run's extraction (`SIGNOFF_DIR`), and its routed length against its pins' half perimeter, with the nets that cross an SRAM (`runs/closure.rst`, Extracted against estimated slew) |
 | `make clock-image CLOCK_ODB=... CLOCK_RUN=...` | the clock tree picture of a routed or tree-step database (the routed one by default) in `runs/afb_clock_tree.png`: trunk, gates, gated branches, balance cells and leaf clusters |
 | `make madi-unit` | the MADI unit bench with a forced queue overflow, and its bad expectation |
 | `make madi-placement` | where the MADI decoder sits and what it connects to, on `MADI_ODB` (the placed database by default), with routed lengths from `MADI_DEF` |
