@@ -65,11 +65,14 @@ worst-paths:
 	exit $$failed
 
 # the clock tree's latency, skew, fanout and power breakdown at every corner, on the routed
-# database with a sign-off run's parasitics and workload activity (CLOCK_SIGNOFF, A's by default)
+# database with a sign-off run's parasitics and workload activity (CLOCK_SIGNOFF, A's by default);
+# CLOCK_LIBERTY=platform reads the standard cells' Liberty that sign-off reads
 CLOCK_SIGNOFF ?= $(AFB_HOME)/build/signoff/afb
 CLOCK_REPORT_ODB ?= $(CLOCK_SIGNOFF)/layout/final.odb
+CLOCK_LIBERTY ?= kit
 clock-report:
-	AFB_CHECK_DIR=$(RECORDS)/clock_tree_$(notdir $(CLOCK_SIGNOFF)) \
+	AFB_CHECK_DIR=$(RECORDS)/clock_tree_$(notdir $(CLOCK_SIGNOFF))$(if $(filter platform,$(CLOCK_LIBERTY)),_platform,) \
+	  AFB_LIBERTY=$(CLOCK_LIBERTY) \
 	  AFB_STEPPING=$(if $(filter afb_b,$(notdir $(CLOCK_SIGNOFF))),b,) \
 	  $(AFB_HOME)/scripts/clock_tree_report.sh $(CLOCK_REPORT_ODB) \
 	  $(CLOCK_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(CLOCK_SIGNOFF)/parasitics/typ_1p20V_25C.spef \

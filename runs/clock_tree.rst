@@ -333,8 +333,17 @@ Release 1.1).
      - 18.91 (-9.1%)
 
 The script's total reads 1.5% above sign-off's clock group in both releases (21.12 against 20.80,
-19.19 against 18.91); the difference was not examined, and the targets are judged on sign-off's
-figure. The 8x buffers took 2.6 mW out of the buffers; 0.6 mW of it went back into wire, since the
+19.19 against 18.91). The difference is the standard cells' Liberty: the script reads the kit's,
+as the flow does, and sign-off reads the platform's older copy. With that copy
+(``make clock-report CLOCK_LIBERTY=platform`` on the same databases and sign-off runs) the totals
+equal sign-off's::
+
+    release 1.0: figure clock_power_mw 20.798  flop_pins 1.695  gates 0.746  buffers 14.393  wire 3.954
+    release 1.1: figure clock_power_mw 18.907  flop_pins 1.723  gates 0.745  buffers 11.867  wire 4.563
+
+The buffers and the flip-flop pins carry the difference; the wire's share does not change. The
+skew moves by 10 ps at most (release 1.0: 1.543 against 1.553 ns at the slow corner; release 1.1:
+1.213 ns with either). The targets are judged on sign-off's figure. The 8x buffers took 2.6 mW out of the buffers; 0.6 mW of it went back into wire, since the
 balanced tree has 1,968 more cells and nets. The lines of the reports behind the table (slow
 corner, then the typical corner's power)::
 

@@ -19,7 +19,7 @@ for corner in slow typical fast; do
   [ "$corner" = typical ] && [ -z "$spef" ] && continue
   activity=$([ "$corner" = typical ] && echo "${5:-}" || true)
   AFB_HOME=$home AFB_ODB=$database AFB_CORNER=$corner AFB_SPEF=$spef AFB_ACTIVITY=$activity \
-    AFB_SKEW_LIMIT=$limit AFB_TABLE=$out/$corner-gates.tsv AFB_STEPPING=${AFB_STEPPING:-} \
+    AFB_SKEW_LIMIT=$limit AFB_TABLE=$out/$corner-gates.tsv AFB_STEPPING=${AFB_STEPPING:-} AFB_LIBERTY=${AFB_LIBERTY:-kit} \
     timeout 1800 openroad -no_init -no_splash -threads 1 -exit "$home/scripts/clock_tree_report.tcl" \
     > "$out/$corner.log" 2>&1 &
 done

@@ -18,7 +18,14 @@ set corners {slow {slow_1p08V_125C slow_1p08V_125C} typical {typ_1p20V_25C typ_1
 lassign [dict get $corners $corner] cells macros
 # one corner, named as the flow's wire RC names it
 define_corners $corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+# the standard cells' Liberty: the kit's, as the flow reads it, or with AFB_LIBERTY=platform the
+# platform's older copy, as sign-off reads it
+set liberty [expr {[info exists ::env(AFB_LIBERTY)] ? $::env(AFB_LIBERTY) : "kit"}]
+switch -- $liberty {
+  kit { read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib }
+  platform { read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib }
+  default { error "AFB_LIBERTY is kit or platform, not $liberty" }
+}
 foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$macros.lib
 }
@@ -45,7 +52,7 @@ if {[info exists ::env(AFB_SPEF)] && $::env(AFB_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
-puts "corner $corner, parasitics $parasitics, database $::env(AFB_ODB)"
+puts "corner $corner, parasitics $parasitics, standard cells $liberty Liberty, database $::env(AFB_ODB)"
 
 # the tree from each clock port
 source [file join [file dirname [info script]] clock_tree_walk.tcl]
