@@ -184,7 +184,9 @@ repair buffers (``net`` and a number), 17 are a lane's ``cs_rd_data`` registers,
 the context SRAM with the logic that feeds them south of it, where the SRAM's pins are, 13 join
 other logic, 12 are the route ECO's own slew buffers (``afb_slew_net_``), and 9 are other register
 outputs. The placement estimate follows the straight Steiner tree with a detour
-factor of 1.10, so it gives such a net a third or less of its routed wire.
+factor of 1.10, so it gives such a net a third or less of its routed wire. The clock branches
+that detour round the SRAMs and make most of the flip-flop skew (``runs/clock_tree.rst``, The
+routed build of beaba7a) have the same cause.
 
 The route ECO buffers these nets, so sign-off passes, but the placer does not keep the two ends of
 such a net on one side of an SRAM. Placement blockage that the placer reads, or a routing estimate
