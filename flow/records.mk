@@ -91,3 +91,10 @@ slew-extracted:
 	  > slew_extracted.log 2>&1 || { tail -20 slew_extracted.log; exit 1; }
 	grep -v '^\[INFO\|^\[WARNING' $(RECORDS)/slew_extracted.log
 	python3 $(AFB_HOME)/scripts/net_detour.py $(FINAL_DEF) $(RECORDS)/slew_extracted/nets.tsv
+
+# the kit's antenna deck made stricter at run time (scripts/antenna_strict.sh): a diode counts for
+# a gate only from the metal step that joins it; on ANT_GDS (A's GDS by default), 4 threads
+ANT_GDS ?= $(RESULTS)/6_final.gds
+.PHONY: antenna-strict
+antenna-strict:
+	$(AFB_HOME)/scripts/antenna_strict.sh $(ANT_GDS) $(RECORDS)/antenna_strict_$(notdir $(patsubst %/,%,$(dir $(ANT_GDS)))) 4

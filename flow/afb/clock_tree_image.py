@@ -168,7 +168,8 @@ for (column, row), (layer, shape, size, title) in zip(places, marks + wires):
     else:
         picture.dot(layer, x, y, size)
     picture.label(text_layer, title, x + 30, y, 15, halign=0)
-caption = "afb clock tree of " + database
+# the database by its flow variant and file name, not by the machine's path to it
+caption = "afb clock tree of " + "/".join(database.rstrip("/").split("/")[-2:])
 if "run" in globals() and run:
     caption += ", " + run
 caption += ", drawn by make clock-image"
