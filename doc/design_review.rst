@@ -353,7 +353,8 @@ Several attacks found no fault on this database. They are listed with what was m
        accounts for -24 ns of that, so the rest is logic that the repair must take, outside this
        review.
 
-The routed build of beaba7a carries the tree as reviewed, and its figures settle some findings.
+The routed build of beaba7a and the release build of 0b6ca10 (release 1.1) carry the tree as
+reviewed, and their figures settle some findings.
 
 .. list-table::
    :header-rows: 1
@@ -365,11 +366,13 @@ The routed build of beaba7a carries the tree as reviewed, and its figures settle
      - The plan now derives the window port by port (Clocking). After the repair of the tree step,
        global route and route ECO, every port's inputs met setup in the routed build of beaba7a,
        port B of the MADI frame buffers by +0.465 and +0.490 ns at 1.03 and 1.01 ns of advance
-       (``scripts/layout_figures.tcl``, which now reports each port's input slack). The balancer
+       (``scripts/layout_figures.tcl``, which now reports each port's input slack), and in
+       release 1.1 by +0.443 and +0.465 ns at 1.015 and 0.992 ns. The balancer
        still holds every port at 1.0 ns. Open: a per-port target in the balancer.
    * - K2
      - Confirmed after routing, and larger than the review found. On the routed database the
-       skew is 1.213 ns at the slow corner and 0.698 ns at the fast one, since 23 clock nets that
+       skew is 1.213 ns at the slow corner and 0.698 ns at the fast one (release 1.1: 1.206 and
+       0.691 ns), since 23 clock nets that
        detour round the SRAMs carry two to five times their estimated wire (``runs/clock_tree.rst``,
        The routed build of beaba7a). The plan quotes the fast skew from measurement. A balance on the
        global routes did not get through the global route (``runs/clock_tree.rst``). Open.

@@ -261,11 +261,12 @@ global routes, which puts the detoured branches about 1 ns after the rest before
 Release 1.1 against release 1.0
 -------------------------------
 
-Both columns come from ``make clock-report`` (``scripts/clock_tree_report.sh``), one session a
+Every column comes from ``make clock-report`` (``scripts/clock_tree_report.sh``), one session a
 corner, on A's routed database with the parasitics of its sign-off run and, at the typical corner,
-that run's workload activity. Release 1.0 is the release build of 84d73d4. Release 1.1 is A of the
-build of beaba7a, the database whose figures release 1.1's record holds (``runs/release.rst``,
-Release 1.1).
+that run's workload activity. Release 1.0 is the release build of 84d73d4, release 1.1 the release
+build of 0b6ca10. The record is A of the build of beaba7a, whose figures release 1.1's record holds
+(``runs/release.rst``, Release 1.1); the release build differs from it from the tree step's repair
+on (``runs/release.rst``, Release 1.1: the build of 0b6ca10).
 
 .. list-table::
    :header-rows: 1
@@ -273,99 +274,123 @@ Release 1.1).
    * - figure
      - corner
      - release 1.0
+     - the record
      - release 1.1
    * - ``core_clk`` latency, min / mean / max (ns)
      - slow
      - 1.666 / 2.116 / 3.219
      - 2.453 / 2.766 / 3.665
+     - 2.449 / 2.775 / 3.654
    * -
      - typical
      - 1.073 / 1.362 / 2.242
      - 1.531 / 1.716 / 2.436
+     - 1.529 / 1.720 / 2.426
    * -
      - fast
      - 0.732 / 0.934 / 1.647
      - 1.012 / 1.128 / 1.710
+     - 1.010 / 1.128 / 1.701
    * - ``core_clk`` flip-flop skew (ns); target at most 0.50 slow
      - slow / typical / fast
      - 1.553 / 1.169 / 0.916
      - 1.213 / 0.905 / 0.698
+     - 1.206 / 0.897 / 0.691
    * - worst spread within one gate (ns)
      - slow / typical / fast
      - 0.994 / 0.808 / 0.665
      - 1.068 / 0.799 / 0.619
+     - 1.053 / 0.790 / 0.613
    * - ``fabric_clk`` flip-flop skew (ns)
      - slow
      - 0.080
      - 0.083
+     - 0.082
    * - tree cells
      -
      - 3,004: 1,813 ``buf_16``, 495 ``buf_8``, 487 dummy inverters, 208 gates, 1 diode
      - 4,972: 1 ``buf_16`` (the root), 1,943 ``buf_8``, 863 ``buf_4``, 805 ``buf_1``, 641 delay
        cells, 501 dummy inverters, 208 gates, 10 diodes
+     - as the record's
    * - clock power, workload (mW)
      - typical
      - 21.116
      - 19.186 (-9.1%)
+     - 19.209 (-9.0%)
    * - flip-flop clock pins
      -
      - 1.808
      - 1.838
+     - 1.838
    * - SRAM clock pins
      -
+     - 0.009
      - 0.009
      - 0.009
    * - clock gates
      -
      - 0.779
      - 0.778
+     - 0.778
    * - tree buffers and delay cells
      -
      - 14.566
      - 11.997 (-2.569)
+     - 11.998 (-2.568)
    * - wire
      -
      - 3.953
      - 4.564 (+0.611)
+     - 4.586 (+0.633)
    * - sign-off's clock group (mW)
      - typical
      - 20.80
      - 18.91 (-9.1%)
+     - 18.93 (-9.0%)
 
-The script's total reads 1.5% above sign-off's clock group in both releases (21.12 against 20.80,
-19.19 against 18.91). The difference is the standard cells' Liberty: the script reads the kit's,
+The script's total reads 1.5% above sign-off's clock group in each database (21.12 against 20.80
+in release 1.0, 19.19 against 18.91 in the record, 19.21 against 18.93 in release 1.1). The difference is the standard cells' Liberty: the script reads the kit's,
 as the flow does, and sign-off reads the platform's older copy. With that copy
 (``make clock-report CLOCK_LIBERTY=platform`` on the same databases and sign-off runs) the totals
 equal sign-off's::
 
     release 1.0: figure clock_power_mw 20.798  flop_pins 1.695  gates 0.746  buffers 14.393  wire 3.954
-    release 1.1: figure clock_power_mw 18.907  flop_pins 1.723  gates 0.745  buffers 11.867  wire 4.563
+    the record:  figure clock_power_mw 18.907  flop_pins 1.723  gates 0.745  buffers 11.867  wire 4.563
+    release 1.1: figure clock_power_mw 18.929  flop_pins 1.723  gates 0.745  buffers 11.867  wire 4.585
 
 The buffers and the flip-flop pins carry the difference; the wire's share does not change. The
-skew moves by 10 ps at most (release 1.0: 1.543 against 1.553 ns at the slow corner; release 1.1:
-1.213 ns with either). The targets are judged on sign-off's figure. The 8x buffers took 2.6 mW out of the buffers; 0.6 mW of it went back into wire, since the
+skew moves by 10 ps at most (release 1.0: 1.543 against 1.553 ns at the slow corner; the record
+and release 1.1: 1.213 and 1.206 ns with either). The targets are judged on sign-off's figure. The 8x buffers took 2.6 mW out of the buffers; 0.6 mW of it went back into wire, since the
 balanced tree has 1,968 more cells and nets. The lines of the reports behind the table (slow
 corner, then the typical corner's power)::
 
     release 1.0: figure core_clk_latency_min_ns 1.666   max 3.219   figure core_clk_flop_skew_ns 1.553
                  FAIL: core_clk flip-flop skew 1.553 ns over 0.50 ns
                  figure clock_power_mw 21.116  flop_pins 1.808  gates 0.779  buffers 14.566  wire 3.953
-    release 1.1: figure core_clk_latency_min_ns 2.453   max 3.665   figure core_clk_flop_skew_ns 1.213
+    the record:  figure core_clk_latency_min_ns 2.453   max 3.665   figure core_clk_flop_skew_ns 1.213
                  FAIL: core_clk flip-flop skew 1.213 ns over 0.50 ns
                  figure clock_power_mw 19.186  flop_pins 1.838  gates 0.778  buffers 11.997  wire 4.564
+    release 1.1: figure core_clk_latency_min_ns 2.449   max 3.654   figure core_clk_flop_skew_ns 1.206
+                 FAIL: core_clk flip-flop skew 1.206 ns over 0.50 ns
+                 figure clock_power_mw 19.209  flop_pins 1.838  gates 0.778  buffers 11.998  wire 4.586
 
-By unit at the slow corner, the spread comes from a few late leaves, not from whole regions. Each
-unit's earliest flip-flop lies between 2.453 and 2.549 ns, and the latest of the writer (3.665 ns),
-of the unnamed logic (3.386 ns) and of lane 0 (3.377 ns) are the detoured branches of the previous
-section::
+By unit at the slow corner (release 1.1), the spread comes from a few late leaves, not from whole
+regions. Each unit's earliest flip-flop lies between 2.449 and 2.556 ns, and the latest of the
+writer (3.654 ns), of the unnamed logic (3.389 ns) and of lane 0 (3.383 ns) are the detoured
+branches of the previous section::
 
     clock      unit          flops     min    mean     max    skew
-    core_clk   checker         387   2.549   2.701   3.284   0.735
-    core_clk   lane0           994   2.506   2.835   3.377   0.870
-    core_clk   lane4          1009   2.473   2.709   2.937   0.464
-    core_clk   madi            788   2.505   2.710   2.947   0.442
-    core_clk   registers       514   2.511   2.663   2.922   0.411
-    core_clk   writer          595   2.453   2.620   3.665   1.213
+    core_clk   checker         387   2.544   2.721   3.304   0.759
+    core_clk   lane0           994   2.518   2.841   3.383   0.865
+    core_clk   lane1          1002   2.552   2.858   3.320   0.768
+    core_clk   lane2          1008   2.529   2.904   3.195   0.666
+    core_clk   lane3          1002   2.556   2.738   3.192   0.636
+    core_clk   lane4          1009   2.475   2.705   2.928   0.453
+    core_clk   madi            788   2.491   2.738   3.015   0.524
+    core_clk   other           873   2.491   2.805   3.389   0.898
+    core_clk   registers       514   2.513   2.667   2.924   0.411
+    core_clk   writer          595   2.449   2.621   3.654   1.206
+    fabric_clk bridge           94   1.071   1.118   1.153   0.082
 
 The three targets that the tree misses, each after three attempts:
 
@@ -377,14 +402,14 @@ The three targets that the tree misses, each after three attempts:
      - attempts
      - cause
    * - ``core_clk`` flip-flop skew at most 0.50 ns, slow corner
-     - 1.213 ns (1.0: 1.553 ns)
+     - 1.206 ns in release 1.1, 1.213 ns in the record (1.0: 1.553 ns)
      - gates first (b6, 0.453 ns at the tree step); leaves first, then gates (b8, kept: 0.215 ns at
        the tree step, 1.213 ns routed); a second balance on the global routes (stopped on
        ``EST-0104``, then a legalizer crash)
      - 23 clock nets detour round the SRAMs with two to five times their estimated wire, which the
        balance on placement parasitics does not see
    * - clock power at least 10% below 20.80 mW (at most 18.72 mW)
-     - 18.91 mW, -9.1%
+     - 18.93 mW in release 1.1 (-9.0%), 18.91 mW in the record
      - 8x upper levels and 4x leaves (e6 to b8, kept); 2x leaves (b9: 14.53 mW against b8's
        14.79 mW by this script at the slow corner on placement parasitics, but 0.414 ns of skew
        at the tree step, over its 0.40 ns gate); dummy loads left out of the leaf count (K4:
@@ -392,7 +417,7 @@ The three targets that the tree misses, each after three attempts:
      - the balance's 1,968 extra cells and their wire take back 0.6 of the 2.6 mW that the 8x
        buffers saved; the two cheaper trees each cost more skew than they save power
    * - hold buffers no more than release 1.0's (A 1,194, B 1,317)
-     - A 1,288, B 1,656 (B's second run of ``runs/release.rst``, Release 1.1)
+     - A 1,288, B 1,676 in release 1.1 (A 1,288, B 1,656 in the record)
      - the three skew attempts above, since the hold buffers follow the routed skew
      - the detoured branches clock some registers up to 1.2 ns after their neighbours, and hold
        repair pads the paths that they capture

@@ -185,3 +185,19 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 970,637
+   * - release 1.1, build of 0b6ca10, A
+     - GDS, release sign-off run (SIGNOFF PASS); flip-flop skew 1.206 ns
+     - +0.303
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 960,904
+   * - release 1.1, build of 0b6ca10, B
+     - GDS, release sign-off run (SIGNOFF PASS)
+     - +0.422
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 970,992

@@ -1,12 +1,10 @@
 Known weaknesses
 ================
 
-The block is signed off in release 1.0, the build of commit 84d73d4, and none of the weaknesses
-below fails a limit of the specification. Each is given with its figure and the run that measured
-it, and with the record that describes it. A weakness that no run has measured is marked so. Since
-release 1.0 the flow has a reworked clock tree (commit 6341ca3) and Liberty views built from the
-netlist (commit 115a5f0). Neither has been through a release build, so the figures here are
-release 1.0's unless a row says otherwise.
+The block is signed off in release 1.1, the build of commit 0b6ca10, as it was in release 1.0
+(84d73d4), and none of the weaknesses below fails a limit of the specification. Each is given with
+its figure and the run that measured it, and with the record that describes it. A weakness that no
+run has measured is marked so. Figures are release 1.1's unless a row says otherwise.
 
 Open
 ----
@@ -19,54 +17,44 @@ Open
      - figure
      - run that measured it
      - where it is described
-   * - ``core_clk`` flip-flop skew. It comes from the tree's structure: each level under a clock
-       gate makes its flip-flops 0.1 to 0.2 ns later, and the split buffers stand at the centre of
-       their group. Timing closes with it, but the worst hold paths lose their margin to it.
-     - 1.553 ns for A and 1.560 ns for B at the slow corner, 0.916 ns for A at the fast corner.
-       Worst skew on a path between flip-flops 1.218 ns. Hold slack +0.036 ns for A and
-       +0.055 ns for B.
-     - layout figures and sign-off runs of release 1.0
-     - ``doc/plan.rst``, Timing budget; ``runs/release.rst``, Worst paths (fifth pass)
-   * - Clock power. The tree uses ``sg13g2_buf_16`` for every buffer above the leaves (1,791 of
-       2,140 in the fifth pass), and takes over a third of the power on the workload.
-     - 20.80 of 58.28 mW for A, 20.82 of 58.35 mW for B
-     - sign-off runs of release 1.0 (power)
-     - ``doc/plan.rst``, Area by cause; ``runs/release.rst``, Release 1.0
    * - The balanced tree misses its skew, clock power and hold buffer targets, each after three
-       attempts. Its balance works on placement parasitics, and 23 clock nets that detour round
-       the SRAMs carry two to five times their estimated wire after routing.
-     - Flip-flop skew 1.213 ns at the slow corner (0.263 ns at the tree step), 0.698 ns at the
-       fast corner; clock power 18.91 mW (-9.1% against 20.80); hold buffers 1,288 for A
-       against 1,194 and 1,656 for B against 1,317
-     - build of beaba7a (``make signoff SIGNOFF_ARGS=--record``) and B's second recording run on
-       it
+       attempts. Its balance works on placement parasitics, and the clock nets that detour round
+       the SRAMs carry two to five times their estimated wire after routing. Timing closes with the
+       skew, but the worst hold paths lose their margin to it.
+     - Flip-flop skew 1.206 ns at the slow corner (0.263 ns at the tree step), 0.691 ns at the fast
+       corner, and 1.188 and 0.682 ns for B; worst skew on a path between flip-flops 1.008 ns; clock power
+       18.93 mW for A (-9.0% against 20.80, the target at most 18.72) and 18.97 mW for B; hold
+       buffers 1,288 for A against 1,194 and 1,676 for B against 1,317; hold slack +0.022 ns
+       for A and +0.053 ns for B. Release 1.0: skew 1.553 ns, clock 20.80 mW.
+     - release build of 0b6ca10: layout figures, sign-off runs, ``make clock-report``
      - ``runs/clock_tree.rst``, Release 1.1 against release 1.0; ``doc/design_review.rst``, Clock
        tree
-   * - Release 1.0's Liberty views are faster than the netlist. Their arcs are those of
-       ``write_timing_model``: single figures at an ideal clock and data edge, and a clock to
-       output without the wire inside the block, so a slower edge or a larger load at the chip
-       makes the netlist slower and the view does not follow.
-     - A: 2,803, 2,888 and 2,939 of 6,228 compared values faster at the slow, typical and fast
-       corners. Clock to output up to 316.6, 232.5 and 168.1 ps faster (7.4, 7.3 and 5.8 ps at
-       1 fF and the fastest clock edge), setup up to 442.6, 356.0 and 261.1 ps and hold up to
-       310.4, 225.6 and 162.5 ps, each at a 1.2 ns edge. B: not measured.
-     - the arc read-back (``scripts/check_views.sh``) on release 1.0's A views
-     - ``doc/integration.rst``, Timing views
+   * - Under a stricter copy of the kit's antenna deck, which credits a protection diode (the
+       driver's drain among them) only from the metal step that joins it to the gate, two nets
+       break the cumulative ratio. Both are context SRAM data inputs whose lower-metal wire reaches
+       the driver only through a higher metal. The kit's deck, ``check_antennas`` and sign-off
+       count the driver for the whole net and pass them. No diode was added for them.
+     - A: 208.70 (lane 0 ``A_DIN[61]``, from Metal4 on) and 205.75 (lane 1 ``A_DIN[63]``, from
+       Metal3 on) against 200. B: not run in release 1.1. In the record's build of beaba7a: the same two at 209.12
+       and 205.75, and a NAND3 input at 200.08.
+     - ``make antenna-strict`` on the GDS of the release build of 0b6ca10 and of the build of
+       beaba7a
+     - ``runs/release.rst``, Release 1.1: the build of 0b6ca10
    * - The Liberty views model the functional mode only. ``scan_en``, ``test_mode`` and
        ``scan_in`` have no arc, so scan timing at the chip needs the netlist, the SPEF and the
        shift-mode constraints.
      - not measured
-     - release 1.0's views (``make views`` in the build of 84d73d4)
+     - release 1.1's views (``make views`` in the build of 0b6ca10)
      - ``doc/integration.rst``, Timing views
    * - One clock-to-output table serves the late and the early arc, and holds the late one, so
        the views are optimistic for the chip's hold checks at the outputs. The read-back reports
        this and does not fail on it. The views' clock tree paths are the model's figures at an
        ideal clock edge.
-     - Later than the netlist's earliest by up to 332.8, 199.9 and 124.5 ps at the slow, typical
-       and fast corners in release 1.0's A views. In the views of commits 115a5f0 and 97b7763
-       from release 1.0's databases: 91.3, 55.9 and 49.0 ps for A, 88.5, 53.1 and 46.5 ps for B.
-     - the arc read-back on release 1.0's A views; ``make views`` of 115a5f0 (A) and 97b7763 (B)
-       on release 1.0's databases
+     - Later than the netlist's earliest by up to 75.8, 47.7 and 40.0 ps at the slow, typical and
+       fast corners in release 1.1's A views, 86.7, 56.1 and 37.1 ps in B's (332.8, 199.9 and 124.5 ps in
+       release 1.0's A views).
+     - the views' read-back in the release build of 0b6ca10; the arc read-back on release 1.0's A
+       views
      - ``doc/integration.rst``, Timing views
    * - Two control mutants of the MADI overflow logic (91 and 92) survive the mutation run. They
        are caught only by the MADI unit bench, which the run does not use, because the mutants
@@ -74,8 +62,8 @@ Open
        file. 91 is equivalent at the ports, and 92 is not reachable at the specified rates.
      - 28 of 30 mutants caught, 18 of 20 in control logic. Applied by hand to ``afb_madi.v``,
        both fail the unit bench.
-     - sign-off run of release 1.0 (mutants); ``signoff run --only design,bench,coverage,mutants``
-       on the RTL of 9c136a7
+     - sign-off runs of releases 1.0 and 1.1 (mutants); ``signoff run --only
+       design,bench,coverage,mutants`` on the RTL of 9c136a7
      - ``runs/mutants.rst``, Survivors
    * - Survivors 1 (sampler ``word0`` never reset) and 19 (lane loop clock gate) are taken as
        equivalent from the lane schedule and from port traces that match the unmutated design.
@@ -85,10 +73,20 @@ Open
      - ``runs/mutants.rst``, Survivors
    * - Sign-off times the standard cells with the platform's copy of their Liberty (release
        0.1.3), and the flow and the views with the kit's (0.1.4), which is slower on these paths.
-     - On the fifth pass's database the kit's Liberty reads the worst setup 0.107 ns and the worst
-       hold 0.026 ns below the sign-off report. Release 1.0: not measured.
-     - ``make worst-paths`` on the fifth pass's database
-     - ``runs/release.rst``, Worst paths
+     - On release 1.1's A database the kit's Liberty reads the worst setup 0.126 ns (+0.176
+       against +0.303 ns) and the worst hold 0.014 ns (+0.008 against +0.022 ns) below the
+       sign-off report; on the fifth pass's, 0.107 and 0.026 ns. Release 1.0: not measured.
+     - ``make worst-paths`` on the release build of 0b6ca10 and on the fifth pass's database
+     - ``runs/release.rst``, Worst paths; Release 1.1: the build of 0b6ca10
+   * - B's ECO needed all six of its rounds. A hold buffer that round 4 put on a long SRAM input
+       net of lane 1 (``hold31054`` on ``mem_wdata[36]``) left the SRAM pin at 1.251 ns after
+       routing, and the net from it to the pin's new buffer at 1.079 ns after the next round; the
+       sixth round ended clean. The placement estimate that the hold repair judges by does not
+       see the route round the SRAM. One more round's worth of such a chain and the stage fails
+       on its end check. B's first recording run for release 1.1 failed on the same pattern.
+     - six rounds, end check clean (setup +0.263 ns, hold +0.040 ns)
+     - the release build of 0b6ca10 (B ECO)
+     - ``runs/release.rst``, Release 1.1: the build of 0b6ca10
    * - Some nets read a far higher slew extracted than estimated, so ``repair_design`` sees no
        violation on them. The route ECO buffers every net whose extracted slew is over 90% of its
        limit instead. The cause is a detour round an SRAM: the macros block Metal1 to Metal4 and
@@ -117,22 +115,25 @@ Open
      - not measured (the checksums differ)
      - release 1.0
      - ``runs/release.rst``, Release 1.0
-   * - Release 1.0's build time is not that of a build alone on the machine. A preview
-       ``make signoff-b`` ran beside it for its first two hours, 8 threads each on 15 cores.
-     - 3 hours 34 minutes: A to GDS 104 minutes, the B ECO 78, each sign-off run about 21. The
-       build of b5e7c0c, alone: 80 minutes to A's GDS, 86 for the B ECO.
-     - release 1.0; the release build of b5e7c0c
-     - ``runs/release.rst``, Release 1.0
+   * - The release builds' times are not those of a build alone on the machine. Release 1.0 had a
+       preview ``make signoff-b`` beside it for its first two hours, 8 threads each on 15 cores.
+       Release 1.1 had a 4-thread KLayout run beside it for its first hour and a recording
+       sign-off run beside its B half.
+     - Release 1.1: 5 hours 19 minutes; A to GDS 112 minutes, A's sign-off run 19, the B ECO 160 (09:54 to 12:34, beside A's sign-off and recording runs).
+       Release 1.0: 3 hours 34 minutes.
+     - releases 1.0 and 1.1
+     - ``runs/release.rst``, Release 1.0; Release 1.1: the build of 0b6ca10
    * - The droop at the clock edge has not been analysed. The decoupling is sized from an
        estimate of the cells' own capacitance (0.8 nF) against a budget of 120 mV, and B's
        remaining decoupling after its ECO is not given in pF.
-     - A: 397.8 pF in 13,340 cells. B: 13,057 cells. Droop: not measured.
-     - the release build of b5e7c0c (A); ``make b-changes`` in release 1.0 (B)
+     - A: 400.0 pF in 13,454 cells placed, 13,372 after the route ECO. B: 12,720 cells (652 removed by the ECO). Droop: not
+       measured.
+     - the release build of 0b6ca10 (the flow's log for A, ``make b-changes`` for B)
      - ``doc/plan.rst``, Decoupling
    * - The power figure leaves out glitch power, because sign-off takes the activity from a run
        without cell delays.
      - not measured
-     - sign-off runs of release 1.0 (power, as its report states)
+     - sign-off runs of releases 1.0 and 1.1 (power, as their report states)
      - this record
    * - Where the static drop is taken, in the Metal1 rails and vias or along the straps, was not
        measured. Only the total is known.
@@ -150,6 +151,29 @@ Closed
    * - weakness and the run that found it
      - fix and the run that shows it
      - where it is recorded
+   * - Release 1.0's Liberty views were faster than the netlist: their arcs were those of
+       ``write_timing_model``, single figures at an ideal clock and data edge and a clock to
+       output without the wire inside the block. A: 2,803, 2,888 and 2,939 of 6,228 compared
+       values faster at the slow, typical and fast corners, clock to output by up to 316.6 ps and
+       setup by up to 442.6 ps at the slow corner (the arc read-back on release 1.0's A views).
+     - The views' arcs are taken from the netlist with the corner's SPEF over the chip's loads and
+       slews (commit 115a5f0), and the read-back fails on a faster arc
+       (``tests/cases/faster_view.py``). Release 1.1: 0 of 6,228 faster at each corner, for A and
+       for B.
+     - ``doc/integration.rst``, Timing views
+   * - Release 1.1's release build did not repeat the database of the record's build of beaba7a:
+       the tree step's skew gate, added after that build, estimates the parasitics again before
+       the tree step's repair, which then started from -0.111 ns of hold instead of -0.114 ns.
+       Its figures lay within the record's 2% (setup +0.303 against +0.282 ns).
+     - A's rows of ``runs/signoff.csv`` renewed by a recording run on the release build's own A
+       database; B's rows stay those of the record's build, which B's release run matched within
+       2%.
+     - ``runs/release.rst``, Release 1.1: the build of 0b6ca10
+   * - The clock report's power read 1.5% above sign-off's clock group (21.12 against 20.80 mW in
+       release 1.0).
+     - The difference is the Liberty: with sign-off's copy (``CLOCK_LIBERTY=platform``) the report
+       reads 20.798 mW for release 1.0 and 18.929 mW for release 1.1, sign-off's figures.
+     - ``runs/clock_tree.rst``, Release 1.1 against release 1.0
    * - The ECOs ended after a fixed number of rounds without a last check. B's ECO in the first
        recording run for release 1.1 stopped after its third round with two pins over 0.9 ns
        (afb_sram_pin_buf_131025/A 1.038 ns, hold31003/X 1.034 ns), whose new net had been judged

@@ -11,157 +11,180 @@ about 32,000 logic cells and nine kit SRAMs.
 
 ## Status
 
-**Release 1.0 is commit 84d73d4.** One `make signoff` in a clean clone of that commit, with an empty
-`build/` and an empty `HOME`, rebuilt A, the B ECO and both sets of views. It ran
-`signoff run --release` on `signoff/afb.toml` and on `signoff/afb_b.toml`, and every own check of
-both steppings. The build exited 0 after 3 hours 34 minutes (`runs/release.rst`, Release 1.0).
+**Release 1.1 is commit 0b6ca10.** One `make signoff` in a clean clone of that commit, with an empty
+`build/` and an empty `HOME`, built A with the balanced clock tree and the spare cells, the B ECO on
+it, and both sets of views. It ran `signoff run --release` on `signoff/afb.toml` and on
+`signoff/afb_b.toml`, and every own check of both steppings. The build exited 0 after 5 hours 19 minutes
+(`runs/release.rst`, Release 1.1: the build of 0b6ca10).
 
 - **A is signed off**: `SIGNOFF PASS afb: 30 passed`.
 - **B is signed off**: `SIGNOFF PASS afb_b: 31 passed`.
-- **B's ECO changed 592 cells**: 1.17% of the 50,504 standard cells of A's database, against the 3%
-  allowance (1,515 cells).
+- **B's ECO changed 984 cells**: 1.85% of the 53,262 standard cells of A's database, against the
+  3% allowance (1,597 cells).
 
-`signoff/pending` is empty.
+**Release 1.0 is commit 84d73d4.** Its build (3 hours 34 minutes) signed off A
+(`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS afb_b: 31 passed`; 592 changed cells, 1.17% of
+50,504) (`runs/release.rst`, Release 1.0).
 
-**Release 1.1 is not built yet.** Main carries the work toward it since release 1.0: a balanced
-clock tree with 8x and 4x buffers (`doc/plan.rst`, Clocking), 46 spare-cell groups (`doc/plan.rst`,
-Spare cells; `runs/spare_cells.txt`), Liberty views built from the netlist with its SPEF and read
-back against it at both ends of the load and slew range (`doc/integration.rst`), the MADI decoder's
-place in the plan and the floorplan check, and the design review of the clock tree
-(`doc/design_review.rst`, Clock tree). `runs/signoff.csv` now holds the figures of one database,
-which release 1.1's build is to reproduce: A's from the recording build of beaba7a, and B's from a
-recording run of the B half on that build's A database (`runs/release.rst`, Release 1.1). Against
-release 1.0 (`runs/clock_tree.rst`, Release 1.1 against release 1.0):
+`signoff/pending` is empty. `runs/signoff.csv` holds A's figures from a recording run on release
+1.1's own A database after the release runs, and B's from the record's build of beaba7a, which B's
+release run matched within 2% (`runs/release.rst`, Release 1.1: the build of 0b6ca10).
 
-| figure | release 1.0 | build of beaba7a | target |
+Release 1.1 carries a balanced clock tree with 8x and 4x buffers (`doc/plan.rst`, Clocking), 46
+spare-cell groups (`doc/plan.rst`, Spare cells; `runs/spare_cells.txt`), Liberty views built from
+the netlist with its SPEF and read back against it at both ends of the load and slew range
+(`doc/integration.rst`), the MADI decoder's place in the plan and the floorplan check, and the
+design review of the clock tree (`doc/design_review.rst`, Clock tree). The RTL and the bench are
+those of release 1.0. What it moved, from the release runs and from `make clock-report` on each
+release's A database with its sign-off parasitics (`runs/clock_tree.rst`, Release 1.1 against
+release 1.0):
+
+| figure | release 1.0 | release 1.1 | target |
 |---|---|---|---|
-| `core_clk` flip-flop skew, slow / fast | 1.553 / 0.916 ns | 1.213 / 0.698 ns | at most 0.50 ns slow: missed |
-| `core_clk` latency, mean at the slow corner | 2.116 ns | 2.766 ns | |
-| clock network power, workload, A / B | 20.80 / 20.82 mW | 18.91 / 18.94 mW (-9.1%) | at least 10% below: missed by 0.19 mW |
-| total power, workload, A / B | 58.28 / 58.35 mW | 56.57 / 56.73 mW | below 58.28 mW: met |
-| hold buffers, A / B | 1,194 / 1,317 | 1,288 / 1,656 | no more than release 1.0: missed |
-| B's changed cells | 592 (1.17%) | 929 (1.74%) of 53,262 | at most 3% |
-| spare-cell groups | none | 46 (552 spares, 138 ties, 0.91% of the cell area) | every core point within about 150 um |
-| A's sign-off run | release run: SIGNOFF PASS, 30 passed | recording run: SIGNOFF PASS, 29 passed; setup +0.282 ns, hold +0.022 ns | |
-| B's sign-off run | release run: SIGNOFF PASS, 31 passed | recording run: SIGNOFF PASS, 30 passed; setup +0.415 ns, hold +0.054 ns | |
+| `core_clk` flip-flop skew, slow / typical / fast | 1.553 / 1.169 / 0.916 ns | 1.206 / 0.897 / 0.691 ns | at most 0.50 ns slow: **missed** |
+| `core_clk` insertion delay at the slow corner, min / mean / max | 1.666 / 2.116 / 3.219 ns | 2.449 / 2.775 / 3.654 ns | |
+| clock network power, workload, A / B | 20.80 / 20.82 mW | 18.93 / 18.97 mW (-9.0%) | at least 10% below 20.80 mW: **missed** by 0.21 mW |
+| total power, workload, A / B | 58.28 / 58.35 mW | 56.58 / 56.77 mW | below 58.28 mW: met |
+| setup slack, A / B | +0.356 / +0.376 ns | +0.303 / +0.422 ns | met |
+| hold slack, A / B | +0.036 / +0.055 ns | +0.022 / +0.053 ns | met |
+| hold buffers, A / B | 1,194 / 1,317 | 1,288 / 1,676 | no more than release 1.0: **missed** |
+| cell area, A / B | 969,621 / 974,144 um2 | 960,904 / 970,992 um2 | |
+| spare cells | none | 46 groups: 552 spares and 138 ties, 0.91% of the cell area; every row point within 150.3 um of a group | every region within about 150 um |
+| B's changed cells | 592 of 50,504 (1.17%) | 984 of 53,262 (1.85%) | at most 3% |
+| SRAM clock advance, slow corner | not reported by port | 0.880 to 1.590 ns; every port's inputs meet setup, port B of the MADI frame buffers by +0.443 and +0.465 ns | within each port's window |
 
-The skew was 0.263 ns at the tree step and grew in routing on 23 clock nets that detour round the
-SRAMs with two to five times their estimated wire. Each missed target is listed with its three
-attempts and its cause in `runs/clock_tree.rst` (Release 1.1 against release 1.0); of those
-attempts only the kept tree is in the flow. The next step is the release build: one `make signoff`
-in a clean clone of the commit that holds the record, whose release runs compare their figures with
-it.
+The skew was 0.263 ns at the tree step and grew in routing on clock nets that detour round the
+SRAMs, which block every vertical signal layer, with two to five times their estimated wire. Each
+missed target is listed with its three attempts and its cause in `runs/clock_tree.rst` (Release 1.1
+against release 1.0); of those attempts only the kept tree is in the flow.
 
 ## Targets and results
 
-The figures are from the release sign-off runs of the build of 84d73d4, release 1.0 (`runs/release.rst`,
-Release 1.0).
-Slack is at the slow corner for setup and the fast corner for hold.
+The figures are from the release sign-off runs of the build of 0b6ca10, release 1.1 (`runs/release.rst`,
+Release 1.1: the build of 0b6ca10); release 1.0's are in the table above and in `runs/release.rst`,
+Release 1.0. Slack is at the slow corner for setup and the fast corner for hold.
 
-| target | A: limit | A: measured | B: limit | B: measured | run (build of 84d73d4) |
+| target | A: limit | A: measured | B: limit | B: measured | run (build of 0b6ca10) |
 |---|---|---|---|---|---|
 | verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | SIGNOFF PASS | **SIGNOFF PASS**, 31 passed | sign-off runs |
-| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.356 ns | the same | +0.376 ns | sign-off: slack |
-| shift mode | 40 ns | +5.23 ns | the same | +5.23 ns | sign-off: slack |
-| hold | uncertainty 0.04 ns | +0.036 ns | uncertainty 0.06 ns | +0.055 ns | sign-off: slack |
+| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.303 ns | the same | +0.422 ns | sign-off: slack |
+| shift mode | 40 ns | +5.26 ns | the same | +5.29 ns | sign-off: slack |
+| hold | uncertainty 0.04 ns | +0.022 ns | uncertainty 0.06 ns | +0.053 ns | sign-off: slack |
 | max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | passed | sign-off: electrical |
-| clock pin slew at typical | 150 ps | passed | 150 ps | passed | sign-off: clocks |
-| hold buffers | under 8% of cell area | 1,194 cells, 2.01% | under 8% | 1,317 cells, 2.21% | `scripts/layout_figures.sh` |
-| changed cells | | | at most 3% of the start's standard cells | 592 of 50,504 (1.17%): 247 added, 108 resized, 237 moved | `make b-changes` |
+| clock pin slew at typical | 150 ps | passed (87.8 ps) | 150 ps | passed | sign-off: clocks |
+| hold buffers | under 8% of cell area | 1,288 cells, 2.19% | under 8% | 1,676 cells, 2.82% | `scripts/layout_figures.sh` |
+| changed cells | | | at most 3% of the start's standard cells | 984 of 53,262 (1.85%): 573 added, 130 resized, 281 moved | `make b-changes` |
 | frozen tree, pins, outline, logic; macros and grid | | | unchanged from A | passed (`frozen`, `scripts/compare_frozen.tcl`) | sign-off: frozen; `scripts/compare_frozen.tcl` |
 | equivalence with A | | | proved | passed | sign-off: equiv |
 | router latency | at most 4 cycles | 4 | the same | 4 | sign-off: bench |
 | lane load | at most 50% | 43.75% | the same | 43.75% | sign-off: bench |
 | outline | die 2,295,272 um2 | 2,295,271 um2, core 2,216.16 x 1,001.70 um | the same | the same | sign-off: size |
-| size | about 32,000 cells, nine SRAMs | 32,764 logic cells, 8,220 flops, nine SRAMs | | | sign-off: size, structure |
+| size | about 32,000 cells, nine SRAMs | 32,764 logic cells, 8,220 flops, nine SRAMs; 552 spare cells and 138 tie cells beside them | | 33,779 logic cells | sign-off: size, structure; `make spare-cells` |
 | layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | passed | sign-off: routing, grid |
-| static IR drop | 3% per rail | 0.086% (1.03 mV) | the same | 0.087% (1.04 mV) | sign-off: ir |
-| power, workload | | 58.28 mW (clock 20.80 mW) | | 58.35 mW (clock 20.82 mW) | sign-off: power |
-| decoupling | sized from the charge per clock edge | 397.8 pF, 13,340 cells | | 13,057 cells (283 removed by the ECO) | A: `doc/plan.rst`, Power; B: `make b-changes` |
+| static IR drop | 3% per rail | 0.077% (0.93 mV) | the same | 0.077% (0.93 mV) | sign-off: ir |
+| power, workload | | 56.58 mW (clock 18.93 mW) | | 56.77 mW (clock 18.97 mW) | sign-off: power |
+| decoupling | sized from the charge per clock edge | 400.0 pF in 13,454 cells placed, 13,372 cells after the route ECO | | 12,720 cells (652 removed by the ECO) | A: `doc/plan.rst`, Power, and the flow's log; B: `make b-changes` |
 | DRC, antenna and LVS | clean | 0 markers, no antenna net, LVS passed | clean | 0 markers, no antenna net, LVS passed | sign-off: drc, antenna, lvs |
 | bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.5% lines and 96.1% branches by the own bench alone (98.4% and 97.2% with the MADI unit bench), 28 of 30 mutants (18 of 20 in control) | the same | passed | sign-off: coverage, mutants; with the MADI unit bench, `runs/mutants.rst` (RTL of 9c136a7) |
-| scan shift, four-state reset | every chain, every flop | 8 chains, 8,220 flops, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits (B's netlist); passed | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
+| scan shift, four-state reset | every chain, every flop | 8 chains, 8,266 flops with the 46 spare flip-flops, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits (B's netlist); passed | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
 
 ## What is closed and what is open
 
 Closed:
-- Release 1.0: A and B signed off at the release bars from one clean build of one commit, with
-  every own check of both steppings passing: scan shift through all 8 chains, the four-state reset
-  run, the layout figures, TopMetal2, the views' read-back, and for B the frozen compare and the
-  changed-cell count. The slew that stayed open in every earlier build came from the route ECO's
-  legalization, which put a resized flop 212 um from its logic. The ECOs now place their new,
-  resized and moved cells themselves among the decoupling cells (`runs/release.rst`, Sixth pass).
-- B's antenna net: the ECOs repeat antenna repair until `check_antennas` is clean. From the second
-  pass on they put a diode beside its gate. `make` fails when any net is left (`runs/release.rst`,
-  Release 1.0).
+- Release 1.1: A and B signed off at the release bars from one clean build of 0b6ca10, with every
+  own check of both steppings passing: scan shift through all 8 chains, the four-state reset run,
+  the layout figures, TopMetal2, the views' read-back, and for B the frozen compare and the
+  changed-cell count (`runs/release.rst`, Release 1.1: the build of 0b6ca10). Release 1.0 did the
+  same for 84d73d4.
+- A designed clock tree: one structure in the plan, with each clock gate and ungated leaf balanced
+  as a point and each SRAM held about 1.0 ns ahead (`doc/plan.rst`, Clocking), reviewed by trying to
+  break it (`doc/design_review.rst`, Clock tree, K1 to K8 with their state). It took the clock
+  network from 20.80 to 18.93 mW and the skew from 1.553 to 1.206 ns; the targets that it misses
+  are listed below.
+- Spare cells: 46 groups, each of two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2,
+  a 2-to-1 mux, a 4x buffer and a scan flip-flop with their tie cells, inputs tied, within 150.3 um of every row point
+  (`runs/spare_cells.txt`, `make spare-cells`, `doc/plan.rst`, Spare cells). The B ECO used none.
+- The Liberty views are no faster than the netlist: they are built from the netlist with its SPEF
+  over the chip's loads and slews, and the read-back fails on a faster arc
+  (`tests/cases/faster_view.py`). Release 1.1: 0 of 6,228 values faster at each corner for A
+  (`doc/integration.rst`, Timing views).
 - The ECOs end on their own check: both run up to six rounds, and the stage fails when its own
   view still shows a pin over a slew, capacitance or fanout limit or a negative slack. B's first
   recording run for release 1.1 had stopped after three rounds with two pins at 1.038 and
-  1.034 ns against 0.9 ns and failed sign-off on them; the second ended its sixth round clean
-  (`runs/release.rst`, Release 1.1). `make own-cases` shows the check failing on a bad input.
+  1.034 ns against 0.9 ns and failed sign-off on them (`runs/release.rst`, Release 1.1).
+  `make own-cases` shows the check failing on a bad input.
+- B's antenna net: the ECOs repeat antenna repair until `check_antennas` is clean. From the second
+  pass on they put a diode beside its gate. `make` fails when any net is left (`runs/release.rst`,
+  Release 1.0).
 - MADI links are isolated: a malformed stream on one link costs the other no subframe at the full
   symbol rate (`doc/design_review.rst`, P2), and a queue overflow has a defined outcome, tested by a
   unit bench with a forced overflow (P3). `ahb_irq` after a fabric reset is exact and tested (P4).
-- The MADI decoder's place: the plan now puts it east of the context SRAMs with the checker that
-  reads its queues, not in the west strip, since its 12 inputs cross the block more cheaply than
-  its queues' 84 outputs would and its cells do not fit in the strip (`doc/plan.rst`, Floorplan).
-  The floorplan check holds at least 90% of its flip-flops there (785 of 788 in release 1.0) and
-  fails when they are moved into the west strip (`make check-cases`).
-- The flow repeats exactly: the thread count is pinned at 8 (`NUM_CORES` in the Makefile and
-  `flow/afb/config.mk`), and two clean builds of the same flow inputs gave the same placement of
-  all 63,847 instances.
+- The MADI decoder's place: the plan puts it east of the context SRAMs with the checker that reads
+  its queues, not in the west strip, since its 12 inputs cross the block more cheaply than its
+  queues' 84 outputs would and its cells do not fit in the strip (`doc/plan.rst`, Floorplan). The
+  floorplan check holds at least 90% of its flip-flops there (785 of 788 on release 1.1's placed
+  database) and fails when they are moved into the west strip (`make check-cases`).
+- The clock report's power total reads 1.5% above sign-off's because it reads the kit's newer
+  Liberty; with sign-off's copy (`make clock-report CLOCK_LIBERTY=platform`) it equals sign-off's
+  (18.929 mW in release 1.1, `runs/clock_tree.rst`).
+- Why some nets read up to three times their estimated slew when extracted: they route round an
+  SRAM (below, and `runs/closure.rst`, Extracted against estimated slew).
+- The flow repeats for the same inputs: the thread count is pinned at 8 (`NUM_CORES` in the Makefile
+  and `flow/afb/config.mk`), and two clean builds of the same flow inputs gave the same placement of
+  all 63,847 instances. Release 1.1's build did not repeat the record's database, because the
+  tree step's skew gate, added after the record's build, changed the parasitics that the tree
+  step's repair starts from; A's record was renewed from the release build.
 - Decoupling: 400 pF of decoupling cells, sized from the charge per clock edge, of which the ECOs
   take out what new cells need (`doc/plan.rst`, Power).
-- Clock skew is reported between flip-flops, and each SRAM by its intended clock advance; the area
-  is broken down by cause (`doc/plan.rst`, Timing budget and Area by cause). The worst paths are in
-  `runs/release.rst`, and the chip's power feed and the block's sensitivity to it in
-  `doc/integration.rst`.
 - Hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty for each corner, standalone SDC for
   each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
 
 Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
-- The ``core_clk`` flip-flop skew is 1.553 ns for A and 1.560 ns for B at the slow corner, from the
-  tree's structure, with 1.218 ns on the worst path (layout figures of release 1.0; `doc/plan.rst`,
-  Timing budget). Timing closes with it, but it costs the worst hold paths their margin.
-- The balanced tree misses three targets in the build of beaba7a, each after three attempts:
-  1.213 ns of flip-flop skew at the slow corner against 0.50 ns, 18.91 mW of clock power against
-  at most 18.72 mW, and 1,288 and 1,656 hold buffers for A and B against release 1.0's 1,194 and
-  1,317 (`runs/clock_tree.rst`, Release 1.1 against release 1.0).
-- The clock tree takes 20.80 of A's 58.28 mW and 20.82 of B's 58.35 mW on the workload, with
-  ``sg13g2_buf_16`` for every buffer above the leaves (sign-off runs of release 1.0).
-- Release 1.0's Liberty views are faster than the netlist: 2,803 to 2,939 of 6,228 values per corner
-  for A, clock to output by up to 316.6 ps and setup by up to 442.6 ps at the slow corner (arc
-  read-back on release 1.0's A views; B's not measured; `doc/integration.rst`, Timing views).
+- The balanced tree misses three targets, each after three attempts (`runs/clock_tree.rst`, Release
+  1.1 against release 1.0): 1.206 ns of `core_clk` flip-flop skew at the slow corner against
+  0.50 ns (1.188 ns for B), 18.93 mW of clock power for A against at most 18.72 mW, and 1,288 and
+  1,676 hold buffers for A and B against release 1.0's 1,194 and 1,317. The cause is clock
+  nets that detour round the SRAMs, which the balance on placement parasitics does not see. Timing
+  closes with the skew, but it costs the worst hold paths their margin (+0.022 ns for A).
+- The stricter copy of the kit's antenna deck (`make antenna-strict`), which credits a diode only
+  from the metal that joins it, marks 2 nets in A's GDS of release 1.1 at cumulative ratios 208.70
+  and 205.75 against 200: the data inputs `A_DIN[61]` of lane 0's and `A_DIN[63]` of lane 1's
+  context SRAM, whose wire on the lower metals is joined to its driver only by a higher one. The kit's deck,
+  `check_antennas` and sign-off pass them. B's GDS of release 1.1 was not run; on the record's B GDS
+  the marks were those of its A.
+- B's ECO needed all six of its rounds in release 1.1: a hold buffer put on a long SRAM input net
+  of lane 1 in round 4 left the pin at 1.251 ns against its 0.595 ns after routing, and took two
+  more rounds to buffer clean. The hold repair judges by the placement estimate, which does not see
+  the route round the SRAM; a longer chain would stop the stage on its end check
+  (`runs/release.rst`, Release 1.1: the build of 0b6ca10).
 - The views model the functional mode only, so scan timing at the chip needs the netlist and the
-  SPEF (release 1.0's views; not measured).
+  SPEF (release 1.1's views; not measured).
 - The views' clock to output holds the late arc, so for hold at the outputs they are later than the
-  netlist's earliest by up to 332.8 ps in release 1.0's A views and 91.3 ps in those of commit
-  115a5f0 (arc read-back on release 1.0's database).
+  netlist's earliest by up to 75.8 ps at the slow corner in release 1.1's A views (86.7, 56.1 and 37.1 ps in
+  B's; the views' read-back).
 - Survivors of the mutants that no top-level run can catch (`runs/mutants.rst`): the overflow
   logic's two control mutants are caught only by the unit bench, which the mutation run does not
-  use (28 of 30 and 18 of 20 in the sign-off runs of release 1.0).
+  use (28 of 30 and 18 of 20 in the sign-off runs of release 1.1).
 - Survivors 1 and 19 are taken as equivalent without a proof, and sign-off's own proof left both
   undecided (mutation run on the RTL of 9c136a7, `runs/mutants.rst`).
 - Sign-off times the standard cells with the platform's older Liberty. The kit's reads the worst
-  setup 0.107 ns and the worst hold 0.026 ns lower (`make worst-paths` on the fifth pass's
-  database; release 1.0 not measured).
-- Some nets read three times the estimated slew when extracted (``place24732/A`` 1.448 ns against
-  0.432 ns, on the fifth pass's database). They route round an SRAM: the macros block Metal1 to
-  Metal4, so a net with pins north and south of one goes round its end, and the estimate does not
-  see it. In the build of beaba7a, 124 nets route over twice their half perimeter, 100 of them
-  across an SRAM (`make slew-extracted`, `runs/closure.rst`). The route ECO buffers them on their
-  extracted slew; the placement does not avoid them.
+  setup 0.126 ns and the worst hold 0.014 ns lower on release 1.1's A (`make worst-paths`;
+  0.107 and 0.026 ns on the fifth pass's database).
+- Some nets read three times the estimated slew when extracted (``_17467_`` 1.072 ns against
+  0.434 ns in the record's build of beaba7a). They route round an SRAM: the macros block Metal1 to
+  Metal4, and no vertical signal layer crosses them, so a net with pins north and south of one goes
+  round its end, and the estimate does not see it. In that build, 124 nets route over twice their
+  half perimeter, 100 of them across an SRAM (`make slew-extracted`, `runs/closure.rst`). The route
+  ECO buffers them on their extracted slew; the placement does not avoid them.
 - The wire RC was fitted once, on the first full pass, with detour factors (1.10 and 1.08) from a
   scratch OpenROAD run outside the repository. Its global-route estimate and the fast corner were
   not compared with the extraction (`runs/rc_calibration.rst`).
 - A's final database in release 1.0 differs from that of the build of b5e7c0c with the same
   sign-off figures, and the cause was not examined (not measured).
-- Release 1.0's build time (3 hours 34 minutes) was taken with another 8-thread run beside it for
-  its first two hours; no build of 84d73d4 was timed alone.
 - The droop at the clock edge was not analysed. The 400 pF of decoupling rest on an estimate of the
   cells' own capacitance, and B's share after its ECO is not given in pF (not measured).
 - The power figure leaves out glitch power, since sign-off's activity comes from a run without cell
-  delays (sign-off runs of release 1.0; not measured).
+  delays (sign-off runs of release 1.1; not measured).
 - How the static drop divides between the Metal1 rails and vias and the straps was not measured;
   only the total (0.085% in the fifth pass, 0.086% at half the strap density) is known.
 
@@ -173,9 +196,9 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: what the chip needs to know to place the block.
 - `runs/`: the run table, a record of each run that decided something (`runs/release.rst` for the
-  build reported above), the pin order of each stepping, and `signoff.csv`, the reference figures of the
-  recording sign-off runs (A's from the build of b5e7c0c, which release 1.0 repeated; B's from
-  release 1.0's B database).
+  build reported above), the pin order of each stepping, the spare-cell list, the layout and clock
+  tree pictures, and `signoff.csv`, the reference figures of the recording sign-off runs (A's on
+  release 1.1's A database, B's on the record's build of beaba7a).
 
 ## Tools
 
@@ -198,7 +221,7 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, under `build/flow`; `route` ends with the route ECO on extracted parasitics |
-| `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B half (`make signoff-b`: the B ECO, B's views, B's sign-off run and own checks) (`STEPPINGS=a` for A alone; `SIGNOFF_ARGS=--record` makes the sign-off runs recording runs that renew `runs/signoff.csv`, since the command records only outside a release run); the release 1.0 build took 3 hours 34 minutes with another 8-thread run beside it for its first two (A to GDS 104 minutes, the B ECO 78, each sign-off run about 21); the build of b5e7c0c, alone on the machine, took 80 minutes to A's GDS and 86 for the B ECO |
+| `make signoff` | the release build from a clean checkout: A to GDS, A's sign-off run at the release bars beside A's views and own checks, then the B half (`make signoff-b`: the B ECO, B's views, B's sign-off run and own checks) (`STEPPINGS=a` for A alone; `SIGNOFF_ARGS=--record` makes the sign-off runs recording runs that renew `runs/signoff.csv`, since the command records only outside a release run); the release 1.1 build took 5 hours 19 minutes (A to GDS 112 minutes, A's sign-off run 19, the B ECO 160 (09:54 to 12:34, beside A's sign-off and recording runs), B's sign-off run 37); the release 1.0 build took 3 hours 34 minutes with another 8-thread run beside it for its first two |
 | `make signoff-b` | the B half alone, on A's routed database as it stands |
 | `make b-eco` | the B stepping's ECO on A's routed database, its changed-cell count against the 3% allowance (fails when over), and its antenna count (`make eco-antennas`, fails unless 0) |
 | `make eco-antennas-alone ANT_ODB=... ANT_SDC=...` | the ECOs' antenna loop alone on a routed database |
@@ -206,6 +229,8 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 | `make ir-half` | the static drop with the chip's TopMetal2 straps twice as far apart |
 | `make spare-cells` | `runs/spare_cells.txt`: the spare-cell groups (`flow/afb/spares.tcl`, `doc/plan.rst` Spare cells), their places and state, and the rows' farthest point from a group, from the final database (`SPARE_ODB=...` for another) |
 | `make area-breakdown`, `worst-paths`, `layout-picture` | the records of a built database: area by cause, the five worst paths, the layout pictures in `runs/` |
+| `make clock-report CLOCK_SIGNOFF=...` | the clock tree's latency and skew by unit and by gate, its fanout and its power broken down into flip-flop pins, gates, buffers and wire, at every corner, on a routed database with a sign-off run's parasitics and workload (`CLOCK_LIBERTY=platform` for sign-off's Liberty); fails above 0.50 ns of flip-flop skew at the slow corner |
+| `make antenna-strict ANT_GDS=...` | the kit's antenna deck made stricter at run time (a diode counts for a gate only from the metal step that joins it), on A's GDS by default, with its marks listed a net at a time (`scripts/antenna_strict.sh`, `runs/release.rst`); a report, which fails only when it cannot run |
 | `make slew-extracted` | each signal net's slew at the slow corner from the placement estimate and from a sign-off run's extraction (`SIGNOFF_DIR`), and its routed length against its pins' half perimeter, with the nets that cross an SRAM (`runs/closure.rst`, Extracted against estimated slew) |
 | `make clock-image CLOCK_ODB=... CLOCK_RUN=...` | the clock tree picture of a routed or tree-step database (the routed one by default) in `runs/afb_clock_tree.png`: trunk, gates, gated branches, balance cells and leaf clusters |
 | `make madi-unit` | the MADI unit bench with a forced queue overflow, and its bad expectation |
