@@ -3,8 +3,12 @@ the nets.tsv of scripts/slew_extracted.tcl. Prints the spread of routed over hal
 by length class, how many nets route over twice their half perimeter and how many of those have
 pins both north and south of an SRAM within its width (the macros block the vertical layers up to
 Metal4), and the worst nets by extracted slew."""
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_nets import nets, read_def, routed_length  # noqa: E402
 
 SIZES = {  # width and height in um, from the kit's LEFs
     "RM_IHPSG13_1P_64x64_c2_bm_bist": (784.48, 64.36),
@@ -12,8 +16,7 @@ SIZES = {  # width and height in um, from the kit's LEFs
     "RM_IHPSG13_2P_256x32_c2_bm_bist": (702.83, 136.97),
 }
 
-text = open(sys.argv[1]).read()
-scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+text, scale = read_def(sys.argv[1])
 components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
 place = {}
 boxes = []
@@ -47,30 +50,18 @@ def straddles(points):
     return False
 
 
-section = text[text.index("\nNETS"):text.index("\nEND NETS")]
 found = 0
 classes = {}
 detours = []
 straddling = 0
-for entry in re.split(r"\n\s*- ", section)[1:]:
-    name = entry.split(None, 1)[0].replace("\\", "")
+for name, entry in nets(text):
     if name not in rows:
         continue
     found += 1
     head = re.split(r"\bROUTED\b|\n\s*\+", entry)[0]
     points = [place[i.replace("\\", "")] for i, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
               if i.replace("\\", "") in place]
-    length = 0.0
-    for segment in re.split(r"\b(?:ROUTED|NEW)\b", entry)[1:]:
-        last = None
-        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
-            if last is None:
-                last = (float(x), float(y))
-                continue
-            point = (last[0] if x == "*" else float(x), last[1] if y == "*" else float(y))
-            length += abs(point[0] - last[0]) + abs(point[1] - last[1])
-            last = point
-    length /= scale
+    length = routed_length(entry, scale)
     hpwl = float(rows[name]["hpwl_um"])
     on_both_sides = straddles(points)
     straddling += on_both_sides
