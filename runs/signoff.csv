@@ -16,16 +16,16 @@ afb,timed_endpoints,43093
 afb,wire_length_um,3.34235e+06
 afb_b,bench_lane_load_pct,43.75
 afb_b,bench_router_latency_cycles,4
-afb_b,cell_area_um2,970637
+afb_b,cell_area_um2,970992
 afb_b,core_area_um2,2.21993e+06
 afb_b,die_area_um2,2.29527e+06
 afb_b,excepted_endpoints,322
 afb_b,exceptions,15
-afb_b,hold_slack_ns,0.054365
+afb_b,hold_slack_ns,0.053431
 afb_b,max_delays_ns,7.142
 afb_b,period_ns,7.142
-afb_b,power_mw,56.7295
-afb_b,setup_slack_ns,0.414913
-afb_b,synth_cells,53150
+afb_b,power_mw,56.7724
+afb_b,setup_slack_ns,0.421978
+afb_b,synth_cells,53152
 afb_b,timed_endpoints,43093
-afb_b,wire_length_um,3.37446e+06
+afb_b,wire_length_um,3.37826e+06

@@ -165,9 +165,8 @@ Closed
        the tree step's skew gate, added after that build, estimates the parasitics again before
        the tree step's repair, which then started from -0.111 ns of hold instead of -0.114 ns.
        Its figures lay within the record's 2% (setup +0.303 against +0.282 ns).
-     - A's rows of ``runs/signoff.csv`` renewed by a recording run on the release build's own A
-       database; B's rows stay those of the record's build, which B's release run matched within
-       2%.
+     - ``runs/signoff.csv`` renewed by recording runs on the release build's own A and B
+       databases, so that the record holds release 1.1's figures.
      - ``runs/release.rst``, Release 1.1: the build of 0b6ca10
    * - The clock report's power read 1.5% above sign-off's clock group (21.12 against 20.80 mW in
        release 1.0).

@@ -26,9 +26,9 @@ it, and both sets of views. It ran `signoff run --release` on `signoff/afb.toml`
 (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS afb_b: 31 passed`; 592 changed cells, 1.17% of
 50,504) (`runs/release.rst`, Release 1.0).
 
-`signoff/pending` is empty. `runs/signoff.csv` holds A's figures from a recording run on release
-1.1's own A database after the release runs, and B's from the record's build of beaba7a, which B's
-release run matched within 2% (`runs/release.rst`, Release 1.1: the build of 0b6ca10).
+`signoff/pending` is empty. `runs/signoff.csv` holds the figures of release 1.1's own A and B
+databases, from recording runs on them after the release runs (`runs/release.rst`, Release 1.1: the
+build of 0b6ca10).
 
 Release 1.1 carries a balanced clock tree with 8x and 4x buffers (`doc/plan.rst`, Clocking), 46
 spare-cell groups (`doc/plan.rst`, Spare cells; `runs/spare_cells.txt`), Liberty views built from
@@ -133,7 +133,7 @@ Closed:
   and `flow/afb/config.mk`), and two clean builds of the same flow inputs gave the same placement of
   all 63,847 instances. Release 1.1's build did not repeat the record's database, because the
   tree step's skew gate, added after the record's build, changed the parasitics that the tree
-  step's repair starts from; A's record was renewed from the release build.
+  step's repair starts from; the record was renewed from the release build.
 - Decoupling: 400 pF of decoupling cells, sized from the charge per clock edge, of which the ECOs
   take out what new cells need (`doc/plan.rst`, Power).
 - Hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty for each corner, standalone SDC for
@@ -197,8 +197,8 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - `doc/integration.rst`: what the chip needs to know to place the block.
 - `runs/`: the run table, a record of each run that decided something (`runs/release.rst` for the
   build reported above), the pin order of each stepping, the spare-cell list, the layout and clock
-  tree pictures, and `signoff.csv`, the reference figures of the recording sign-off runs (A's on
-  release 1.1's A database, B's on the record's build of beaba7a).
+  tree pictures, and `signoff.csv`, the reference figures of the recording sign-off runs on release
+  1.1's A and B databases.
 
 ## Tools
 
