@@ -106,7 +106,7 @@ Closed:
   (`runs/spare_cells.txt`, `make spare-cells`, `doc/plan.rst`, Spare cells). The B ECO used none.
 - The Liberty views are no faster than the netlist: they are built from the netlist with its SPEF
   over the chip's loads and slews, and the read-back fails on a faster arc
-  (`tests/cases/faster_view.py`). Release 1.1: 0 of 6,228 values faster at each corner for A
+  (`tests/cases/faster_view.py`). Release 1.1: 0 of 6,228 values faster at each corner for A and B
   (`doc/integration.rst`, Timing views).
 - The ECOs end on their own check: both run up to six rounds, and the stage fails when its own
   view still shows a pin over a slew, capacitance or fanout limit or a negative slack. B's first
@@ -149,8 +149,8 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - The stricter copy of the kit's antenna deck (`make antenna-strict`), which credits a diode only
   from the metal that joins it, marks 2 nets in A's GDS of release 1.1 at cumulative ratios 208.70
   and 205.75 against 200: the data inputs `A_DIN[61]` of lane 0's and `A_DIN[63]` of lane 1's
-  context SRAM, whose wire on the lower metals is joined to its driver only by a higher one. The kit's deck,
-  `check_antennas` and sign-off pass them. B's GDS of release 1.1 was not run; on the record's B GDS
+  context SRAM, whose wire on the lower metals is joined to its driver only by a higher one. The
+  kit's deck, `check_antennas` and sign-off pass them. B's GDS of release 1.1 was not run; on the record's B GDS
   the marks were those of its A.
 - B's ECO needed all six of its rounds in release 1.1: a hold buffer put on a long SRAM input net
   of lane 1 in round 4 left the pin at 1.251 ns against its 0.595 ns after routing, and took two
@@ -160,8 +160,8 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - The views model the functional mode only, so scan timing at the chip needs the netlist and the
   SPEF (release 1.1's views; not measured).
 - The views' clock to output holds the late arc, so for hold at the outputs they are later than the
-  netlist's earliest by up to 75.8 ps at the slow corner in release 1.1's A views (86.7, 56.1 and 37.1 ps in
-  B's; the views' read-back).
+  netlist's earliest by up to 75.8, 47.7 and 40.0 ps at the slow, typical and fast corners in
+  release 1.1's A views, and 86.7, 56.1 and 37.1 ps in B's (the views' read-back).
 - Survivors of the mutants that no top-level run can catch (`runs/mutants.rst`): the overflow
   logic's two control mutants are caught only by the unit bench, which the mutation run does not
   use (28 of 30 and 18 of 20 in the sign-off runs of release 1.1).
