@@ -186,8 +186,18 @@ module afb_lane #(
               new_preamble = PRE_NONE;
               new_kind = found_kind;
               new_code_error = 1'b0;
-              new_z_frame = found_kind == KIND_Z;
-              new_cs_pos = (found_kind == KIND_Z) ? 8'd0 : 8'd255;
+
+              // After a missing preamble the kind and block position are those of
+              // the subframe that was sent, so a Y after an X or Z belongs to its frame.
+              if (found_kind == KIND_Z) begin
+                new_z_frame = 1'b1;
+                new_cs_pos = 8'd0;
+              end else if ((found_kind == KIND_Y) & (kind != KIND_Y)) begin
+                new_z_frame = z_frame;
+              end else begin
+                new_z_frame = 1'b0;
+                new_cs_pos = 8'd255;
+              end
             end else begin
               new_count = count + 6'd1;
               new_preamble = advance ? advanced_step : (is_three ? PRE_3 : PRE_NONE);
@@ -204,7 +214,7 @@ module afb_lane #(
               // two UI, is a line code error; the slot count keeps its pace
               if (is_short | is_three | (half & ~is_one & ~is_short))
                 new_code_error = 1'b1;
-              if (is_one | is_short)
+              if (is_one | is_short | is_three)
                 new_half = ~half;
               if (slot_done) begin
                 new_count = count + 6'd1;
@@ -212,6 +222,14 @@ module afb_lane #(
                   new_half = slot_bit;
                 else
                   new_shift = {slot_bit, shift[26:1]};
+              end
+
+              // A three-UI run from mid-cell ends that cell and a whole one.
+              // Before the parity slot the second one is the parity bit.
+              if (is_three & half & (count != 6'd27)) begin
+                new_count = count + 6'd2;
+                if (count != 6'd26)
+                  new_shift = {1'b0, slot_bit, shift[26:2]};
               end
             end else if (found) begin
               // A subframe is sent only when the next preamble is complete, so
@@ -241,7 +259,6 @@ module afb_lane #(
               new_state = SEARCH;
               new_count = 6'd0;
               new_preamble = is_three ? PRE_3 : PRE_NONE;
-              new_cs_pos = 8'd255;
             end
           end
 
@@ -284,6 +301,16 @@ module afb_lane #(
       cycle_started <= 1'b1;
       cycle_q <= next_cycle;
     end
+  end
+
+  // The first round decodes the samplers' reset words, so it writes back no context.
+  reg first_round;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      first_round <= 1'b1;
+    else if (lane_cycle == 5'd31)
+      first_round <= 1'b0;
   end
 
   // round schedule, decoded a cycle ahead
@@ -352,6 +379,7 @@ module afb_lane #(
   reg  [5:0]  stage_two;
   reg  [5:0]  stage_three;
   reg         stage_lost;
+  reg         stage_valid;
   wire        stage_clk;
 
   wire [63:0] fetched = context_valid[fetch_slot_q] ? mem_rdata : 64'd0;
@@ -384,6 +412,7 @@ module afb_lane #(
   reg [1:0] prefetch_kind;
   reg       prefetch_z_frame;
   reg       prefetch_code_error;
+  reg [7:0] prefetch_cs_pos;
 
   // A disabled port is held in acquire. A finished measurement moves to search
   // here, so that the next visit already uses thresholds from the new estimate.
@@ -396,6 +425,7 @@ module afb_lane #(
     prefetch_kind = fetched_kind;
     prefetch_z_frame = fetched_z_frame;
     prefetch_code_error = fetched_code_error;
+    prefetch_cs_pos = fetched_cs_pos;
     if (!fetched_enabled) begin
       prefetch_state = ACQUIRE;
       prefetch_count = 6'd0;
@@ -407,6 +437,7 @@ module afb_lane #(
       prefetch_code_error = 1'b0;
     end else if (fetched_state == MEASURED) begin
       prefetch_count = 6'd0;
+      prefetch_cs_pos = 8'd255;
       if (fetched_usable) begin
         prefetch_state = SEARCH;
       end else begin
@@ -439,14 +470,16 @@ module afb_lane #(
       stage_two <= 6'd0;
       stage_three <= 6'd0;
       stage_lost <= 1'b0;
+      stage_valid <= 1'b0;
     end else begin
-      stage_ctx <= {prefetch_code_error, fetched_cs_pos, fetched_shift, prefetch_z_frame, prefetch_kind,
+      stage_ctx <= {prefetch_code_error, prefetch_cs_pos, fetched_shift, prefetch_z_frame, prefetch_kind,
                     prefetch_preamble, prefetch_half, prefetch_count, prefetch_state, fetched_level,
                     prefetch_ui3, fetched_run};
       stage_one <= fetched_ui3[5:1];
       stage_two <= ui3_times27[10:5];
       stage_three <= threshold_three;
       stage_lost <= ~fetched_enabled & fetched_lock;
+      stage_valid <= context_valid[fetch_slot_q];
     end
   end
 
@@ -454,7 +487,10 @@ module afb_lane #(
   wire [7:0] decode_word0 = word0_bus[8 * decode_slot_q +: 8];
   wire [7:0] decode_word1 = word1_bus[8 * decode_slot_q +: 8];
   wire [7:0] decode_word = decode_word1_q ? decode_word1 : decode_word0;
-  wire       decode_previous = decode_word1_q ? decode_word0[7] : stage_ctx[12];
+  // A port with no context yet has no stored level, so its first word starts
+  // from its own first sample.
+  wire       stored_level = stage_valid ? stage_ctx[12] : decode_word0[0];
+  wire       decode_previous = decode_word1_q ? decode_word0[7] : stored_level;
   wire [7:0] edges = decode_word ^ {decode_word[6:0], decode_previous};
   wire [7:0] edges_rest = edges & (edges - 8'd1);
   wire [7:0] edges_third = edges_rest & (edges_rest - 8'd1);
@@ -670,6 +706,7 @@ module afb_lane #(
   reg         event_error_first;
   reg         event_error_second;
   reg         event_parity;
+  reg         event_missing;
   reg  [26:0] event_shift;
   reg  [7:0]  event_cs_pos;
   wire        event_clk;
@@ -699,6 +736,7 @@ module afb_lane #(
     event_error_first <= current_code_error | first_missing;
     event_error_second <= first_code_error | second_missing;
     event_parity <= current_half;
+    event_missing <= second_send ? second_missing : first_missing;
     event_shift <= current_shift;
     event_cs_pos <= current_cs_pos;
   end
@@ -829,6 +867,14 @@ module afb_lane #(
           capture_count[2 * c +: 2] <= 2'd0;
         end else if (cs_release[c] & (capture_state[2 * c +: 2] == CAPTURE_HELD)) begin
           capture_state[2 * c +: 2] <= CAPTURE_ARMED;
+        end else if (event_subframe & event_missing & (event_slot == c[3:1])) begin
+          // the port searches next, so both captures wait for a block start again
+          if ((event_capture == c[3:0]) & capture_bit & ~bits_full & block_last) begin
+            capture_state[2 * c +: 2] <= CAPTURE_HELD;
+            capture_count[2 * c +: 2] <= capture_count[2 * c +: 2] + 2'd1;
+          end else if (capture_state[2 * c +: 2] == CAPTURE_RUNNING) begin
+            capture_state[2 * c +: 2] <= CAPTURE_ARMED;
+          end
         end else if (event_subframe & (event_capture == c[3:0])) begin
           if (capture_bit & bits_full) begin
             capture_state[2 * c +: 2] <= CAPTURE_ARMED;
@@ -930,7 +976,7 @@ module afb_lane #(
   reg  cs_zero_q;
 
   wire ctx_read_next = ~next_cycle[0] & (read_slot < SLOTS) & context_valid[read_slot[2:0]];
-  wire ctx_write_next = next_cycle[0] & (writeback_slot < SLOTS);
+  wire ctx_write_next = next_cycle[0] & (writeback_slot < SLOTS) & ~first_round;
   wire free_next = ~ctx_read_next & ~ctx_write_next;
   wire clear_next = ~clear_done & free_next;
   wire cs_read_next = clear_done & free_next & ~next_cycle[0] & cs_rd_req & ~cs_busy;
