@@ -259,7 +259,8 @@ Context
        (0 to 27)
    * - ``half``
      - 1
-     - the first UI of a one-bit has been seen
+     - the cell in progress is half received (an odd number of UI since its start); after slot 31,
+       the parity bit
    * - ``preamble``
      - 3
      - preamble decoder step
@@ -275,7 +276,7 @@ Context
    * - ``cs_pos``
      - 8
      - frame position in the channel-status block (0 to 191, 255 while unknown, for example after
-       locking on X or Y)
+       locking on X from acquire)
    * - ``code_error``
      - 1
      - the subframe in progress has a line code error
@@ -289,8 +290,13 @@ they are 8 to 9, 14 to 15 and 19 to 20 samples, against runs of 5 to 6, 11 to 12
 
 A subframe is complete only when the preamble after it has been recognised, because a missing
 preamble marks the subframe before it with a line code error; the parity slot waits in ``half``
-until then. In acquire the run in progress at entry is counted but not measured, so an idle line
-before the signal starts does not inflate the estimate. The fourth state value marks a finished
+until then. A missing preamble keeps the kind, ``z_frame`` and ``cs_pos`` of the subframe it sent,
+so a Y that search finds next, after an X or Z, takes that frame's block start and position. In
+acquire the run in progress at entry is counted but not measured, so an idle line before the signal
+starts does not inflate the estimate. The first round after reset decodes the samplers' reset words
+and writes back no context, and a port without a valid context takes the sample before its first
+word from the word itself. A line that idles high through the reset therefore shows no transition
+that is not on the line. The fourth state value marks a finished
 measurement, and the move to search happens at the port's next visit, so that search uses
 thresholds from the final estimate.
 
@@ -303,7 +309,10 @@ Clock gates in front of flip-flops with an asynchronous reset are open while the
 so that a reset asserted from power-up reaches them in simulation, where it acts only on its edge.
 
 The preamble run sequences, in UI, are X: 3, 3, 1, 1; Y: 3, 2, 1, 2; Z: 3, 1, 1, 3. The first
-three-UI run starts the preamble decoder; any other three-UI run is a code violation. A word of 8
+three-UI run starts the preamble decoder; any other three-UI run is a code violation. In the data
+slots such a run completes one slot from a cell boundary and two from mid-cell (slot 30 and the parity
+slot at the end), so the slot count stays in step with the line and the next preamble is found in its
+place. A word of 8
 samples holds at most two transitions at 96 kHz, so the loop handles two run ends a cycle; a word
 with more is a line code error.
 
