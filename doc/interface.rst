@@ -455,7 +455,8 @@ clears it leaves it set.
      - ``PORT_ERROR``
      - W1C
      - 0
-     - bit p: port p lost lock, or stored a word with a parity, line code or CRC error flag
+     - bit p: port p lost lock, or a word of port p left the checker with a parity, line code or CRC
+       error flag, a dropped Y subframe included
    * - 0x018
      - ``LINK_ERROR``
      - W1C
