@@ -398,14 +398,16 @@ subframe's capture has three states, in flip-flops.
      - a subframe with the block start flag (capturing)
    * - capturing
      - writes each C bit into the block, bit k for the k-th subframe of the block
-     - the 192nd bit is written (held); a block start before that restarts the capture
+     - the 192nd bit is written (held); a block start before that restarts the capture; a missing
+       preamble on the port (armed)
    * - held
      - writes nothing; the block is stable
      - software writes 1 to its ``CS_RELEASE`` bit (armed)
 
 When a capture reaches held, the port and subframe's two-bit block count in ``CS_COUNT`` increments
 (modulo 4) and its ``CS_HELD`` bit is set. Reset and loss of lock return every capture of the port
-to armed, with count 0. Software reads a block only while it is held, then releases it. After reset
+to armed, with count 0. A missing preamble returns the port's captures that are capturing to armed,
+with their counts kept. Software reads a block only while it is held, then releases it. After reset
 the block store reads as zero until the first capture writes it.
 
 Registers
