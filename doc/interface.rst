@@ -570,12 +570,13 @@ Resets
        taken is either performed in full or not at all, and never with mixed address or data.
        Audio processing and the router port go on unchanged.
 
-The core leaves reset at the second rising ``core_clk`` edge after ``rst_core_n`` rises (with
-``test_mode`` high, at the first). The router port answers a request registered at the third rising
-edge after ``rst_core_n`` rises, and at every edge after it. The AHB slave answers with ERROR every
-transfer whose address phase is sampled before the core leaves reset, and serves every transfer
-sampled at or after the fifth rising ``fabric_clk`` edge after it; a transfer sampled in between
-gets either response.
+The core leaves reset at the second or third rising ``core_clk`` edge after ``rst_core_n`` rises,
+the third when it rises too close before the first edge (with ``test_mode`` high, as ``rst_core_n``
+rises). The router port answers every request registered after the edge at which the core leaves
+reset, so every request from the fourth edge on (with ``test_mode`` high, from the first). The AHB
+slave answers with ERROR every transfer whose address phase is sampled before the core leaves reset,
+and serves every transfer sampled at or after the fifth rising ``fabric_clk`` edge after it; a
+transfer sampled in between gets either response.
 
 ``rst_fabric_n`` is released synchronously to ``fabric_clk``. The AHB slave takes a transfer whose
 address phase is sampled at the first rising ``fabric_clk`` edge after the release. It may add wait
