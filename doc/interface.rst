@@ -305,9 +305,10 @@ Each link's decoder has three states.
      - sends each subframe with its channel index (0 at frame start, then counting)
      - an error or loss of sync (unaligned)
 
-A link is live from its first valid symbol after reset or after a loss of sync, and only a live
-link loses sync. Invalid symbols are reported only while aligned or in frame; while unaligned the
-decoder only looks for a JK pair.
+A valid symbol is a strobed symbol of the table, J or K. A link is live from its first valid symbol
+after reset or after a loss of sync, and only a live link loses sync. An undefined code neither
+makes a link live nor restarts its 256-cycle count. Invalid symbols are reported only while aligned
+or in frame; while unaligned the decoder only looks for a JK pair.
 
 Errors, all of which return the decoder to unaligned:
 
@@ -316,11 +317,12 @@ Errors, all of which return the decoder to unaligned:
   partial frame is discarded and the last complete frame stays readable.
 - Too many channels: a 65th subframe without the frame start bit. It is handled as an invalid symbol.
 - Loss of sync: no valid symbol for 256 ``core_clk`` cycles, or no frame start bit for 8,192
-  ``core_clk`` cycles, counted from the last frame start while the link is live (the slowest frame,
-  at 32 kHz, lasts 4,375 cycles).
+  ``core_clk`` cycles, counted from the last frame start, or from the link becoming live, while the
+  link is live (the slowest frame, at 32 kHz, lasts 4,375 cycles).
   It sets the link's loss-of-sync bit, discards the partial frame and clears the link's frames, so
   that all its channels read as zero words.
-- Disabling the link in ``LINK_ENABLE`` acts as a loss of sync and holds the decoder unaligned.
+- Disabling a live link in ``LINK_ENABLE`` acts as a loss of sync and holds the decoder unaligned.
+  A disabled link ignores its symbols, so it is not live and reports nothing.
 
 MADI frames
 ^^^^^^^^^^^
