@@ -200,6 +200,8 @@ A subframe is sent to the checker when the preamble after it has been recognised
 its parity slot. A subframe with a biphase violation, a three-UI run inside the data slots, or more
 than two transitions in 8 samples carries the line code error flag. A missing preamble after slot
 31 returns the port to search; the subframe before it is then sent with the line code error flag.
+The sample, V, U, C and parity flag of a subframe with the line code error flag are undefined, and
+its C bit still enters its channel's CRC-8 block and capture.
 
 Runs are classified against thresholds derived from the measured three-UI run ``R`` (in samples):
 shorter than ``R/2`` is one UI, shorter than ``27R/32`` is two UI, up to ``R + R/8 + R/32`` is
@@ -212,8 +214,9 @@ AES3 frames
 A frame starts with an X or Z subframe, whose word is stored at index 2p of the port's next slot,
 and is complete when the following Y subframe is stored at index 2p+1. Only then do the router's
 reads of channels 2p and 2p+1 move to the new frame. A Y subframe with no X or Z before it in the
-same frame is dropped (a line that starts on Y). An X or Z subframe after an X or Z subframe
-restarts the frame. The block start bit of the Y word is 1 when its frame began with Z.
+same frame is dropped (a line that starts on Y). It is still checked, and its C bit counts in its
+channel's CRC-8 block. An X or Z subframe after an X or Z subframe restarts the frame. The block
+start bit of the Y word is 1 when its frame began with Z.
 
 MADI inputs
 -----------
