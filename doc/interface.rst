@@ -441,12 +441,14 @@ clears it leaves it set.
      - ``PORT_ENABLE``
      - RW
      - 0xFFFF_FFFF
-     - bit p enables AES3 port p; a disabled port is held in acquire
+     - bit p enables AES3 port p; a disabled port is held in acquire. The lanes read ``PORT_ENABLE``
+       once every 32 ``core_clk`` cycles, so a disable shorter than that may have no effect. A write
+       takes effect within 32 ``core_clk`` cycles after its OKAY response.
    * - 0x008
      - ``LINK_ENABLE``
      - RW
      - 0x0000_0003
-     - bit m enables MADI link m
+     - bit m enables MADI link m. A write takes effect before its OKAY response.
    * - 0x00C
      - ``PORT_LOCK``
      - RO
