@@ -192,9 +192,10 @@ The receiver of each port has three states.
 
 The port's lock bit in ``PORT_LOCK`` is set in search and locked, and clear in acquire. The port
 loses lock when it enters acquire from search or locked. Loss of lock clears the port's frames (both
-channels then read as zero words), its channel-status state and block counts, and sets its bit in
-``PORT_ERROR``. A valid signal at any supported rate reaches locked within 5 subframe times (320 UI),
-and a line that stops toggling loses lock within 4 UI plus 64 ``core_clk`` cycles.
+channels read as zero words within 210 ``core_clk`` cycles of the loss), its channel-status state
+and block counts, and sets its bit in ``PORT_ERROR``. A valid signal at any supported rate reaches
+locked within 5 subframe times (320 UI), and a line that stops toggling loses lock within 4 UI plus
+64 ``core_clk`` cycles.
 
 A subframe is sent to the checker when the preamble after it has been recognised, about 8 UI after
 its parity slot. A subframe with a biphase violation, a three-UI run inside the data slots, or more
@@ -213,10 +214,11 @@ AES3 frames
 
 A frame starts with an X or Z subframe, whose word is stored at index 2p of the port's next slot,
 and is complete when the following Y subframe is stored at index 2p+1. Only then do the router's
-reads of channels 2p and 2p+1 move to the new frame. A Y subframe with no X or Z before it in the
-same frame is dropped (a line that starts on Y). It is still checked, and its C bit counts in its
-channel's CRC-8 block. An X or Z subframe after an X or Z subframe restarts the frame. The block
-start bit of the Y word is 1 when its frame began with Z.
+reads of channels 2p and 2p+1 move to the new frame, at most 180 ``core_clk`` cycles after the end
+of the preamble that follows the Y subframe. A Y subframe with no X or Z before it in the same frame
+is dropped (a line that starts on Y). It is still checked, and its C bit counts in its channel's
+CRC-8 block. An X or Z subframe after an X or Z subframe restarts the frame. The block start bit of
+the Y word is 1 when its frame began with Z.
 
 MADI inputs
 -----------
