@@ -542,7 +542,7 @@ AHB-Lite port
 The slave takes a transfer in the address phase when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` (NONSEQ or SEQ) are high. IDLE and BUSY transfers get a zero wait state OKAY
 response. Every register lives in the core domain, so each access crosses to it and back: the data
-phase has wait states (``ahb_hreadyout`` low), normally 3 to 8 ``fabric_clk`` cycles, and up to
+phase has wait states (``ahb_hreadyout`` low), 3 to 8 ``fabric_clk`` cycles, and up to
 80 ``core_clk`` cycles more for a ``CS_DATA`` read (up to 200 while the lanes clear the
 channel-status store after a core reset). Write data is taken from ``ahb_hwdata`` in the
 first cycle of the data phase.
@@ -550,7 +550,8 @@ first cycle of the data phase.
 A transfer with ``ahb_hsize`` other than 3'b010, or with ``ahb_haddr[1:0]`` not zero, gets an ERROR
 response and has no effect. So does every transfer while the core domain is in reset (see below).
 An ERROR response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
-It may follow wait states, after a fabric reset or when the core resets during the data phase.
+It may follow wait states, after a fabric reset, or when ``rst_core_n`` falls during the data phase
+or in the three ``fabric_clk`` cycles before it.
 ``ahb_hrdata`` is zero except in the last cycle of a read's OKAY data phase, where it carries the
 register.
 
