@@ -209,6 +209,11 @@ shorter than ``R/2`` is one UI, shorter than ``27R/32`` is two UI, up to ``R + R
 three UI, and longer loses lock. The loss threshold is capped at 62 samples, below the saturation
 of the 6-bit run counter. A run shorter than 2 samples is a line code error.
 
+The receiver tolerates uniform random jitter of 0.10 UI peak on every edge, on all 32 ports at 32 to
+96 kHz, and makes errors at 0.125 UI peak. It therefore does not meet the high-frequency jitter
+tolerance of the AES3 standard, part 4 (0.25 UI peak to peak). Jitter that is not random can cause
+errors at a lower amplitude.
+
 AES3 frames
 ^^^^^^^^^^^
 
