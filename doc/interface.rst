@@ -419,8 +419,9 @@ subframe's capture has three states, in flip-flops.
 When a capture reaches held, the port and subframe's two-bit block count in ``CS_COUNT`` increments
 (modulo 4) and its ``CS_HELD`` bit is set. Reset and loss of lock return every capture of the port
 to armed, with count 0. A missing preamble returns the port's captures that are capturing to armed,
-with their counts kept. Software reads a block only while it is held, then releases it. After reset
-the block store reads as zero until the first capture writes it.
+with their counts kept. Software reads a block only while it is held, then releases it. A release
+that meets the channel's next block start captures that block or the next; the order is free. After
+reset the block store reads as zero until the first capture writes it.
 
 Registers
 ---------
