@@ -224,13 +224,10 @@ module afb_lane #(
                   new_shift = {slot_bit, shift[26:1]};
               end
 
-              // A three-UI run from mid-cell ends that cell and a whole one.
-              // Before the parity slot the second one is the parity bit.
-              if (is_three & half & (count != 6'd27)) begin
+              // A three-UI run from mid-cell ends that cell and a whole one. The
+              // subframe carries the error flag, so one bit of the two is shifted in.
+              if (is_three & half & (count != 6'd27))
                 new_count = count + 6'd2;
-                if (count != 6'd26)
-                  new_shift = {1'b0, slot_bit, shift[26:2]};
-              end
             end else if (found) begin
               // A subframe is sent only when the next preamble is complete, so
               // that a missing preamble can still flag it. Its parity waits in half.
@@ -867,25 +864,21 @@ module afb_lane #(
           capture_count[2 * c +: 2] <= 2'd0;
         end else if (cs_release[c] & (capture_state[2 * c +: 2] == CAPTURE_HELD)) begin
           capture_state[2 * c +: 2] <= CAPTURE_ARMED;
-        end else if (event_subframe & event_missing & (event_slot == c[3:1])) begin
-          // the port searches next, so both captures wait for a block start again
-          if ((event_capture == c[3:0]) & capture_bit & ~bits_full & block_last) begin
-            capture_state[2 * c +: 2] <= CAPTURE_HELD;
-            capture_count[2 * c +: 2] <= capture_count[2 * c +: 2] + 2'd1;
-          end else if (capture_state[2 * c +: 2] == CAPTURE_RUNNING) begin
-            capture_state[2 * c +: 2] <= CAPTURE_ARMED;
-          end
         end else if (event_subframe & (event_capture == c[3:0])) begin
           if (capture_bit & bits_full) begin
             capture_state[2 * c +: 2] <= CAPTURE_ARMED;
           end else if (capture_bit & block_last) begin
             capture_state[2 * c +: 2] <= CAPTURE_HELD;
             capture_count[2 * c +: 2] <= capture_count[2 * c +: 2] + 2'd1;
-          end else if (capture_bit) begin
+          end else if (capture_bit & ~event_missing) begin
             capture_state[2 * c +: 2] <= CAPTURE_RUNNING;
           end else if (event_capture_state == CAPTURE_RUNNING) begin
             capture_state[2 * c +: 2] <= CAPTURE_ARMED;
           end
+        end else if (event_subframe & event_missing & (event_slot == c[3:1])
+                     & (capture_state[2 * c +: 2] == CAPTURE_RUNNING)) begin
+          // the port searches after a missing preamble, so its other capture waits too
+          capture_state[2 * c +: 2] <= CAPTURE_ARMED;
         end
       end
     end
