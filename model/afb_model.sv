@@ -7,6 +7,13 @@ package afb_model_pkg;
   localparam int KIND_Y = 1;
   localparam int KIND_Z = 2;
 
+  // A subframe with a certain line code error flag and data that are not defined. After a short
+  // pulse the lane may also find the preamble missing and send the subframe early, and the capture
+  // of its channel may then return to armed, so that capture is left unknown.
+  localparam int FLAW_NONE = 0;
+  localparam int FLAW_RUN = 1;
+  localparam int FLAW_PULSE = 2;
+
   localparam int MADI_UNALIGNED = 0;
   localparam int MADI_ALIGNED = 1;
   localparam int MADI_IN_FRAME = 2;
@@ -186,11 +193,13 @@ package afb_model_pkg;
     logic [31:0] word[64];
     logic [31:0] care[64];
     int number;
+    int line_frame;
     int done;
     logic [63:0] read_back;
 
     function new(int number_in);
       number = number_in;
+      line_frame = -1;
       done = NEVER;
       read_back = '0;
       foreach (word[i]) begin
@@ -302,6 +311,9 @@ package afb_model_pkg;
     bit aes_zframe[32];
     afb_frame aes_next[32];
     int aes_frames[32];
+
+    // every aes3 frame in the order it completed
+    afb_frame aes_done[32][$];
 
     // checker state per channel number
     bit block_in[192];
@@ -604,13 +616,16 @@ package afb_model_pkg;
     // one subframe, the next preamble started at edge t_end and was complete at t_sent
     // missing_next: no preamble follows, so the subframe carries the line code error flag and may
     // be sent as soon as the preamble is found missing
-    function void aes_subframe(int p, int kind, logic [27:0] slots, bit code_error, int t_begin,
-                               int t_end, int t_sent, bit disturbed, bit missing_next);
+    // flaw: a certain error flag with undefined data, which leaves the frame and every later
+    // subframe defined; line_frame is the encoder's frame number
+    function void aes_subframe(int p, int kind, logic [27:0] slots, bit code_error, int flaw, int line_frame,
+                               int t_begin, int t_end, int t_sent, bit disturbed, bit missing_next);
       int sub;
       int early;
       int channel;
       bit block_start;
       bit sure;
+      bit c_sure;
       int flag;
       logic [31:0] word;
       logic [31:0] care;
@@ -628,21 +643,25 @@ package afb_model_pkg;
         return;
       end
       block_start = aes_zframe[p];
-      if (code_error) sure = 0;
+      if (code_error && flaw == FLAW_NONE) sure = 0;
+      c_sure = sure && flaw == FLAW_NONE;
       early = missing_next ? t_end : t_sent;
-      flag = check_channel(channel, block_start, slots[26], sure);
-      cs_subframe(channel, block_start, slots[26], sure, early, t_sent);
+      if (flaw == FLAW_PULSE) early = t_begin;
+      flag = check_channel(channel, block_start, slots[26], c_sure);
+      cs_subframe(channel, block_start, slots[26], c_sure, early, t_sent);
 
       word = {1'b1, block_start, flag == 1, code_error || missing_next, ^slots, slots[26:0]};
       care = 32'hFFFF_FFFF;
       if (flag == 2) care[29] = 0;
       if (code_error) care = 32'h9000_0000;
+      if (flaw != FLAW_NONE) care = (flag == 2) ? 32'hD000_0000 : 32'hF000_0000;
 
       if (code_error || missing_next || ^slots || flag == 1) port_error[p].push(1, early, t_sent + latency, sure || code_error);
       else if (flag == 2) port_error[p].push(1, early, t_sent + latency, 0);
 
       if (sub == 0) begin
         aes_next[p] = new(aes_frames[p]);
+        aes_next[p].line_frame = line_frame;
         aes_next[p].word[2 * p] = word;
         aes_next[p].care[2 * p] = care;
         aes_have_x[p] = 1;
@@ -650,6 +669,7 @@ package afb_model_pkg;
         aes_next[p].word[2 * p + 1] = word;
         aes_next[p].care[2 * p + 1] = care;
         source[p].push(aes_next[p], early, t_sent + latency, sure);
+        aes_done[p].push_back(aes_next[p]);
         aes_frames[p]++;
         aes_have_x[p] = 0;
       end
@@ -1031,6 +1051,7 @@ package afb_model_pkg;
       for (int p = 0; p < 32; p++) begin
         lock_line[p].prune(t - 4000);
         port_error[p].prune(t - 4000);
+        while (aes_done[p].size() > 64) void'(aes_done[p].pop_front());
       end
       for (int c = 0; c < 64; c++) begin
         cs_held[c].prune(t - 4000);

@@ -7,6 +7,9 @@ package afb_stimulus_pkg;
   localparam int INJECT_LONG_RUN = 3;
   localparam int INJECT_CUT = 4;
   localparam int INJECT_NO_PREAMBLE = 5;
+  localparam int INJECT_RUN_AT_CELL = 6;
+  localparam int INJECT_RUN_AT_HALF = 7;
+  localparam int INJECT_PULSE = 8;
 
   function automatic logic [191:0] cs_block(input int source, input int channel, input int block, input bit bad_crc);
     logic [191:0] b;
@@ -26,6 +29,7 @@ package afb_stimulus_pkg;
     afb_model model;
     bit on;
     real ui;
+    real period;
     real ideal;
     real jitter_ns;
     real next_jitter;
@@ -40,6 +44,9 @@ package afb_stimulus_pkg;
     int kind;
     logic [27:0] slots;
     bit code_error;
+    int flaw;
+    real pulse_from;
+    real pulse_to;
     bit disturbed;
     bit dropped;
     bit long_run;
@@ -53,6 +60,8 @@ package afb_stimulus_pkg;
     int inject_sub[$];
     int inject_what[$];
     int inject_arg[$];
+    int inject_length[$];
+    int inject_offset[$];
     int cut_ui;
 
     // a subframe waits for the preamble after it
@@ -62,6 +71,8 @@ package afb_stimulus_pkg;
     int held_kind;
     logic [27:0] held_slots;
     bit held_code_error;
+    int held_flaw;
+    int held_frame;
     int held_t_begin;
     int held_t_end;
     bit held_disturbed;
@@ -80,6 +91,8 @@ package afb_stimulus_pkg;
       disturb_until = -1;
       cut_ui = -1;
       held_on = 0;
+      pulse_from = 0.0;
+      pulse_to = 0.0;
     endfunction
 
     // rate in Hz, start at time t (ns), first subframe at frame position 'position_in'
@@ -87,6 +100,7 @@ package afb_stimulus_pkg;
                         real jitter_in);
       ui = 1.0e9 / (rate * 128.0) * (1.0 + ppm * 1.0e-6);
       ui_cycles = int'(ui / period_ns + 0.999);
+      period = period_ns;
       ideal = t;
       jitter_ns = jitter_in;
       next_jitter = 0.0;
@@ -104,11 +118,14 @@ package afb_stimulus_pkg;
       model.aes_start(port, at_edge, ui_cycles);
     endfunction
 
-    function void inject(int at_frame, int at_sub, int what, int arg);
+    // a pulse lasts 'length' core cycles from 'offset' cycles into the second half of slot 'arg'
+    function void inject(int at_frame, int at_sub, int what, int arg, int length = 0, int offset = 0);
       inject_frame.push_back(at_frame);
       inject_sub.push_back(at_sub);
       inject_what.push_back(what);
       inject_arg.push_back(arg);
+      inject_length.push_back(length);
+      inject_offset.push_back(offset);
     endfunction
 
     function void set_slot(int slot, bit value);
@@ -139,6 +156,7 @@ package afb_stimulus_pkg;
       slots[25] = h[27];
       slots[26] = cs[sub][position];
       code_error = 0;
+      flaw = FLAW_NONE;
       dropped = 0;
       long_run = 0;
       disturbed = (frame <= disturb_until);
@@ -154,11 +172,27 @@ package afb_stimulus_pkg;
               set_slot(inject_arg[i], 0);
               set_slot(inject_arg[i] + 1, 0);
             end
+            INJECT_RUN_AT_CELL: begin
+              set_slot(inject_arg[i], 0);
+              set_slot(inject_arg[i] + 1, 1);
+            end
+            INJECT_RUN_AT_HALF: begin
+              set_slot(inject_arg[i], 1);
+              set_slot(inject_arg[i] + 1, 0);
+            end
             default: ;
           endcase
         end
       end
       slots[27] = ^slots[26:0];
+
+      // a three-UI run that ends in the parity slot sets its value
+      for (int i = 0; i < inject_frame.size(); i++) begin
+        if (inject_frame[i] == frame && inject_sub[i] == sub && inject_arg[i] == 30) begin
+          if (inject_what[i] == INJECT_RUN_AT_CELL) set_slot(31, 1);
+          if (inject_what[i] == INJECT_RUN_AT_HALF) set_slot(31, 0);
+        end
+      end
 
       toggles = '0;
       toggles[0] = 1;
@@ -191,6 +225,17 @@ package afb_stimulus_pkg;
               code_error = 1;
               disturb_until = frame + 1;
               disturbed = 1;
+            end
+            INJECT_RUN_AT_CELL, INJECT_RUN_AT_HALF: begin
+              toggles[2 * (inject_arg[i] + 1)] = 0;
+              code_error = 1;
+              flaw = FLAW_RUN;
+            end
+            INJECT_PULSE: begin
+              pulse_from = ideal + real'(2 * inject_arg[i] + 1) * ui + real'(inject_offset[i]) * period;
+              pulse_to = pulse_from + real'(inject_length[i]) * period;
+              code_error = 1;
+              flaw = FLAW_PULSE;
             end
             INJECT_LONG_RUN: begin
               toggles[2 * (inject_arg[i] + 1)] = 0;
@@ -230,6 +275,8 @@ package afb_stimulus_pkg;
       held_kind = kind;
       held_slots = slots;
       held_code_error = code_error;
+      held_flaw = flaw;
+      held_frame = frame;
       held_t_begin = t_begin;
       held_t_end = at_edge;
       held_disturbed = disturbed;
@@ -244,8 +291,8 @@ package afb_stimulus_pkg;
         if (!held_long_run) model.aes_drop(port);
         return;
       end
-      model.aes_subframe(port, held_kind, held_slots, held_code_error, held_t_begin, held_t_end, at_edge,
-                         held_disturbed, held_missing_next);
+      model.aes_subframe(port, held_kind, held_slots, held_code_error, held_flaw, held_frame, held_t_begin, held_t_end,
+                         at_edge, held_disturbed, held_missing_next);
     endfunction
 
     // line level at time t_sample; at_edge is the core edge that samples it
@@ -270,6 +317,7 @@ package afb_stimulus_pkg;
         ideal = ideal + ui;
         next_jitter = jitter_ns * (real'($urandom_range(2000)) - 1000.0) / 1000.0;
       end
+      if (t_sample >= pulse_from && t_sample < pulse_to) return ~level;
       return level;
     endfunction
 
