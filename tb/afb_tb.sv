@@ -1503,14 +1503,92 @@ module afb_tb;
     join
   endtask
 
+  // lines idle through the core reset
+
+  int idle_start[32];
+  bit idle_level[32];
+
+  // Each line starts from its idle level with its first transition sampled at core edge
+  // core_leave + idle_start[p].
+  task automatic start_idle_lines();
+    while (!core_up) @(negedge core_clk);
+    for (int p = 0; p < 32; p++) begin
+      if (idle_start[p] >= 0) begin
+        start_port(p, 96000.0, real'($urandom_range(100)) - 50.0,
+                   (real'(model.core_leave + idle_start[p] - core_edge - 1) + 0.1) * period_ns, $urandom_range(191), 0, 1.0);
+      end
+    end
+  endtask
+
+  // The run in progress when acquire begins is not measured, so the idle run that ends 64 to 104
+  // cycles after the release must not become the port's run estimate. The port locks with no loss
+  // of lock, no PORT_ERROR bit and no interrupt.
+  task automatic check_idle_lines(int last_edge);
+    logic [31:0] ports;
+    logic [31:0] lock;
+    logic [31:0] error;
+    logic [31:0] locked;
+    logic [31:0] fallen;
+    logic [31:0] flagged;
+    ports = 0;
+    for (int p = 0; p < 32; p++) if (idle_start[p] >= 0) ports[p] = 1;
+    locked = 0;
+    fallen = 0;
+    flagged = 0;
+    write_ok(REG_PORT_IRQ_ENABLE, ports);
+    while (core_edge < last_edge) begin
+      read_ok(REG_PORT_LOCK, lock);
+      read_ok(REG_PORT_ERROR, error);
+      for (int p = 0; p < 32; p++) begin
+        if (!ports[p]) continue;
+        if (locked[p] && !lock[p] && !fallen[p]) begin
+          fallen[p] = 1;
+          fail($sformatf("port %0d lost lock %0d cycles after the core reset (line idle %0d through it, first transition at cycle %0d)",
+                         p, core_edge - model.core_leave, idle_level[p], idle_start[p]));
+        end
+        if (error[p] && !flagged[p]) begin
+          flagged[p] = 1;
+          fail($sformatf("port %0d set its PORT_ERROR bit %0d cycles after the core reset (line idle %0d through it, first transition at cycle %0d)",
+                         p, core_edge - model.core_leave, idle_level[p], idle_start[p]));
+        end
+        if (lock[p]) locked[p] = 1;
+      end
+      wait_fabric(20);
+    end
+    for (int p = 0; p < 32; p++) begin
+      if (ports[p] && !locked[p]) fail($sformatf("port %0d never locked after starting at cycle %0d", p, idle_start[p]));
+    end
+    $display("lines idle through the core reset: %0d ports, %0d lost lock, %0d set PORT_ERROR, %0d never locked",
+             $countones(ports), $countones(fallen), $countones(flagged), $countones(ports & ~locked));
+    write_ok(REG_PORT_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic test_resets();
     int id;
     int first;
     logic [31:0] data;
     real start_time;
+    int idle_high[$];
+    int idle_low[$];
     request_mode = 2;
     request_gap_pct = 10;
+    idle_high = '{64, 70, 76, 82, 88, 92, 96, 98, 100, 102, 104, 94};
+    idle_low = '{64, 78, 92, 104};
+    foreach (idle_start[p]) idle_start[p] = -1;
+    foreach (idle_high[i]) begin
+      idle_start[16 + i] = idle_high[i];
+      idle_level[16 + i] = 1;
+      aes[16 + i].level = 1;
+    end
+    foreach (idle_low[i]) begin
+      idle_start[28 + i] = idle_low[i];
+      idle_level[28 + i] = 0;
+    end
+    fork
+      start_idle_lines();
+    join_none
     power_up();
+    check_idle_lines(model.core_leave + 4600);
     for (int p = 0; p < 16; p++) begin
       start_port(p, 96000.0, real'($urandom_range(100)) - 50.0, real'($urandom_range(10000)), $urandom_range(191), 0, 1.0);
     end
