@@ -878,6 +878,111 @@ module afb_tb;
 
   // aes3 line faults and channel status
 
+  typedef struct {
+    int port;
+    int frame;
+    int sub;
+    int what;
+    int slot;
+    int length;
+  } line_fault_t;
+
+  line_fault_t run_faults[$];
+
+  function string fault_text(line_fault_t f);
+    string where;
+    where = $sformatf("slot %0d of the %s of frame %0d", f.slot, f.sub ? "Y" : (f.frame % 192 == 0 ? "Z" : "X"), f.frame);
+    case (f.what)
+      INJECT_RUN_AT_CELL: return $sformatf("a three-UI run from a cell boundary in %s", where);
+      INJECT_RUN_AT_HALF: return $sformatf("a three-UI run from mid-cell in %s", where);
+      default: return $sformatf("a %0d-sample pulse in %s", f.length / 2, where);
+    endcase
+  endfunction
+
+  function void add_fault(ref line_fault_t list[$], input int p, int frame, int sub, int what, int slot, int length,
+                          int offset);
+    line_fault_t f;
+    f.port = p;
+    f.frame = frame;
+    f.sub = sub;
+    f.what = what;
+    f.slot = slot;
+    f.length = length;
+    aes[p].inject(frame, sub, what, slot, length, offset);
+    list.push_back(f);
+  endfunction
+
+  // Three-UI runs from a cell boundary (slot k 0, slot k+1 1) and from mid-cell (1 then 0), for k
+  // from 4 to 30, in X and Y subframes, one every other frame on each port. The ports' blocks are
+  // read nowhere else, and runs in X subframes also go to ports whose blocks a later fault loses.
+  function void plan_runs();
+    int y_ports[$];
+    int x_ports[$];
+    int next_frame[32];
+    int p;
+    y_ports = '{6, 15, 17, 21, 24};
+    x_ports = '{19, 22, 25, 27, 6, 15, 17, 21, 24};
+    foreach (next_frame[i]) next_frame[i] = 196;
+    for (int sub = 1; sub >= 0; sub--) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int k = 4; k <= 30; k++) begin
+          p = sub ? y_ports[0] : x_ports[0];
+          foreach (x_ports[i]) begin
+            if ((sub == 0 || x_ports[i] inside {y_ports}) && next_frame[x_ports[i]] < next_frame[p]) p = x_ports[i];
+          end
+          add_fault(run_faults, p, next_frame[p], sub, half ? INJECT_RUN_AT_HALF : INJECT_RUN_AT_CELL, k, 0, 0);
+          next_frame[p] += 2;
+        end
+      end
+    end
+  endfunction
+
+  // the frame was stored and read back by the router at the given indices
+  function bit expect_read_back(int p, int frame, logic [63:0] indices, string what);
+    afb_frame f;
+    bit found;
+    found = 0;
+    foreach (model.aes_done[p][i]) begin
+      if (model.aes_done[p][i].line_frame == frame) begin
+        f = model.aes_done[p][i];
+        found = 1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("port %0d frame %0d was not assembled by the model", p, frame));
+      return 0;
+    end
+    for (int index = 0; index < 64; index++) begin
+      if (indices[index] && !f.read_back[index]) begin
+        fail($sformatf("port %0d frame %0d%s was never read back at index %0d", p, frame, what, index));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // the frame with the fault and the one after it, both words of each
+  function void check_faults(line_fault_t list[$], int frame, string name);
+    logic [63:0] both;
+    int failed;
+    int cases;
+    string first;
+    failed = 0;
+    cases = 0;
+    first = "";
+    foreach (list[i]) begin
+      if (frame >= 0 && list[i].frame != frame) continue;
+      cases++;
+      both = 64'h3 << (2 * list[i].port);
+      if (!expect_read_back(list[i].port, list[i].frame, both, $sformatf(", with %s,", fault_text(list[i]))) ||
+          !expect_read_back(list[i].port, list[i].frame + 1, both, $sformatf(", after %s,", fault_text(list[i])))) begin
+        if (failed == 0) first = $sformatf(", the first on port %0d with %s", list[i].port, fault_text(list[i]));
+        failed++;
+      end
+    end
+    $display("%s: %0d cases, %0d with a frame not stored as expected%s", name, cases, failed, first);
+  endfunction
+
   task automatic test_aes_errors();
     logic [31:0] data;
     request_mode = 2;
@@ -911,6 +1016,7 @@ module afb_tb;
     aes[3].inject(388, 0, INJECT_CUT, 30);
     aes[10].bad_crc_block[1] = 1;
     aes[10].inject(388, 1, INJECT_CUT, 40);
+    plan_runs();
     for (int p = 0; p < 32; p++) begin
       if (p == 9) start_port(p, 32000.0, 20.0, 300.0, 186, 0, 2.0);
       else start_port(p, 96000.0, real'($urandom_range(100)) - 50.0, real'($urandom_range(2000)), 186, p == 6, 1.0);
@@ -925,9 +1031,15 @@ module afb_tb;
     read_status_block(0);
     read_status_block(40);
 
+    // most router reads go to the faulted ports while their frames are checked
+    focus_ports.delete();
+    foreach (run_faults[i]) if (!(run_faults[i].port inside {focus_ports})) focus_ports.push_back(run_faults[i].port);
+    request_focus = 2;
     wait_frame(5, 224);
     peek(REG_PORT_LOCK);
     peek(REG_PORT_ERROR);
+    request_focus = 0;
+    check_faults(run_faults, -1, "three-UI runs");
     wait_frame(0, 233);
     wait_core(200);
     peek(REG_PORT_LOCK);
