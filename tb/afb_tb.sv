@@ -888,6 +888,7 @@ module afb_tb;
   } line_fault_t;
 
   line_fault_t run_faults[$];
+  line_fault_t pulse_faults[$];
 
   function string fault_text(line_fault_t f);
     string where;
@@ -937,6 +938,32 @@ module afb_tb;
     end
   endfunction
 
+  // Pulses of one or two samples in the second half of a data slot of a Z subframe. The Y block
+  // that begins at frame 192 fails its CRC, so the checker's verdict shows where it began, and it is
+  // read back once held. Its ports carry no other fault in that block. Every other port whose Z
+  // falls at frame 384 takes a pulse there.
+  function void plan_pulses();
+    int ports[$];
+    int slot;
+    int length;
+    int n;
+    ports = '{13, 31, 12, 16, 18, 23, 0, 20};
+    foreach (ports[i]) begin
+      aes[ports[i]].bad_crc_block[1] = 1;
+      slot = 4 + (11 * i) % 27;
+      length = 2 + 2 * (i % 2);
+      add_fault(pulse_faults, ports[i], 192, 0, INJECT_PULSE, slot, length, 2 + (3 * i) % (8 - length));
+    end
+    n = 0;
+    for (int p = 0; p < 32; p++) begin
+      if (p inside {3, 7, 9, 10, 14}) continue;
+      slot = 4 + (7 * n) % 27;
+      length = 4 - 2 * (n % 2);
+      add_fault(pulse_faults, p, 384, 0, INJECT_PULSE, slot, length, 2 + (5 * n) % (8 - length));
+      n++;
+    end
+  endfunction
+
   // the frame was stored and read back by the router at the given indices
   function bit expect_read_back(int p, int frame, logic [63:0] indices, string what);
     afb_frame f;
@@ -983,6 +1010,31 @@ module afb_tb;
     $display("%s: %0d cases, %0d with a frame not stored as expected%s", name, cases, failed, first);
   endfunction
 
+  // The Y capture began at the Y of frame 192 and is held since the Y of frame 383, which also
+  // carries the checker's verdict.
+  task automatic check_pulse_blocks();
+    logic [31:0] held[2];
+    int p;
+    int failed;
+    failed = 0;
+    read_ok(REG_CS_HELD_0, held[0]);
+    read_ok(REG_CS_HELD_1, held[1]);
+    foreach (pulse_faults[i]) begin
+      if (pulse_faults[i].frame != 192) continue;
+      p = pulse_faults[i].port;
+      if (model.crc_flag[2 * p + 1] != 1) fail($sformatf("the failed Y block of port %0d was not checked", p));
+      if (!held[p / 16][(2 * p + 1) % 32]) begin
+        fail($sformatf("port %0d Y capture not held at frame 386: its block did not begin at frame 192 after %s", p,
+                       fault_text(pulse_faults[i])));
+        failed++;
+      end
+      if (!expect_read_back(p, 383, 64'h2 << (2 * p), $sformatf(", the last of the failed Y block begun after %s,",
+                                                               fault_text(pulse_faults[i])))) failed++;
+      read_status_block(2 * p + 1);
+    end
+    $display("Y blocks begun at a Z with a pulse: %0d failures of capture or CRC verdict", failed);
+  endtask
+
   task automatic test_aes_errors();
     logic [31:0] data;
     request_mode = 2;
@@ -1017,6 +1069,7 @@ module afb_tb;
     aes[10].bad_crc_block[1] = 1;
     aes[10].inject(388, 1, INJECT_CUT, 40);
     plan_runs();
+    plan_pulses();
     for (int p = 0; p < 32; p++) begin
       if (p == 9) start_port(p, 32000.0, 20.0, 300.0, 186, 0, 2.0);
       else start_port(p, 96000.0, real'($urandom_range(100)) - 50.0, real'($urandom_range(2000)), 186, p == 6, 1.0);
@@ -1034,12 +1087,14 @@ module afb_tb;
     // most router reads go to the faulted ports while their frames are checked
     focus_ports.delete();
     foreach (run_faults[i]) if (!(run_faults[i].port inside {focus_ports})) focus_ports.push_back(run_faults[i].port);
+    foreach (pulse_faults[i]) if (pulse_faults[i].frame == 192 && !(pulse_faults[i].port inside {focus_ports})) focus_ports.push_back(pulse_faults[i].port);
     request_focus = 2;
     wait_frame(5, 224);
     peek(REG_PORT_LOCK);
     peek(REG_PORT_ERROR);
     request_focus = 0;
     check_faults(run_faults, -1, "three-UI runs");
+    check_faults(pulse_faults, 192, "pulses in Z subframes of frame 192");
     wait_frame(0, 233);
     wait_core(200);
     peek(REG_PORT_LOCK);
@@ -1067,6 +1122,10 @@ module afb_tb;
     peek(REG_PORT_LOCK);
     peek(REG_CS_HELD_1);
 
+    wait_frame(0, 381);
+    focus_ports.delete();
+    foreach (pulse_faults[i]) if (pulse_faults[i].frame == 384) focus_ports.push_back(pulse_faults[i].port);
+    request_focus = 2;
     wait_frame(0, 386);
     if (model.crc_flag[6] != 1 || model.crc_flag[21] != 1) fail("the failed blocks of ports 3 and 10 were not checked");
     wait_core(800);
@@ -1075,6 +1134,9 @@ module afb_tb;
     read_status_block(9);
     read_status_block(20);
     read_status_block(21);
+    check_pulse_blocks();
+    request_focus = 0;
+    check_faults(pulse_faults, 384, "pulses in Z subframes of frame 384");
     write_ok(REG_PORT_ERROR, 32'hFFFF_FFFF);
     peek(REG_PORT_ERROR);
     wait_core(3000);
