@@ -13,6 +13,7 @@ package afb_model_pkg;
   localparam int FLAW_NONE = 0;
   localparam int FLAW_RUN = 1;
   localparam int FLAW_PULSE = 2;
+  localparam int FLAW_VIOLATION = 3;
 
   localparam int MADI_UNALIGNED = 0;
   localparam int MADI_ALIGNED = 1;
@@ -619,7 +620,7 @@ package afb_model_pkg;
     // flaw: a certain error flag with undefined data, which leaves the frame and every later
     // subframe defined; line_frame is the encoder's frame number
     function void aes_subframe(int p, int kind, logic [27:0] slots, bit code_error, int flaw, int line_frame,
-                               int t_begin, int t_end, int t_sent, bit disturbed, bit missing_next);
+                               int t_begin, int t_end, int t_sent, bit missing_next);
       int sub;
       int early;
       int channel;
@@ -634,9 +635,9 @@ package afb_model_pkg;
       channel = 2 * p + sub;
       if (sub == 0) begin
         aes_zframe[p] = (kind == KIND_Z);
-        aes_x_sure[p] = (t_begin >= aes_lock_by[p]) && !disturbed;
+        aes_x_sure[p] = t_begin >= aes_lock_by[p];
       end
-      sure = (sub == 0) ? aes_x_sure[p] : (aes_have_x[p] && aes_x_sure[p] && !disturbed);
+      sure = (sub == 0) ? aes_x_sure[p] : (aes_have_x[p] && aes_x_sure[p]);
       if (sub == 1 && !aes_have_x[p]) begin
         forget_crc(channel);
         cs_sure[channel] = 0;

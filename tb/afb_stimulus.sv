@@ -47,13 +47,11 @@ package afb_stimulus_pkg;
     int flaw;
     real pulse_from;
     real pulse_to;
-    bit disturbed;
     bit dropped;
     bit long_run;
     int long_run_ui;
     bit started;
     int t_begin;
-    int disturb_until;
     logic [191:0] cs[2];
     int bad_crc_block[2];
     int inject_frame[$];
@@ -75,7 +73,6 @@ package afb_stimulus_pkg;
     int held_frame;
     int held_t_begin;
     int held_t_end;
-    bit held_disturbed;
     bit held_missing_next;
 
     function new(int port_in, afb_model model_in);
@@ -88,7 +85,6 @@ package afb_stimulus_pkg;
       next_jitter = 0.0;
       bad_crc_block[0] = -1;
       bad_crc_block[1] = -1;
-      disturb_until = -1;
       cut_ui = -1;
       held_on = 0;
       pulse_from = 0.0;
@@ -159,14 +155,13 @@ package afb_stimulus_pkg;
       flaw = FLAW_NONE;
       dropped = 0;
       long_run = 0;
-      disturbed = (frame <= disturb_until);
 
       for (int i = 0; i < inject_frame.size(); i++) begin
         if (inject_frame[i] == frame && inject_sub[i] == sub) begin
           case (inject_what[i])
             INJECT_VIOLATION: begin
               set_slot(inject_arg[i], 1);
-              set_slot(inject_arg[i] + 1, 0);
+              set_slot(inject_arg[i] + 1, 1);
             end
             INJECT_LONG_RUN: begin
               set_slot(inject_arg[i], 0);
@@ -223,8 +218,7 @@ package afb_stimulus_pkg;
             INJECT_VIOLATION: begin
               toggles[2 * (inject_arg[i] + 1)] = 0;
               code_error = 1;
-              disturb_until = frame + 1;
-              disturbed = 1;
+              flaw = FLAW_VIOLATION;
             end
             INJECT_RUN_AT_CELL, INJECT_RUN_AT_HALF: begin
               toggles[2 * (inject_arg[i] + 1)] = 0;
@@ -279,7 +273,6 @@ package afb_stimulus_pkg;
       held_frame = frame;
       held_t_begin = t_begin;
       held_t_end = at_edge;
-      held_disturbed = disturbed;
       held_missing_next = next_unmarked();
     endfunction
 
@@ -292,7 +285,7 @@ package afb_stimulus_pkg;
         return;
       end
       model.aes_subframe(port, held_kind, held_slots, held_code_error, held_flaw, held_frame, held_t_begin, held_t_end,
-                         at_edge, held_disturbed, held_missing_next);
+                         at_edge, held_missing_next);
     endfunction
 
     // line level at time t_sample; at_edge is the core edge that samples it

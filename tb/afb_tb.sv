@@ -889,6 +889,7 @@ module afb_tb;
 
   line_fault_t run_faults[$];
   line_fault_t pulse_faults[$];
+  line_fault_t violation_faults[$];
 
   function string fault_text(line_fault_t f);
     string where;
@@ -896,6 +897,7 @@ module afb_tb;
     case (f.what)
       INJECT_RUN_AT_CELL: return $sformatf("a three-UI run from a cell boundary in %s", where);
       INJECT_RUN_AT_HALF: return $sformatf("a three-UI run from mid-cell in %s", where);
+      INJECT_VIOLATION: return $sformatf("a biphase violation (runs of 1, 2 and 1 UI) from %s", where);
       default: return $sformatf("a %0d-sample pulse in %s", f.length / 2, where);
     endcase
   endfunction
@@ -961,6 +963,18 @@ module afb_tb;
       length = 4 - 2 * (n % 2);
       add_fault(pulse_faults, p, 384, 0, INJECT_PULSE, slot, length, 2 + (5 * n) % (8 - length));
       n++;
+    end
+  endfunction
+
+  // Biphase violations, the cell-boundary transition between two ones removed, in X and Y
+  // subframes of the ports with three-UI runs, after those runs, so that no block is left unknown
+  // that was known before.
+  function void plan_violations();
+    int ports[$];
+    ports = '{19, 22, 25, 27, 6, 15, 17, 21, 24};
+    foreach (ports[i]) begin
+      add_fault(violation_faults, ports[i], 222, i % 2, INJECT_VIOLATION, 4 + (7 * i) % 26, 0, 0);
+      add_fault(violation_faults, ports[i], 226, 1 - i % 2, INJECT_VIOLATION, 4 + (7 * i + 13) % 26, 0, 0);
     end
   endfunction
 
@@ -1050,7 +1064,7 @@ module afb_tb;
 
     aes[1].inject(200, 0, INJECT_PARITY, 0);
     aes[1].inject(210, 1, INJECT_PARITY, 0);
-    aes[2].inject(205, 0, INJECT_VIOLATION, 10);
+    add_fault(run_faults, 2, 205, 0, INJECT_RUN_AT_HALF, 10, 0, 0);
     aes[3].bad_crc_block[0] = 1;
     aes[4].bad_crc_block[1] = 1;
     aes[5].inject(220, 0, INJECT_NO_PREAMBLE, 0);
@@ -1070,6 +1084,7 @@ module afb_tb;
     aes[10].inject(388, 1, INJECT_CUT, 40);
     plan_runs();
     plan_pulses();
+    plan_violations();
     for (int p = 0; p < 32; p++) begin
       if (p == 9) start_port(p, 32000.0, 20.0, 300.0, 186, 0, 2.0);
       else start_port(p, 96000.0, real'($urandom_range(100)) - 50.0, real'($urandom_range(2000)), 186, p == 6, 1.0);
@@ -1095,6 +1110,13 @@ module afb_tb;
     request_focus = 0;
     check_faults(run_faults, -1, "three-UI runs");
     check_faults(pulse_faults, 192, "pulses in Z subframes of frame 192");
+
+    focus_ports.delete();
+    foreach (violation_faults[i]) if (!(violation_faults[i].port inside {focus_ports})) focus_ports.push_back(violation_faults[i].port);
+    request_focus = 2;
+    wait_frame(5, 230);
+    request_focus = 0;
+    check_faults(violation_faults, -1, "biphase violations");
     wait_frame(0, 233);
     wait_core(200);
     peek(REG_PORT_LOCK);
