@@ -8,12 +8,14 @@ package afb_model_pkg;
   localparam int KIND_Z = 2;
 
   // A subframe with a certain line code error flag and data that are not defined. After a short
-  // pulse the lane may also find the preamble missing and send the subframe early, and the capture
-  // of its channel may then return to armed, so that capture is left unknown.
+  // pulse the lane may also find the preamble missing and send the subframe early, and the port's
+  // captures that are capturing may then return to armed, so they are left unknown. FLAW_MISSING is
+  // a subframe after which the lane certainly finds the preamble missing and then finds the next one.
   localparam int FLAW_NONE = 0;
   localparam int FLAW_RUN = 1;
   localparam int FLAW_PULSE = 2;
   localparam int FLAW_VIOLATION = 3;
+  localparam int FLAW_MISSING = 4;
 
   localparam int MADI_UNALIGNED = 0;
   localparam int MADI_ALIGNED = 1;
@@ -329,6 +331,8 @@ package afb_model_pkg;
     int cs_pos[64];
     logic [191:0] cs_bits[64];
     bit cs_sure[64];
+    // the lane may have left this capture in another state, so its holds, counts and block are open
+    bit cs_loose[64];
     bit cs_release_pending[64];
     int cs_release_early[64];
     int cs_release_late[64];
@@ -442,6 +446,7 @@ package afb_model_pkg;
         cs_pos[c] = 0;
         cs_bits[c] = '0;
         cs_sure[c] = 1;
+        cs_loose[c] = 0;
         cs_release_pending[c] = 0;
         cs_count[c] = 0;
         cs_held[c].reset_to(0, t);
@@ -537,6 +542,7 @@ package afb_model_pkg;
         cs_state[2 * p + s] = 0;
         cs_release_pending[2 * p + s] = 0;
         cs_count[2 * p + s] = 0;
+        cs_loose[2 * p + s] = 0;
         cs_held[2 * p + s].push(0, early, late + 16, 1);
         cs_counter[2 * p + s].push(0, early, late + 16, 1);
       end
@@ -584,11 +590,11 @@ package afb_model_pkg;
             sure = 0;
           end
         end
-        if (cs_state[channel] != 2) begin
+        if (cs_state[channel] != 2 || cs_loose[channel]) begin
           cs_state[channel] = 1;
           cs_pos[channel] = 0;
           cs_bits[channel] = '0;
-          cs_sure[channel] = sure;
+          cs_sure[channel] = sure && !cs_loose[channel];
           cs_store[channel].push(-1, early, late, 1);
         end
       end
@@ -647,9 +653,24 @@ package afb_model_pkg;
       if (code_error && flaw == FLAW_NONE) sure = 0;
       c_sure = sure && flaw == FLAW_NONE;
       early = missing_next ? t_end : t_sent;
-      if (flaw == FLAW_PULSE) early = t_begin;
+      if (flaw == FLAW_PULSE || flaw == FLAW_MISSING) early = t_begin;
       flag = check_channel(channel, block_start, slots[26], c_sure);
       cs_subframe(channel, block_start, slots[26], c_sure, early, t_sent);
+
+      // the port searches, so both its captures that are still capturing wait for the next block
+      if (missing_next || flaw == FLAW_MISSING) begin
+        for (int s = 0; s < 2; s++) if (cs_state[2 * p + s] == 1) cs_state[2 * p + s] = 0;
+      end
+
+      // a pulse may or may not lead to a missing preamble, which would stop either capture
+      if (flaw == FLAW_PULSE) begin
+        for (int s = 0; s < 2; s++) begin
+          if (cs_state[2 * p + s] == 1) begin
+            cs_loose[2 * p + s] = 1;
+            cs_sure[2 * p + s] = 0;
+          end
+        end
+      end
 
       word = {1'b1, block_start, flag == 1, code_error || missing_next, ^slots, slots[26:0]};
       care = 32'hFFFF_FFFF;

@@ -10,6 +10,7 @@ package afb_stimulus_pkg;
   localparam int INJECT_RUN_AT_CELL = 6;
   localparam int INJECT_RUN_AT_HALF = 7;
   localparam int INJECT_PULSE = 8;
+  localparam int INJECT_EXTRA_SLOT = 9;
 
   function automatic logic [191:0] cs_block(input int source, input int channel, input int block, input bit bad_crc);
     logic [191:0] b;
@@ -47,6 +48,9 @@ package afb_stimulus_pkg;
     int flaw;
     real pulse_from;
     real pulse_to;
+    real split_from;
+    real split_to;
+    logic split_level;
     bit dropped;
     bit long_run;
     int long_run_ui;
@@ -89,6 +93,8 @@ package afb_stimulus_pkg;
       held_on = 0;
       pulse_from = 0.0;
       pulse_to = 0.0;
+      split_from = 0.0;
+      split_to = 0.0;
     endfunction
 
     // rate in Hz, start at time t (ns), first subframe at frame position 'position_in'
@@ -114,7 +120,10 @@ package afb_stimulus_pkg;
       model.aes_start(port, at_edge, ui_cycles);
     endfunction
 
-    // a pulse lasts 'length' core cycles from 'offset' cycles into the second half of slot 'arg'
+    // A pulse lasts 'length' core cycles from 'offset' cycles into the second half of slot 'arg'.
+    // INJECT_EXTRA_SLOT sets slots 'arg' to 'arg' + 2 to one and splits their 6 UI into eight runs of
+    // 3/4 UI. The lane takes each as a one-UI run and counts four slots there, so it looks for the
+    // preamble at the parity slot, finds it missing and searches, and then finds the next one.
     function void inject(int at_frame, int at_sub, int what, int arg, int length = 0, int offset = 0);
       inject_frame.push_back(at_frame);
       inject_sub.push_back(at_sub);
@@ -162,6 +171,9 @@ package afb_stimulus_pkg;
             INJECT_VIOLATION: begin
               set_slot(inject_arg[i], 1);
               set_slot(inject_arg[i] + 1, 1);
+            end
+            INJECT_EXTRA_SLOT: begin
+              for (int s = 0; s < 3; s++) set_slot(inject_arg[i] + s, 1);
             end
             INJECT_LONG_RUN: begin
               set_slot(inject_arg[i], 0);
@@ -220,6 +232,12 @@ package afb_stimulus_pkg;
               code_error = 1;
               flaw = FLAW_VIOLATION;
             end
+            INJECT_EXTRA_SLOT: begin
+              split_from = ideal + real'(2 * inject_arg[i]) * ui;
+              split_to = split_from + 6.0 * ui;
+              code_error = 1;
+              flaw = FLAW_MISSING;
+            end
             INJECT_RUN_AT_CELL, INJECT_RUN_AT_HALF: begin
               toggles[2 * (inject_arg[i] + 1)] = 0;
               code_error = 1;
@@ -248,6 +266,14 @@ package afb_stimulus_pkg;
       end
       if (slots[27]) toggles[63] = 1;
       else toggles[63] = 0;
+
+      // level of the first run of the split cells
+      split_level = level;
+      for (int i = 0; i < inject_frame.size(); i++) begin
+        if (inject_frame[i] == frame && inject_sub[i] == sub && inject_what[i] == INJECT_EXTRA_SLOT) begin
+          for (int u = 0; u <= 2 * inject_arg[i]; u++) if (toggles[u]) split_level = ~split_level;
+        end
+      end
       t_begin = at_edge;
     endfunction
 
@@ -311,6 +337,9 @@ package afb_stimulus_pkg;
         next_jitter = jitter_ns * (real'($urandom_range(2000)) - 1000.0) / 1000.0;
       end
       if (t_sample >= pulse_from && t_sample < pulse_to) return ~level;
+      if (t_sample >= split_from && t_sample < split_to) begin
+        return split_level ^ 1'(int'($floor(8.0 * (t_sample - split_from) / (split_to - split_from))) % 2);
+      end
       return level;
     endfunction
 

@@ -890,6 +890,7 @@ module afb_tb;
   line_fault_t run_faults[$];
   line_fault_t pulse_faults[$];
   line_fault_t violation_faults[$];
+  line_fault_t missing_faults[$];
 
   function string fault_text(line_fault_t f);
     string where;
@@ -898,6 +899,7 @@ module afb_tb;
       INJECT_RUN_AT_CELL: return $sformatf("a three-UI run from a cell boundary in %s", where);
       INJECT_RUN_AT_HALF: return $sformatf("a three-UI run from mid-cell in %s", where);
       INJECT_VIOLATION: return $sformatf("a biphase violation (runs of 1, 2 and 1 UI) from %s", where);
+      INJECT_EXTRA_SLOT: return $sformatf("eight runs of 3/4 UI from %s", where);
       default: return $sformatf("a %0d-sample pulse in %s", f.length / 2, where);
     endcase
   endfunction
@@ -978,6 +980,20 @@ module afb_tb;
     end
   endfunction
 
+  // One port of lanes 0 to 3, two of lane 3, finds the preamble after an X subframe missing in the
+  // middle of the block that begins at frame 192, and then finds the Y preamble of the same frame.
+  // Both captures of the port are capturing there. They must return to armed with their counts
+  // kept, so neither holds the block at frame 383, and the Y capture holds the block of frames 384
+  // to 575. The pulse in the Z of frame 384 leaves the Y block start in place. Every port of lane
+  // 4 has that block read later or a missing preamble of its own at frame 240, so none is used.
+  function void plan_missing();
+    int ports[$];
+    int slots[$];
+    ports = '{1, 6, 17, 21, 24};
+    slots = '{4, 9, 14, 19, 27};
+    foreach (ports[i]) add_fault(missing_faults, ports[i], 270 + 4 * i, 0, INJECT_EXTRA_SLOT, slots[i], 0, 0);
+  endfunction
+
   // the frame was stored and read back by the router at the given indices
   function bit expect_read_back(int p, int frame, logic [63:0] indices, string what);
     afb_frame f;
@@ -1049,8 +1065,68 @@ module afb_tb;
     $display("Y blocks begun at a Z with a pulse: %0d failures of capture or CRC verdict", failed);
   endtask
 
+  // after the Y of frame 383: no capture of these ports held, counts unchanged
+  task automatic check_missing_current();
+    logic [31:0] held[2];
+    logic [31:0] count[4];
+    int p;
+    int c;
+    int failed;
+    failed = 0;
+    read_ok(REG_CS_HELD_0, held[0]);
+    read_ok(REG_CS_HELD_1, held[1]);
+    for (int j = 0; j < 4; j++) read_ok(12'(REG_CS_COUNT + 4 * j), count[j]);
+    foreach (missing_faults[i]) begin
+      p = missing_faults[i].port;
+      for (int s = 0; s < 2; s++) begin
+        c = 2 * p + s;
+        if (held[c / 32][c % 32] || count[c / 16][2 * (c % 16) +: 2] != 0) begin
+          fail($sformatf("port %0d %s capture at frame 386: held %0d, count %0d, expected armed with count 0 after %s",
+                         p, s ? "Y" : "X", held[c / 32][c % 32], count[c / 16][2 * (c % 16) +: 2],
+                         fault_text(missing_faults[i])));
+          failed++;
+        end
+      end
+    end
+    $display("missing preambles in the block of frame 192: %0d captures held that block", failed);
+  endtask
+
+  // after the Y of frame 575: the Y capture holds the block of frames 384 to 575, count 1
+  task automatic check_missing_next();
+    logic [31:0] held[2];
+    logic [31:0] count[4];
+    logic [31:0] word;
+    logic [191:0] block;
+    int p;
+    int c;
+    int failed;
+    bit wrong;
+    failed = 0;
+    read_ok(REG_CS_HELD_0, held[0]);
+    read_ok(REG_CS_HELD_1, held[1]);
+    for (int j = 0; j < 4; j++) read_ok(12'(REG_CS_COUNT + 4 * j), count[j]);
+    foreach (missing_faults[i]) begin
+      p = missing_faults[i].port;
+      c = 2 * p + 1;
+      block = cs_block(0, c, 2, aes[p].bad_crc_block[1] == 2);
+      wrong = 0;
+      for (int k = 0; k < 6; k++) begin
+        read_ok(12'(REG_CS_DATA + 32 * c + 4 * k), word);
+        if (word != block[32 * k +: 32]) wrong = 1;
+      end
+      if (!held[c / 32][c % 32] || count[c / 16][2 * (c % 16) +: 2] != 1 || wrong) begin
+        fail($sformatf("port %0d Y capture at frame 577: held %0d, count %0d, %s, expected the block of frames 384 to 575 held with count 1 after %s",
+                       p, held[c / 32][c % 32], count[c / 16][2 * (c % 16) +: 2],
+                       wrong ? "another block" : "that block", fault_text(missing_faults[i])));
+        failed++;
+      end
+    end
+    $display("missing preambles in the block of frame 192: %0d Y captures without the next block", failed);
+  endtask
+
   task automatic test_aes_errors();
     logic [31:0] data;
+    logic [31:0] kept;
     request_mode = 2;
     request_gap_pct = 5;
     power_up();
@@ -1085,6 +1161,7 @@ module afb_tb;
     plan_runs();
     plan_pulses();
     plan_violations();
+    plan_missing();
     for (int p = 0; p < 32; p++) begin
       if (p == 9) start_port(p, 32000.0, 20.0, 300.0, 186, 0, 2.0);
       else start_port(p, 96000.0, real'($urandom_range(100)) - 50.0, real'($urandom_range(2000)), 186, p == 6, 1.0);
@@ -1144,6 +1221,13 @@ module afb_tb;
     peek(REG_PORT_LOCK);
     peek(REG_CS_HELD_1);
 
+    focus_ports.delete();
+    foreach (missing_faults[i]) focus_ports.push_back(missing_faults[i].port);
+    request_focus = 2;
+    wait_frame(0, 294);
+    request_focus = 0;
+    check_faults(missing_faults, -1, "missing preambles after eight short runs");
+
     wait_frame(0, 381);
     focus_ports.delete();
     foreach (pulse_faults[i]) if (pulse_faults[i].frame == 384) focus_ports.push_back(pulse_faults[i].port);
@@ -1157,6 +1241,7 @@ module afb_tb;
     read_status_block(20);
     read_status_block(21);
     check_pulse_blocks();
+    check_missing_current();
     request_focus = 0;
     check_faults(pulse_faults, 384, "pulses in Z subframes of frame 384");
     write_ok(REG_PORT_ERROR, 32'hFFFF_FFFF);
@@ -1176,6 +1261,21 @@ module afb_tb;
       read_status_block(c);
       read_status_block(c + 1);
     end
+    peek(REG_CS_HELD_1);
+    for (int a = 'h090; a < 'h0A0; a += 4) peek(12'(a));
+
+    // Only these Y captures are left to check, so the other ports, the MADI link and the router
+    // are stopped to shorten the run.
+    request_mode = 0;
+    kept = 0;
+    foreach (missing_faults[i]) kept[missing_faults[i].port] = 1;
+    write_ok(REG_PORT_ENABLE, kept);
+    write_ok(REG_LINK_ENABLE, 32'h0);
+    wait_frame(0, 577);
+    wait_core(300);
+    check_missing_next();
+    foreach (missing_faults[i]) read_status_block(2 * missing_faults[i].port + 1);
+    peek(REG_CS_HELD_0);
     peek(REG_CS_HELD_1);
     for (int a = 'h090; a < 'h0A0; a += 4) peek(12'(a));
   endtask
@@ -2024,7 +2124,7 @@ module afb_tb;
 
     case (test)
       "workload": watchdog_ns = 4.6e6;
-      "aes_errors": watchdog_ns = 3.0e6;
+      "aes_errors": watchdog_ns = 4.6e6;
       default: watchdog_ns = 1.5e6;
     endcase
     $display("test %s, seed %0d, core period %0.3f ns, fabric phase %0.3f ns, test mode %0d", test, seed, period_ns,
