@@ -772,6 +772,37 @@ module afb_tb;
     write_ok((c < 32) ? REG_CS_RELEASE_0 : REG_CS_RELEASE_1, 32'h1 << (c % 32));
   endtask
 
+  // each released capture holds the block that followed, with count 2
+  task automatic check_released(int channels[$], int block_index);
+    logic [31:0] held[2];
+    logic [31:0] count[4];
+    logic [31:0] word;
+    logic [191:0] block;
+    int c;
+    int failed;
+    bit wrong;
+    failed = 0;
+    read_ok(REG_CS_HELD_0, held[0]);
+    read_ok(REG_CS_HELD_1, held[1]);
+    for (int j = 0; j < 4; j++) read_ok(12'(REG_CS_COUNT + 4 * j), count[j]);
+    foreach (channels[i]) begin
+      c = channels[i];
+      block = cs_block(0, c, block_index, 0);
+      wrong = 0;
+      for (int k = 0; k < 6; k++) begin
+        read_ok(12'(REG_CS_DATA + 32 * c + 4 * k), word);
+        if (word != block[32 * k +: 32]) wrong = 1;
+      end
+      if (!held[c / 32][c % 32] || count[c / 16][2 * (c % 16) +: 2] != 2 || wrong) begin
+        fail($sformatf("capture %0d (lane %0d) after its release: held %0d, count %0d, %s, expected the next block held with count 2",
+                       c, (5 * (c / 2) + 4) / 32, held[c / 32][c % 32], count[c / 16][2 * (c % 16) +: 2],
+                       wrong ? "another block" : "that block"));
+        failed++;
+      end
+    end
+    $display("released captures: %0d of %0d without the next block", failed, channels.size());
+  endtask
+
   task automatic read_status_block(int c);
     for (int k = 0; k < 8; k++) peek(12'(REG_CS_DATA + 32 * c + 4 * k));
   endtask
@@ -786,6 +817,7 @@ module afb_tb;
     real load;
     real best;
     int missing;
+    int released[$];
 
     // the ports lock within 5 subframes, so three frames before the first block start are enough
     request_mode = 1;
@@ -798,9 +830,12 @@ module afb_tb;
     read_all_status();
     lane_snapshot(busy_start, cycles_start);
 
+    // An X capture must be released within a frame of its hold and a Y capture within a frame and a
+    // half, so the X captures of lanes 1 to 3 follow capture 10 and the Y capture of port 23 follows
+    // capture 55.
+    released = '{10, 16, 30, 42, 55, 47};
     while (model.cs_state[10] != 2) @(negedge core_clk);
-    quick_release(10);
-    quick_release(55);
+    foreach (released[i]) quick_release(released[i]);
     for (int a = 'h080; a < 'h0A0; a += 4) peek(12'(a));
     for (int c = 0; c < 64; c++) read_status_block(c);
     peek(REG_PORT_ERROR);
@@ -817,6 +852,10 @@ module afb_tb;
     if (model.cs_counter[10].newest() != 2 || model.cs_counter[55].newest() != 2) begin
       fail("the quick release came too late to capture the second block");
     end
+    foreach (released[i]) begin
+      if (model.cs_counter[released[i]].newest() != 2) fail($sformatf("the release of capture %0d came too late", released[i]));
+    end
+    check_released(released, 2);
     read_all_status();
     lane_snapshot(busy_end, cycles_end);
 
