@@ -1052,6 +1052,12 @@ entry index that took the decoder out of the mask update (commit 9c136a7). Synth
 32,764 logic cells, of which 8,220 are flip-flops, and 619,755 um2 of standard cells; the outline
 stays as below.
 
+A third change had failing tests as its reason: the recovery lane's mends for a line that idles
+high through the core reset, a three-UI run in the data slots and a Y subframe found by search after
+a missing preamble (commits 6c54cd5 and e41a0a2, see Context). Synthesis then gives
+33,523 logic cells, of which 8,235 are flip-flops, and the synthesized area without buffers fills
+54.8% of the fixed core (54.5% before the change), within the floorplan check's 54 +/- 1%.
+
 Synthesis of the frozen RTL (flat, ``LANES`` = 5) gives 33,002 logic cells (buffers and ties aside),
 of which 8,031 are flip-flops and 208 clock gates, and 41,231 cells in all with the 8,218 buffers
 that ABC leaves, two ties and the nine SRAMs. Without those buffers the standard cells take

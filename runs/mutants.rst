@@ -148,4 +148,46 @@ AHB transfer with its data. For ``test=workload``, ``test=rates32``, ``test=aes_
        ends).
 
 Survivors 1 and 19 are taken as equivalent on the plan's lane schedule and on the comparison runs.
-No proof of either was run, and the sign-off command's own proof left both undecided.
+No proof of either was run, and the sign-off command's own proof left both undecided. Since the
+recovery lane mends the first round after a core reset writes back no context, so the word that
+survivor 1 leaves from before the reset reaches no stored state at all.
+
+Recovery lane mends
+-------------------
+
+The lane mends of commits 6c54cd5 and e41a0a2 moved the draw where the lane's text changed.
+``signoff run signoff/afb.toml --only bench,coverage,mutants`` with the RTL of e41a0a2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - main draw
+     - control draw
+     - survivors
+   * - before the new cases (commit 9efea8a's bench)
+     - 27 of 30
+     - 17 of 20
+     - 1, 18, 20; 91, 92, 95
+   * - with the new cases (commit 50558b8's bench)
+     - 27 of 30
+     - 18 of 20
+     - 1, 18, 20; 91, 92
+
+Own bench alone: 97.6% of lines and 96.2% of branches (98.5% and 97.3% with the MADI unit bench).
+Survivors 1 and 20 are the earlier survivors 1 and 19 at their new numbers.
+
+Survivor 95 (a ``CS_RELEASE`` write that leaves capture 9 of lane 3 held) is now caught:
+``test=workload`` releases captures 10, 16, 30, 42, 47 and 55, at least one in every lane, and
+each must capture the next block. The same change planted by hand in a copy of the RTL fails that
+run.
+
+Survivor 18 stays. It removes the return to armed of capture 4 of lane 3 (the X capture of port
+21) when a missing preamble was declared at a Y of that port. Search then finds an X, whose block
+position is unknown (255), or a Z, which starts a block, and the capture's next subframe returns it
+to armed or restarts it on its own, so the mutant changes no output. A probe in ``test=aes_errors``
+showed the position of that next subframe at 255 after every missing preamble at a Y. The new case
+in ``test=aes_errors`` (a missing preamble at an X in mid-block on ports 1, 6, 17, 21 and 24)
+catches the same change applied to every capture of lane 3, where the Y capture keeps capturing
+across the search. No proof of the equivalence was run, and the sign-off command's own proof left
+it undecided.
