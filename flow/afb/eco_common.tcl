@@ -341,38 +341,6 @@ proc afb_eco_clock_sinks {limit} {
   puts "eco: $added register clock pins over $limit ns given a clock buffer"
 }
 
-# B keeps A's clock tree as it is and signs off at a 0.9 ns transition, so A's tree must already
-# meet it. The build of e41a0a2 had one trunk net at 0.935 ns (clknet_4_10_0_core_clk_regs, whose
-# buf_8 at the aes3 frame buffer's north edge reaches four leaf buffers south of frame buffer
-# madi0 round both SRAMs), and B's ECO stopped on it. A clock net whose slew at a load is over
-# AFB_CLOCK_NET_SLEW gets its driver one size up, to sg13g2_buf_16 at most.
-proc afb_eco_clock_nets {limit} {
-  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-  set resized 0
-  foreach net [[afb_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst <= $limit} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $sizes $master]} {
-      puts "eco: clock net [$net getName] at $worst ns, driver $master not resized"
-      continue
-    }
-    replace_cell [$inst getName] [dict get $sizes $master]
-    incr resized
-    puts "eco: clock net [$net getName] at $worst ns, driver [$inst getName] $master to [dict get $sizes $master]"
-  }
-  puts "eco: $resized clock nets over $limit ns given a stronger driver"
-}
-
 # repair_design in the ECO reads wire-load models (EST-0027), not the extracted SPEF, so it has no
 # view in which some long nets fail: the fifth pass's place24732/A read 1.448 ns extracted and
 # 0.432 ns estimated. A net whose extracted slew at a load is over AFB_NET_SLEW gets a buffer

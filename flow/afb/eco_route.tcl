@@ -19,8 +19,6 @@ set ::afb_eco_estimate 1
 set ::afb_sram_pin_slew [expr {[info exists ::env(AFB_SRAM_PIN_SLEW)] ? $::env(AFB_SRAM_PIN_SLEW) : 0.5}]
 set ::afb_clock_sink_slew [expr {[info exists ::env(AFB_CLOCK_SINK_SLEW)] ? $::env(AFB_CLOCK_SINK_SLEW) : 0.17}]
 set ::afb_net_slew [expr {[info exists ::env(AFB_NET_SLEW)] ? $::env(AFB_NET_SLEW) : 1.08}]
-# B's 0.9 ns transition limit less 5%, since B cannot touch the tree
-set ::afb_clock_net_slew [expr {[info exists ::env(AFB_CLOCK_NET_SLEW)] ? $::env(AFB_CLOCK_NET_SLEW) : 0.855}]
 
 # the same routing limits as the route stage
 source $::env(AFB_HOME)/flow/afb/fastroute.tcl
@@ -45,7 +43,6 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   # net, found no SRAM pin over 0.5 ns)
   afb_eco_sram_pins $::afb_sram_pin_slew
   afb_eco_clock_sinks $::afb_clock_sink_slew
-  afb_eco_clock_nets $::afb_clock_net_slew
   afb_eco_slew_nets $::afb_net_slew
   # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
   # flow/afb/cts.tcl).
