@@ -422,6 +422,44 @@ The three targets that the tree misses, each after three attempts:
      - the detoured branches clock some registers up to 1.2 ns after their neighbours, and hold
        repair pads the paths that they capture
 
+The build of e41a0a2
+--------------------
+
+The build of the lane mends (``runs/release.rst``, Recovery lane mends) keeps the same tree
+structure. ``make clock-report`` on its A database with the parasitics and workload of A's
+recording run, one session a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - ``core_clk`` latency, min / mean / max (ns)
+     - 2.375 / 2.696 / 3.312
+     - 1.480 / 1.679 / 2.152
+     - 0.982 / 1.106 / 1.479
+   * - ``core_clk`` flip-flop skew (ns)
+     - 0.937
+     - 0.672
+     - 0.498
+   * - worst skew between clock gates (ns)
+     - 0.838
+     - 0.623
+     - 0.474
+   * - tree cells, the 208 clock gates included
+     - 4,970
+     - 4,970
+     - 4,970
+
+At the typical corner the report gives 19.050 mW of clock power with the kit's Liberty (flip-flop
+pins 1.843, gates 0.779, buffers 11.971, wire 4.448 mW); sign-off's clock group, with the platform's
+Liberty, is 18.776 mW in A's recording run at 41a5ee8, 9.7% below release 1.0's 20.80 mW against
+the target of 10% (18.72 mW). The skew stays over its 0.50 ns target. It is lower than release
+1.1's 1.206 ns on a different placement, and no change to the tree made it so. The report fails on
+the skew, as it is meant to.
+
 Timing after the tree
 ---------------------
 

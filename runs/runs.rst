@@ -201,3 +201,51 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 970,992
+   * - release, build of 6c54cd5, A (first lane mends), stopped
+     - global route; tree step -1.837, five MADI symbol registers at the west pins
+     - -0.845
+     -
+     -
+     -
+     -
+     -
+   * - release, build of e41a0a2, A (lane mends)
+     - global route
+     - -0.270
+     - -0.3
+     -
+     -
+     -
+     -
+   * - release, build of e41a0a2, A (lane mends), bench of e41a0a2
+     - GDS, recording sign-off run (SIGNOFF PASS); flip-flop skew 0.937 ns
+     - +0.284
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 965,918
+   * - release, build of e41a0a2, B (lane mends), ECO stopped
+     - route ECO's end check: four clock pins at 0.905 to 0.931 ns against 0.9 ns
+     - +0.174
+     -
+     - +0.040
+     -
+     -
+     -
+   * - trial of 9207db8, A route ECO with a stronger clock driver (reverted)
+     - route ECO round 1; round 2 stopped on GRT-0703
+     - -0.473
+     - -0.728
+     - -0.131
+     -
+     -
+     -
+   * - release, build of e41a0a2 with A's route ECO again at 41a5ee8, A (recording run with the final bench)
+     - GDS, recording sign-off run (SIGNOFF PASS); flip-flop skew 0.937 ns
+     - +0.284
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 965,918
