@@ -1,10 +1,12 @@
 Known weaknesses
 ================
 
-The block is signed off in release 1.1, the build of commit 0b6ca10, as it was in release 1.0
-(84d73d4), and none of the weaknesses below fails a limit of the specification. Each is given with
-its figure and the run that measured it, and with the record that describes it. A weakness that no
-run has measured is marked so. Figures are release 1.1's unless a row says otherwise.
+The block was signed off in release 1.1, the build of commit 0b6ca10, as it was in release 1.0
+(84d73d4). With the recovery lane's mends, A is signed off and B is not: the first row below fails
+B's transition limit and stands in ``signoff/pending``. None of the other weaknesses fails a limit
+of the specification. Each is given with its figure and the run that measured it, and with the
+record that describes it. A weakness that no run has measured is marked so. Figures are release
+1.1's unless a row says otherwise.
 
 Open
 ----
@@ -17,6 +19,15 @@ Open
      - figure
      - run that measured it
      - where it is described
+   * - B of the mended RTL is not signed off. Detailed routing took one trunk net of A's tree
+       round frame buffers aes3 and madi0, and B, which keeps A's tree, ends its ECO with the net's
+       four loads over its 0.9 ns transition limit. Routing the net again in A's route ECO gave a
+       short path that moved its leaf group 0.46 ns earlier and broke setup on the writer's
+       registers by 0.473 ns, whose closure had rested on the detour's late clock.
+     - 0.905 to 0.931 ns at clkbuf_6_40 to clkbuf_6_43_0_core_clk_regs/A against 0.9 ns; 0.935 ns
+       at the net's farthest load in A's extracted view
+     - the B ECO of the build of e41a0a2; the trial of commit 9207db8
+     - ``runs/release.rst``, Recovery lane mends: the build of e41a0a2; ``signoff/pending``
    * - The balanced tree misses its skew, clock power and hold buffer targets, each after three
        attempts. Its balance works on placement parasitics, and the clock nets that detour round
        the SRAMs carry two to five times their estimated wire after routing. Timing closes with the
@@ -25,20 +36,23 @@ Open
        corner, and 1.188 and 0.682 ns for B; worst skew on a path between flip-flops 1.008 ns; clock power
        18.93 mW for A (-9.0% against 20.80, the target at most 18.72) and 18.97 mW for B; hold
        buffers 1,288 for A against 1,194 and 1,676 for B against 1,317; hold slack +0.022 ns
-       for A and +0.053 ns for B. Release 1.0: skew 1.553 ns, clock 20.80 mW.
+       for A and +0.053 ns for B. Release 1.0: skew 1.553 ns, clock 20.80 mW. The mended RTL's A:
+       skew 0.937 ns, clock 18.78 mW, 1,278 hold buffers, hold +0.028 ns.
      - release build of 0b6ca10: layout figures, sign-off runs, ``make clock-report``
      - ``runs/clock_tree.rst``, Release 1.1 against release 1.0; ``doc/design_review.rst``, Clock
        tree
    * - Under a stricter copy of the kit's antenna deck, which credits a protection diode (the
-       driver's drain among them) only from the metal step that joins it to the gate, two nets
-       break the cumulative ratio. Both are context SRAM data inputs whose lower-metal wire reaches
-       the driver only through a higher metal. The kit's deck, ``check_antennas`` and sign-off
+       driver's drain among them) only from the metal step that joins it to the gate, some nets
+       break the cumulative ratio. In release 1.1 both were context SRAM data inputs whose
+       lower-metal wire reaches the driver only through a higher metal. The kit's deck, ``check_antennas`` and sign-off
        count the driver for the whole net and pass them. No diode was added for them.
-     - A: 208.70 (lane 0 ``A_DIN[61]``, from Metal4 on) and 205.75 (lane 1 ``A_DIN[63]``, from
-       Metal3 on) against 200. B: not run in release 1.1. In the record's build of beaba7a: the same two at 209.12
+     - The mended A: 3 nets at 264.80, 200.57 and 200.39 against 200 (gates at (1,829.8, 525.1),
+       (796.9, 946.1) and (554.9, 349.3) um; their nets were not named). Release 1.1's A: 208.70
+       (lane 0 ``A_DIN[61]``, from Metal4 on) and 205.75 (lane 1 ``A_DIN[63]``, from Metal3 on)
+       against 200. B: not run in release 1.1. In the record's build of beaba7a: the same two at 209.12
        and 205.75, and a NAND3 input at 200.08.
-     - ``make antenna-strict`` on the GDS of the release build of 0b6ca10 and of the build of
-       beaba7a
+     - ``make antenna-strict`` on A's GDS of the build of e41a0a2, of the release build of
+       0b6ca10 and of the build of beaba7a
      - ``runs/release.rst``, Release 1.1: the build of 0b6ca10
    * - The Liberty views model the functional mode only. ``scan_en``, ``test_mode`` and
        ``scan_in`` have no arc, so scan timing at the chip needs the netlist, the SPEF and the
@@ -50,27 +64,29 @@ Open
        the views are optimistic for the chip's hold checks at the outputs. The read-back reports
        this and does not fail on it. The views' clock tree paths are the model's figures at an
        ideal clock edge.
-     - Later than the netlist's earliest by up to 75.8, 47.7 and 40.0 ps at the slow, typical and
-       fast corners in release 1.1's A views, 86.7, 56.1 and 37.1 ps in B's (332.8, 199.9 and 124.5 ps in
-       release 1.0's A views).
-     - the views' read-back in the release build of 0b6ca10; the arc read-back on release 1.0's A
-       views
+     - Later than the netlist's earliest by up to 89.0, 76.5 and 57.0 ps at the slow, typical and
+       fast corners in the mended A's views, 75.8, 47.7 and 40.0 ps in release 1.1's A views,
+       86.7, 56.1 and 37.1 ps in its B's (332.8, 199.9 and 124.5 ps in release 1.0's A views).
+     - the views' read-back in the build of e41a0a2 and the release build of 0b6ca10; the arc
+       read-back on release 1.0's A views
      - ``doc/integration.rst``, Timing views
    * - Two control mutants of the MADI overflow logic (91 and 92) survive the mutation run. They
        are caught only by the MADI unit bench, which the run does not use, because the mutants
        are placed in the flattened ``afb`` and the unit bench compiles ``afb_madi`` from its own
        file. 91 is equivalent at the ports, and 92 is not reachable at the specified rates.
-     - 28 of 30 mutants caught, 18 of 20 in control logic. Applied by hand to ``afb_madi.v``,
-       both fail the unit bench.
-     - sign-off runs of releases 1.0 and 1.1 (mutants); ``signoff run --only
-       design,bench,coverage,mutants`` on the RTL of 9c136a7
+     - 27 of 30 mutants caught, 18 of 20 in control logic (RTL of e41a0a2; 28 of 30 and 18 of 20
+       in releases 1.0 and 1.1). Applied by hand to ``afb_madi.v``, both fail the unit bench.
+     - ``signoff run --only bench,coverage,mutants`` on the RTL of e41a0a2 and the bench of
+       50558b8; the sign-off runs of releases 1.0 and 1.1
      - ``runs/mutants.rst``, Survivors
-   * - Survivors 1 (sampler ``word0`` never reset) and 19 (lane loop clock gate) are taken as
-       equivalent from the lane schedule and from port traces that match the unmutated design.
-       No proof of either was run.
-     - the sign-off command's own proof left both undecided
-     - the mutation run on the RTL of 9c136a7
-     - ``runs/mutants.rst``, Survivors
+   * - Survivors 1 (sampler ``word0`` never reset), 20 (lane loop clock gate, 19 before the lane
+       mends) and 18 (the return to armed of lane 3's capture 4 after a missing preamble at a Y)
+       are taken as equivalent from the lane schedule, from port traces that match the unmutated
+       design and, for 18, from a probe of the block position after such a preamble. No proof of
+       any of them was run.
+     - the sign-off command's own proof left all three undecided
+     - the mutation runs on the RTL of 9c136a7 and of e41a0a2
+     - ``runs/mutants.rst``, Survivors; Recovery lane mends
    * - Sign-off times the standard cells with the platform's copy of their Liberty (release
        0.1.3), and the flow and the views with the kit's (0.1.4), which is slower on these paths.
      - On release 1.1's A database the kit's Liberty reads the worst setup 0.126 ns (+0.176
@@ -123,6 +139,50 @@ Open
        Release 1.0: 3 hours 34 minutes.
      - releases 1.0 and 1.1
      - ``runs/release.rst``, Release 1.0; Release 1.1: the build of 0b6ca10
+   * - The receiver's jitter tolerance follows the longest run that acquire measured. Jitter
+       that is chosen rather than random can shorten a three-UI run below the two-UI limit at a
+       smaller amplitude than the stated 0.10 UI peak, so the tolerance in the interface
+       document holds for uniform random jitter only.
+     - 0.10 UI peak of uniform random jitter without error and errors at 0.125 UI peak (a jitter
+       run that is not in the repository). Worst case from the threshold arithmetic: about 0.053
+       UI at 96 kHz, 0.048 UI at 88.2 kHz and 0.031 UI at 67 kHz, not simulated.
+     - a calculation of the run thresholds, not a bench run
+     - ``doc/interface.rst``, AES3 inputs
+   * - The latency bounds in the interface document (180 ``core_clk`` cycles to a readable frame,
+       210 to zero words after a loss of lock, 32 from an OKAY to a ``PORT_ENABLE`` change) are
+       derived from the lanes' round, the checker's arbitration and the writer's pipeline at five
+       lanes. No bench run checks them at these bounds. The same derivation puts the checker's
+       worst service interval for a queue at 16 cycles, where ``doc/plan.rst`` (Subframe queue)
+       states 2 (``LANES`` + 2) = 14.
+     - not measured
+     - a reading of the RTL
+     - ``doc/interface.rst``, AES3 inputs, AES3 frames and Registers
+   * - The bench's cases for the recovery lane's three faults have limits. The idle-line case
+       runs at 96 kHz after the power-up reset only, on ports 16 to 31. The capture of the X and Z
+       channel after a pulse in a Z subframe is not checked, because whether a pulse costs the
+       preamble depends on where it falls, and the model accepts either outcome there. The Y
+       channel's whole block is checked for the pulses of one frame only, and the model leaves a
+       capture that was capturing at a pulsed Z unpredicted until the next loss of lock. The
+       missing-preamble case in mid-block runs on lanes 0 to 3 only, and ``CS_RELEASE`` is tested
+       on six captures. A missing preamble at the subframe that writes a block's 192nd bit both
+       completes the block and abandons it. The RTL and the model hold the capture, the interface
+       document leaves the order open, and no run reaches the case. Read-backs rely on the
+       router's random reads reaching every word (about 18 to 39 reads per word).
+     - 16 idle-line ports (12 lost lock on the RTL before the mend), 108 three-UI cases, 35 pulse
+       cases (15 failed before the mend)
+     - ``test=resets`` and ``test=aes_errors``
+     - ``runs/release.rst``, Recovery lane mends
+   * - The MADI input registers go where the placer puts them. Where it leaves them at the west
+       pins, the block-wide wire lies on the register-to-register path into the decoder, which
+       has no slack for it, instead of on the input path. The first layout of the lane mends
+       (commit 6c54cd5) read -1.837 ns at the tree step on such a path, with five symbol
+       registers at the west edge. Moving the input registers to the centre of their loads after
+       global placement did not help the layout that was kept (-0.193 against -0.162 ns at the
+       tree step), so the flow does not do it.
+     - -1.837 ns at the tree step (6c54cd5); -0.162 ns (e41a0a2)
+     - placement and tree step of the builds of 6c54cd5 and e41a0a2, and a trial of e41a0a2 with
+       the move
+     - ``runs/release.rst``, Recovery lane mends
    * - The droop at the clock edge has not been analysed. The decoupling is sized from an
        estimate of the cells' own capacitance (0.8 nF) against a budget of 120 mV, and B's
        remaining decoupling after its ECO is not given in pF.
@@ -151,6 +211,15 @@ Closed
    * - weakness and the run that found it
      - fix and the run that shows it
      - where it is recorded
+   * - Three faults of the recovery lane lost lock, data or a block start bit on legal AES3
+       input: a line idling high through the core reset showed a transition that was not on the
+       line (12 of 16 idle-high ports lost lock), a three-UI run in the data slots put the slot
+       count one UI behind and cost the next subframe and frame (108 of 108 cases), and a Y that
+       search found after a Z whose preamble a glitch had cost lost its block start (the bench's
+       new cases, on the RTL of c145131).
+     - Mended in ``afb_lane`` (commits 6c54cd5 and e41a0a2). The new cases pass, and A of the
+       mended RTL was laid out and signed off. B was not (the first open row).
+     - ``runs/release.rst``, Recovery lane mends; ``doc/plan.rst``, Context
    * - Release 1.0's Liberty views were faster than the netlist: their arcs were those of
        ``write_timing_model``, single figures at an ideal clock and data edge and a clock to
        output without the wire inside the block. A: 2,803, 2,888 and 2,939 of 6,228 compared

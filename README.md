@@ -11,24 +11,34 @@ about 32,000 logic cells and nine kit SRAMs.
 
 ## Status
 
-**Release 1.1 is commit 0b6ca10.** One `make signoff` in a clean clone of that commit, with an empty
-`build/` and an empty `HOME`, built A with the balanced clock tree and the spare cells, the B ECO on
-it, and both sets of views. It ran `signoff run --release` on `signoff/afb.toml` and on
-`signoff/afb_b.toml`, and every own check of both steppings. The build exited 0 after 5 hours 19 minutes
-(`runs/release.rst`, Release 1.1: the build of 0b6ca10).
+**A of the mended RTL is signed off; B is not.** The recovery lane's three faults are mended in
+`rtl/afb_lane.v` (commits 6c54cd5 and e41a0a2), with a bench case for each that fails on the RTL of
+release 1.1 (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). One
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of e41a0a2 built A to GDS, and A was built
+again from its route ECO at commit 41a5ee8, whose flow is the same, for the sign-off run with the
+bench of that commit.
 
-- **A is signed off**: `SIGNOFF PASS afb: 30 passed`.
-- **B is signed off**: `SIGNOFF PASS afb_b: 31 passed`.
-- **B's ECO changed 984 cells**: 1.85% of the 53,262 standard cells of A's database, against the
-  3% allowance (1,597 cells).
+- **A is signed off**: `SIGNOFF PASS afb: 29 passed` (recording run). Setup +0.284 ns, hold
+  +0.028 ns, 56.53 mW of which 18.78 mW in the clock.
+- **B is not signed off.** Its ECO on A's database ends on its own check with four clock pins over
+  B's 0.9 ns transition limit: the leaf buffers on `clknet_4_10_0_core_clk_regs` read 0.905 to
+  0.931 ns at the slow corner. Detailed routing took that trunk net round frame buffers aes3 and
+  madi0, and B may not touch the clock tree. A route ECO that gave the net a stronger driver
+  (commit 9207db8) routed it again on a short path, which moved its leaf group about 0.5 ns earlier
+  and cost 0.473 ns of setup on the writer's registers, so it was reverted (41a5ee8). The miss
+  stands in `signoff/pending` (`b_eco`), and no B database of the mended RTL exists.
+
+**Release 1.1 is commit 0b6ca10**, on the RTL before the mends. One `make signoff` in a clean clone
+of that commit signed off A (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS afb_b: 31 passed`;
+984 changed cells, 1.85% of 53,262 against the 3% allowance) in 5 hours 19 minutes
+(`runs/release.rst`, Release 1.1: the build of 0b6ca10).
 
 **Release 1.0 is commit 84d73d4.** Its build (3 hours 34 minutes) signed off A
 (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS afb_b: 31 passed`; 592 changed cells, 1.17% of
 50,504) (`runs/release.rst`, Release 1.0).
 
-`signoff/pending` is empty. `runs/signoff.csv` holds the figures of release 1.1's own A and B
-databases, from recording runs on them after the release runs (`runs/release.rst`, Release 1.1: the
-build of 0b6ca10).
+`signoff/pending` holds B's miss. `runs/signoff.csv` holds A's figures from the recording run on
+the mended RTL's A database, and B's from release 1.1's B database, the last B that was built.
 
 Release 1.1 carries a balanced clock tree with 8x and 4x buffers (`doc/plan.rst`, Clocking), 46
 spare-cell groups (`doc/plan.rst`, Spare cells; `runs/spare_cells.txt`), Liberty views built from
@@ -39,58 +49,71 @@ those of release 1.0. What it moved, from the release runs and from `make clock-
 release's A database with its sign-off parasitics (`runs/clock_tree.rst`, Release 1.1 against
 release 1.0):
 
-| figure | release 1.0 | release 1.1 | target |
-|---|---|---|---|
-| `core_clk` flip-flop skew, slow / typical / fast | 1.553 / 1.169 / 0.916 ns | 1.206 / 0.897 / 0.691 ns | at most 0.50 ns slow: **missed** |
-| `core_clk` insertion delay at the slow corner, min / mean / max | 1.666 / 2.116 / 3.219 ns | 2.449 / 2.775 / 3.654 ns | |
-| clock network power, workload, A / B | 20.80 / 20.82 mW | 18.93 / 18.97 mW (-9.0%) | at least 10% below 20.80 mW: **missed** by 0.21 mW |
-| total power, workload, A / B | 58.28 / 58.35 mW | 56.58 / 56.77 mW | below 58.28 mW: met |
-| setup slack, A / B | +0.356 / +0.376 ns | +0.303 / +0.422 ns | met |
-| hold slack, A / B | +0.036 / +0.055 ns | +0.022 / +0.053 ns | met |
-| hold buffers, A / B | 1,194 / 1,317 | 1,288 / 1,676 | no more than release 1.0: **missed** |
-| cell area, A / B | 969,621 / 974,144 um2 | 960,904 / 970,992 um2 | |
-| spare cells | none | 46 groups: 552 spares and 138 ties, 0.91% of the cell area; every row point within 150.3 um of a group | every region within about 150 um |
-| B's changed cells | 592 of 50,504 (1.17%) | 984 of 53,262 (1.85%) | at most 3% |
-| SRAM clock advance, slow corner | not reported by port | 0.880 to 1.590 ns; every port's inputs meet setup, port B of the MADI frame buffers by +0.443 and +0.465 ns | within each port's window |
+| figure | release 1.0 | release 1.1 | mended RTL, A (build of e41a0a2) | target |
+|---|---|---|---|---|
+| `core_clk` flip-flop skew, slow / typical / fast | 1.553 / 1.169 / 0.916 ns | 1.206 / 0.897 / 0.691 ns | 0.937 / 0.672 / 0.498 ns | at most 0.50 ns slow: **missed** |
+| `core_clk` insertion delay at the slow corner, min / mean / max | 1.666 / 2.116 / 3.219 ns | 2.449 / 2.775 / 3.654 ns | 2.375 / 2.696 / 3.312 ns | |
+| clock network power, workload, A / B | 20.80 / 20.82 mW | 18.93 / 18.97 mW (-9.0%) | 18.78 mW (-9.7%) | at least 10% below 20.80 mW, so at most 18.72 mW: **missed**, by 0.21 mW in release 1.1 and 0.06 mW in the mended A |
+| total power, workload, A / B | 58.28 / 58.35 mW | 56.58 / 56.77 mW | 56.53 mW | below 58.28 mW: met |
+| setup slack, A / B | +0.356 / +0.376 ns | +0.303 / +0.422 ns | +0.284 ns | met |
+| hold slack, A / B | +0.036 / +0.055 ns | +0.022 / +0.053 ns | +0.028 ns | met |
+| hold buffers, A / B | 1,194 / 1,317 | 1,288 / 1,676 | 1,278 | no more than release 1.0: **missed** |
+| cell area, A / B | 969,621 / 974,144 um2 | 960,904 / 970,992 um2 | 965,918 um2 | |
+| spare cells | none | 46 groups: 552 spares and 138 ties, 0.91% of the cell area; every row point within 150.3 um of a group | 46 groups: 552 spares and 138 ties, 0.91% of the cell area; every row point within 152.6 um of a group | every region within about 150 um |
+| B's changed cells | 592 of 50,504 (1.17%) | 984 of 53,262 (1.85%) | no count: B's ECO stopped | at most 3% |
+| SRAM clock advance, slow corner | not reported by port | 0.880 to 1.590 ns; every port's inputs meet setup, port B of the MADI frame buffers by +0.443 and +0.465 ns | not reported by port | within each port's window |
 
 The skew was 0.263 ns at the tree step and grew in routing on clock nets that detour round the
 SRAMs, which block every vertical signal layer, with two to five times their estimated wire. Each
 missed target is listed with its three attempts and its cause in `runs/clock_tree.rst` (Release 1.1
-against release 1.0); of those attempts only the kept tree is in the flow.
+against release 1.0); of those attempts only the kept tree is in the flow. The mended RTL's A has
+the same tree on another placement (`runs/clock_tree.rst`, The build of e41a0a2). The same detour
+stopped its B: one trunk net routed round two frame buffers reads 0.935 ns, over B's limit.
 
 ## Targets and results
 
-The figures are from the release sign-off runs of the build of 0b6ca10, release 1.1 (`runs/release.rst`,
-Release 1.1: the build of 0b6ca10); release 1.0's are in the table above and in `runs/release.rst`,
-Release 1.0. Slack is at the slow corner for setup and the fast corner for hold.
+A's figures are from its recording sign-off run on the build of the mended RTL (e41a0a2, with A's
+route ECO built again at 41a5ee8) and from the build's own checks (`runs/release.rst`, Recovery lane
+mends: the build of e41a0a2). B has no database of the mended RTL, so its layout figures are
+missing; release 1.1's are in `runs/release.rst`. Slack is at the slow corner for setup and the
+fast corner for hold.
 
-| target | A: limit | A: measured | B: limit | B: measured | run (build of 0b6ca10) |
+| target | A: limit | A: measured | B: limit | B: measured | run |
 |---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | SIGNOFF PASS | **SIGNOFF PASS**, 31 passed | sign-off runs |
-| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.303 ns | the same | +0.422 ns | sign-off: slack |
-| shift mode | 40 ns | +5.26 ns | the same | +5.29 ns | sign-off: slack |
-| hold | uncertainty 0.04 ns | +0.022 ns | uncertainty 0.06 ns | +0.053 ns | sign-off: slack |
-| max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | passed | sign-off: electrical |
-| clock pin slew at typical | 150 ps | passed (87.8 ps) | 150 ps | passed | sign-off: clocks |
-| hold buffers | under 8% of cell area | 1,288 cells, 2.19% | under 8% | 1,676 cells, 2.82% | `scripts/layout_figures.sh` |
-| changed cells | | | at most 3% of the start's standard cells | 984 of 53,262 (1.85%): 573 added, 130 resized, 281 moved | `make b-changes` |
-| frozen tree, pins, outline, logic; macros and grid | | | unchanged from A | passed (`frozen`, `scripts/compare_frozen.tcl`) | sign-off: frozen; `scripts/compare_frozen.tcl` |
-| equivalence with A | | | proved | passed | sign-off: equiv |
-| router latency | at most 4 cycles | 4 | the same | 4 | sign-off: bench |
-| lane load | at most 50% | 43.75% | the same | 43.75% | sign-off: bench |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | SIGNOFF PASS | **not signed off**: the ECO stops on its own check (`signoff/pending`, `b_eco`) | sign-off runs; `make b-eco` |
+| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.284 ns | the same | +0.174 ns in the ECO's own view | sign-off: slack |
+| shift mode | 40 ns | +5.37 ns | the same | not run | sign-off: slack |
+| hold | uncertainty 0.04 ns | +0.028 ns | uncertainty 0.06 ns | +0.040 ns in the ECO's own view | sign-off: slack |
+| max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | **missed** on four clock pins, 0.905 to 0.931 ns, in the ECO's own view | sign-off: electrical; the ECO's end check |
+| clock pin slew at typical | 150 ps | passed (110.9 ps) | 150 ps | not run | sign-off: clocks |
+| hold buffers | under 8% of cell area | 1,278 cells | under 8% | not run | `scripts/layout_figures.sh` |
+| changed cells | | | at most 3% of the start's standard cells | not counted (the ECO stopped before the count) | `make b-changes` |
+| router latency | at most 4 cycles | 4 | the same | 4 (the same RTL) | sign-off: bench |
+| lane load | at most 50% | 43.75% | the same | 43.75% (the same RTL) | sign-off: bench |
 | outline | die 2,295,272 um2 | 2,295,271 um2, core 2,216.16 x 1,001.70 um | the same | the same | sign-off: size |
-| size | about 32,000 cells, nine SRAMs | 32,764 logic cells, 8,220 flops, nine SRAMs; 552 spare cells and 138 tie cells beside them | | 33,779 logic cells | sign-off: size, structure; `make spare-cells` |
-| layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | passed | sign-off: routing, grid |
-| static IR drop | 3% per rail | 0.077% (0.93 mV) | the same | 0.077% (0.93 mV) | sign-off: ir |
-| power, workload | | 56.58 mW (clock 18.93 mW) | | 56.77 mW (clock 18.97 mW) | sign-off: power |
-| decoupling | sized from the charge per clock edge | 400.0 pF in 13,454 cells placed, 13,372 cells after the route ECO | | 12,720 cells (652 removed by the ECO) | A: `doc/plan.rst`, Power, and the flow's log; B: `make b-changes` |
-| DRC, antenna and LVS | clean | 0 markers, no antenna net, LVS passed | clean | 0 markers, no antenna net, LVS passed | sign-off: drc, antenna, lvs |
-| bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.5% lines and 96.1% branches by the own bench alone (98.4% and 97.2% with the MADI unit bench), 28 of 30 mutants (18 of 20 in control) | the same | passed | sign-off: coverage, mutants; with the MADI unit bench, `runs/mutants.rst` (RTL of 9c136a7) |
-| scan shift, four-state reset | every chain, every flop | 8 chains, 8,266 flops with the 46 spare flip-flops, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits (B's netlist); passed | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
+| size | about 32,000 cells, nine SRAMs; sign-off's bar: at most 48,000 logic cells (1.5 x 32,000, buffers and ties aside) in the synthesized netlist | 33,523 logic cells, 8,235 flops, nine SRAMs; 552 spare cells and 138 tie cells beside them | the same bar; B's synthesized netlist is A's final netlist | 34,582 logic cells in A's final netlist | sign-off: size, structure; `signoff run signoff/afb_b.toml --only size` |
+| layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | not run | sign-off: routing, grid |
+| static IR drop | 3% per rail | 0.051% (0.61 mV) | the same | not run | sign-off: ir |
+| power, workload | | 56.53 mW (clock 18.78 mW) | | not run | sign-off: power |
+| DRC, antenna and LVS | clean | 0 markers, no antenna net, LVS passed | clean | not run | sign-off: drc, antenna, lvs |
+| bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.6% lines and 96.2% branches by the own bench alone (98.5% and 97.3% with the MADI unit bench), 27 of 30 mutants (18 of 20 in control) | the same | the same RTL and bench | sign-off: coverage, mutants; `runs/mutants.rst`, Recovery lane mends |
+| scan shift, four-state reset | every chain, every flop | 8 chains, 0 wrong bits; passed | the same | not run | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
 
 ## What is closed and what is open
 
 Closed:
+- The recovery lane's three faults: a line idling high through the core reset, a three-UI run in
+  the data slots and a Y found by search after a Z that lost its preamble. Each is mended at its
+  cause in `rtl/afb_lane.v`, and each has bench cases that fail on the RTL of release 1.1 and pass
+  now (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). A of the mended RTL is signed
+  off; B is not (below).
+- The interface document gives the `PORT_ERROR`, capture and reset rules as the RTL has them, and
+  settles the MADI liveness, frame timeout and `LINK_ENABLE` rules, the data of a flagged subframe,
+  the dropped Y's C bit, the `PORT_ENABLE` sampling, three latency bounds, the AHB ERROR and wait
+  cases, the jitter tolerance and a release that meets a block start (`doc/interface.rst`).
+- The planned size is the requirements' 32,000 cells, so sign-off's size check bounds the
+  synthesized netlist at 48,000 logic cells, buffers and ties aside: 33,523 for A, and 34,582 in
+  B's synthesized netlist, which is A's final netlist with its tree, repair and hold buffers aside.
 - Release 1.1: A and B signed off at the release bars from one clean build of 0b6ca10, with every
   own check of both steppings passing: scan shift through all 8 chains, the four-state reset run,
   the layout figures, TopMetal2, the views' read-back, and for B the frozen compare and the
@@ -140,18 +163,25 @@ Closed:
   each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
 
 Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
+- B of the mended RTL is not signed off: its ECO stops on four clock pins at 0.905 to 0.931 ns
+  against 0.9 ns, on a trunk net that detailed routing took round two frame buffers and that B may
+  not touch (`signoff/pending`, `b_eco`). Giving the net a stronger driver in A's route ECO routed
+  it short and moved its leaf group 0.5 ns earlier, which broke setup by 0.473 ns, so that attempt
+  was reverted. The net needs a route that follows the tree's estimate from detailed routing on.
 - The balanced tree misses three targets, each after three attempts (`runs/clock_tree.rst`, Release
   1.1 against release 1.0): 1.206 ns of `core_clk` flip-flop skew at the slow corner against
-  0.50 ns (1.188 ns for B), 18.93 mW of clock power for A against at most 18.72 mW, and 1,288 and
-  1,676 hold buffers for A and B against release 1.0's 1,194 and 1,317. The cause is clock
+  0.50 ns (1.188 ns for B; 0.937 ns for the mended A), 18.93 mW of clock power for A against at
+  most 18.72 mW (18.78 mW for the mended A), and 1,288 and 1,676 hold buffers for A and B
+  against release 1.0's 1,194 and 1,317 (1,278 for the mended A). The cause is clock
   nets that detour round the SRAMs, which the balance on placement parasitics does not see. Timing
   closes with the skew, but it costs the worst hold paths their margin (+0.022 ns for A).
 - The stricter copy of the kit's antenna deck (`make antenna-strict`), which credits a diode only
-  from the metal that joins it, marks 2 nets in A's GDS of release 1.1 at cumulative ratios 208.70
-  and 205.75 against 200: the data inputs `A_DIN[61]` of lane 0's and `A_DIN[63]` of lane 1's
-  context SRAM, whose wire on the lower metals is joined to its driver only by a higher one. The
-  kit's deck, `check_antennas` and sign-off pass them. B's GDS of release 1.1 was not run; on the record's B GDS
-  the marks were those of its A.
+  from the metal that joins it, marks 3 nets in the mended A's GDS at cumulative ratios 264.80,
+  200.57 and 200.39 against 200 (gates at (1,829.8, 525.1), (796.9, 946.1) and (554.9, 349.3) um),
+  and 2 in release 1.1's A at 208.70 and 205.75: the data inputs `A_DIN[61]` of lane 0's and
+  `A_DIN[63]` of lane 1's context SRAM, whose wire on the lower metals is joined to its driver only
+  by a higher one. The kit's deck, `check_antennas` and sign-off pass them. B's GDS of release 1.1
+  was not run; on the record's B GDS the marks were those of its A.
 - B's ECO needed all six of its rounds in release 1.1: a hold buffer put on a long SRAM input net
   of lane 1 in round 4 left the pin at 1.251 ns against its 0.595 ns after routing, and took two
   more rounds to buffer clean. The hold repair judges by the placement estimate, which does not see
@@ -160,13 +190,26 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - The views model the functional mode only, so scan timing at the chip needs the netlist and the
   SPEF (release 1.1's views; not measured).
 - The views' clock to output holds the late arc, so for hold at the outputs they are later than the
-  netlist's earliest by up to 75.8, 47.7 and 40.0 ps at the slow, typical and fast corners in
-  release 1.1's A views, and 86.7, 56.1 and 37.1 ps in B's (the views' read-back).
+  netlist's earliest by up to 89.0, 76.5 and 57.0 ps at the slow, typical and fast corners in the
+  mended A's views (75.8, 47.7 and 40.0 ps in release 1.1's A views, 86.7, 56.1 and 37.1 ps in its
+  B's; the views' read-back).
 - Survivors of the mutants that no top-level run can catch (`runs/mutants.rst`): the overflow
   logic's two control mutants are caught only by the unit bench, which the mutation run does not
-  use (28 of 30 and 18 of 20 in the sign-off runs of release 1.1).
-- Survivors 1 and 19 are taken as equivalent without a proof, and sign-off's own proof left both
-  undecided (mutation run on the RTL of 9c136a7, `runs/mutants.rst`).
+  use (27 of 30 and 18 of 20 on the mended RTL; 28 of 30 and 18 of 20 in release 1.1).
+- Survivors 1, 18 and 20 of the mended RTL's draw (1 and 19 before) are taken as equivalent
+  without a proof, and sign-off's own proof left them undecided (`runs/mutants.rst`, Recovery lane
+  mends).
+- The receiver's jitter tolerance is stated for uniform random jitter (0.10 UI peak). Jitter chosen
+  against the run thresholds fails from about 0.053 UI at 96 kHz, by a calculation that no bench
+  run checks, and part 4 of the AES3 standard is not met.
+- The interface document's latency bounds (180, 210 and 32 `core_clk` cycles) are derived from the
+  RTL's schedule, and no bench run checks them at the bound.
+- The new bench cases for the lane faults run at 96 kHz and, for the idle line, after the
+  power-up reset only; a missing preamble in mid-block is tested on lanes 0 to 3 and `CS_RELEASE`
+  on six captures; and a missing preamble at a block's 192nd subframe is left open in the
+  interface document and untested.
+- The MADI input registers go where the placer puts them. The first layout of the mends left five
+  at the west pins and read -1.837 ns at the tree step on the register-to-register path.
 - Sign-off times the standard cells with the platform's older Liberty. The kit's reads the worst
   setup 0.126 ns and the worst hold 0.014 ns lower on release 1.1's A (`make worst-paths`;
   0.107 and 0.026 ns on the fifth pass's database).
@@ -197,8 +240,8 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - `doc/integration.rst`: what the chip needs to know to place the block.
 - `runs/`: the run table, a record of each run that decided something (`runs/release.rst` for the
   build reported above), the pin order of each stepping, the spare-cell list, the layout and clock
-  tree pictures, and `signoff.csv`, the reference figures of the recording sign-off runs on release
-  1.1's A and B databases.
+  tree pictures, and `signoff.csv`, the reference figures of the recording sign-off runs: A's on the
+  mended RTL's database, B's on release 1.1's.
 
 ## Tools
 
