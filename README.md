@@ -112,8 +112,9 @@ Closed:
   the dropped Y's C bit, the `PORT_ENABLE` sampling, three latency bounds, the AHB ERROR and wait
   cases, the jitter tolerance and a release that meets a block start (`doc/interface.rst`).
 - The planned size is the requirements' 32,000 cells, so sign-off's size check bounds the
-  synthesized netlist at 48,000 logic cells, buffers and ties aside: 33,523 for A, and 34,582 in
-  B's synthesized netlist, which is A's final netlist with its tree, repair and hold buffers aside.
+  synthesized netlist at 48,000 logic cells, buffers and ties aside: 33,523 for A, and 34,582 for
+  B, whose synthesized netlist is A's final netlist (its tree, repair and hold buffers are left
+  aside by the check).
 - Release 1.1: A and B signed off at the release bars from one clean build of 0b6ca10, with every
   own check of both steppings passing: scan shift through all 8 chains, the four-state reset run,
   the layout figures, TopMetal2, the views' read-back, and for B the frozen compare and the
@@ -125,8 +126,9 @@ Closed:
   network from 20.80 to 18.93 mW and the skew from 1.553 to 1.206 ns; the targets that it misses
   are listed below.
 - Spare cells: 46 groups, each of two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2,
-  a 2-to-1 mux, a 4x buffer and a scan flip-flop with their tie cells, inputs tied, within 150.3 um of every row point
-  (`runs/spare_cells.txt`, `make spare-cells`, `doc/plan.rst`, Spare cells). The B ECO used none.
+  a 2-to-1 mux, a 4x buffer and a scan flip-flop with their tie cells, inputs tied, within 152.6 um
+  of every row point in the mended A (150.3 um in release 1.1) (`runs/spare_cells.txt`,
+  `make spare-cells`, `doc/plan.rst`, Spare cells). Release 1.1's B ECO used none.
 - The Liberty views are no faster than the netlist: they are built from the netlist with its SPEF
   over the chip's loads and slews, and the read-back fails on a faster arc
   (`tests/cases/faster_view.py`). Release 1.1: 0 of 6,228 values faster at each corner for A and B
