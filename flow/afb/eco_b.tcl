@@ -7,7 +7,7 @@
 # are legalized, and only the nets whose pins changed are routed again.
 
 source $::env(AFB_HOME)/flow/afb/setup.tcl
-source $::env(AFB_HOME)/flow/afb/fastroute.tcl
+source $::env(AFB_HOME)/flow/afb/route_layers.tcl
 
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 # nets that the repairs make or change get placement estimates, the others keep the SPEF

@@ -21,7 +21,7 @@ set ::afb_clock_sink_slew [expr {[info exists ::env(AFB_CLOCK_SINK_SLEW)] ? $::e
 set ::afb_net_slew [expr {[info exists ::env(AFB_NET_SLEW)] ? $::env(AFB_NET_SLEW) : 1.08}]
 
 # the same routing limits as the route stage
-source $::env(AFB_HOME)/flow/afb/fastroute.tcl
+source $::env(AFB_HOME)/flow/afb/route_layers.tcl
 source $::env(AFB_HOME)/flow/afb/eco_common.tcl
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
