@@ -88,7 +88,9 @@ proc afb_eco_snapshot {} {
   return [list $insts $nets]
 }
 
-# nets whose pins changed, or whose cells moved or changed master
+# nets whose pins changed, or whose cells moved or changed master, and nets that lost their wires
+# (the route ECO of b40c616's build found, in its third round, two hold endpoints that the repair
+# mended with no change that stayed, and a net without a wire after it)
 proc afb_eco_touched {before} {
   lassign $before insts nets
   set touched [dict create]
@@ -108,6 +110,9 @@ proc afb_eco_touched {before} {
       lappend pins [$bterm getName]
     }
     if {$moved || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      dict set touched $name $net
+    } elseif {[llength $pins] > 1 && [$net getWire] eq "NULL" && ![$net isSpecial]} {
+      puts "eco: $name has no wire"
       dict set touched $name $net
     }
   }
@@ -319,6 +324,64 @@ proc afb_eco_diodes_beside {before pins} {
     puts "eco antenna: [$inst getName] on [$net getName] goes beside the gate at [afb_um [lindex $best 0]] [afb_um [lindex $best 1]] um, from [afb_um [expr {$best_d}]] um away"
   }
   puts "eco antenna: $moved new diodes put beside their gates"
+}
+
+# Antenna repair counts no fanout: global route's repair put a diode on a clock net that already
+# had the kit's limit of 8 loads (clknet_0_g_lane[1].u_lane.event_clk in the build of b40c616). A
+# clock net over the limit gets a second driver: a copy of its buffer beside it, on the same
+# input, which drives the diodes and the half of the other loads nearest to the first diode, so
+# that each load keeps one buffer between it and the tree above.
+proc afb_eco_clock_fanout {limit} {
+  set block [afb_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] + [llength $diodes] <= $limit} continue
+    set name [$net getName]
+    if {$driver eq "NULL" || ![llength $diodes]} { error "eco: clock net $name has [expr {[llength $loads] + [llength $diodes]}] loads and no diode to move" }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match {sg13g2_buf_*} [$master getName]]} { error "eco: clock net $name is driven by [$master getName], not a buffer" }
+    set input [[$buffer findITerm A] getNet]
+    if {[llength [$input getITerms]] > $limit} { error "eco: clock net [$input getName] has no room for a second driver of $name" }
+    lassign [[[lindex $diodes 0] getInst] getLocation] dx dy
+    set keyed {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend keyed [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+    set moved $diodes
+    foreach item [lrange [lsort -integer -index 0 $keyed] 0 [expr {[llength $loads] / 2 - 1}]] {
+      lappend moved [lindex $item 1]
+    }
+    incr split
+    set copy [odb::dbInst_create $block $master afb_clock_fanout_buf_$split]
+    set branch [odb::dbNet_create $block afb_clock_fanout_net_$split]
+    $branch setSigType CLOCK
+    $copy setLocation {*}[$buffer getLocation]
+    $copy setOrient [$buffer getOrient]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $branch
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    puts "eco: clock net $name had [expr {[llength $loads] + [llength $diodes]}] loads; [llength $moved] of them, [llength $diodes] diodes among them, go to [$copy getName]"
+  }
+  puts "eco: $split clock nets over the fanout limit given a second driver"
 }
 
 # A register hung straight from a trunk net far from its driver sees a slow clock edge. The fifth

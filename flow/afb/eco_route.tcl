@@ -42,6 +42,7 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   # at 1.27 ns after its first round, and its second round, whose earlier repairs had touched that
   # net, found no SRAM pin over 0.5 ns)
   afb_eco_sram_pins $::afb_sram_pin_slew
+  afb_eco_clock_fanout 8
   afb_eco_clock_sinks $::afb_clock_sink_slew
   afb_eco_slew_nets $::afb_net_slew
   # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
