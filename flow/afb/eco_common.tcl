@@ -327,12 +327,18 @@ proc afb_eco_diodes_beside {before pins} {
 }
 
 # Antenna repair counts no fanout: global route's repair put a diode on a clock net that already
-# had the kit's limit of 8 loads (clknet_0_g_lane[1].u_lane.event_clk in the build of b40c616). A
-# clock net over the limit gets a second driver: a copy of its buffer beside it, on the same
-# input, which drives the diodes and the half of the other loads nearest to the first diode, so
-# that each load keeps one buffer between it and the tree above.
+# had the kit's limit of 8 loads (clknet_0_g_lane[1].u_lane.event_clk in the build of b40c616), and
+# check_antennas found that net clean without it once detailed routing had routed it. A clock net
+# over the limit first loses the diodes on it, and is routed again with the round's other nets, so
+# that the antenna passes decide on its routed wire. If it is still over the limit in a later
+# round, it gets a second driver: a copy of its buffer beside it, on the same input, which drives
+# the diodes and the half of the other loads nearest to the first diode, so that each load keeps
+# one buffer between it and the tree above.
+set ::afb_clock_fanout_cleared [dict create]
+set ::afb_clock_fanout_copies 0
 proc afb_eco_clock_fanout {limit} {
   set block [afb_block]
+  set removed 0
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -351,6 +357,16 @@ proc afb_eco_clock_fanout {limit} {
     if {[llength $loads] + [llength $diodes] <= $limit} continue
     set name [$net getName]
     if {$driver eq "NULL" || ![llength $diodes]} { error "eco: clock net $name has [expr {[llength $loads] + [llength $diodes]}] loads and no diode to move" }
+    if {![dict exists $::afb_clock_fanout_cleared $name]} {
+      dict set ::afb_clock_fanout_cleared $name 1
+      foreach iterm $diodes {
+        set inst [$iterm getInst]
+        puts "eco: clock net $name had [expr {[llength $loads] + [llength $diodes]}] loads; diode [$inst getName] removed"
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+      continue
+    }
     set buffer [$driver getInst]
     set master [$buffer getMaster]
     if {![string match {sg13g2_buf_*} [$master getName]]} { error "eco: clock net $name is driven by [$master getName], not a buffer" }
@@ -367,8 +383,10 @@ proc afb_eco_clock_fanout {limit} {
       lappend moved [lindex $item 1]
     }
     incr split
-    set copy [odb::dbInst_create $block $master afb_clock_fanout_buf_$split]
-    set branch [odb::dbNet_create $block afb_clock_fanout_net_$split]
+    set count [incr ::afb_clock_fanout_copies]
+    set copy [odb::dbInst_create $block $master afb_clock_fanout_buf_$count]
+    set branch [odb::dbNet_create $block afb_clock_fanout_net_$count]
+    if {$copy eq "NULL" || $branch eq "NULL"} { error "eco: afb_clock_fanout_buf_$count or its net exists already" }
     $branch setSigType CLOCK
     $copy setLocation {*}[$buffer getLocation]
     $copy setOrient [$buffer getOrient]
@@ -381,7 +399,7 @@ proc afb_eco_clock_fanout {limit} {
     }
     puts "eco: clock net $name had [expr {[llength $loads] + [llength $diodes]}] loads; [llength $moved] of them, [llength $diodes] diodes among them, go to [$copy getName]"
   }
-  puts "eco: $split clock nets over the fanout limit given a second driver"
+  puts "eco: $removed diodes removed from clock nets over the fanout limit, $split such nets given a second driver"
 }
 
 # A register hung straight from a trunk net far from its driver sees a slow clock edge. The fifth
