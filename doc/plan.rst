@@ -596,10 +596,20 @@ them. Nets of the tree that are over the fanout limit of 8 after the tree (the b
 small gated branch's root up to 32 loads) are split by ``flow/afb/clock_fanout.tcl`` before the
 balancer, which then counts the split buffer into its point's delay.
 
-The tree is routed on Metal2 to Metal5 with the signal nets, without a non-default rule or
-shielding. At 7.142 ns the slew limit of 1.2 ns leaves room, and the extraction of a routed build
-gave the clock nets 0.74 to 1.13 times the capacitance that the placement estimate gives them (10th
-to 90th percentile, ``flow/afb/rc.tcl``), which is the error that the balance carries into routing.
+The tree is routed on Metal3 to Metal5, and the signal nets on Metal2 to Metal5
+(``flow/afb/route_layers.tcl``), without a non-default rule or shielding. With one range for every
+net, global routing took a trunk net of the tree from its buffer north of the frame buffers round
+their west end to its loads south of them, 2,527 um of route for 591 um of half perimeter, and its
+loads read 0.905 to 0.931 ns of slew once extracted, over the B stepping's 0.9 ns. With a range of
+its own the clock is routed on the same placed tree down the channel east of the frame buffers, in
+1,061 um. The extraction of a routed build gave the clock nets 0.74 to 1.13 times the capacitance
+that the placement estimate gives them (10th to 90th percentile, ``flow/afb/rc.tcl``), which is the
+error that the balance carries into routing.
+
+Antenna repair at global route counts no fanout, and it can put a diode on a tree net that already
+has the kit's limit of 8 loads. The route ECO takes such diodes off and routes the net again, so that
+its antenna passes judge the routed wire; a net still over the limit in a later round gets a copy of
+its buffer beside it for half its loads (``flow/afb/eco_common.tcl``).
 
 SRAM clock pins are taken higher up the tree (Timing budget). The balancer then delays any SRAM
 clock pin that arrives more than 1.04 ns before the target, so that each macro is clocked about

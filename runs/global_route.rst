@@ -76,3 +76,51 @@ their scan inputs. Their clock branch is slower with global-route wires than the
 gave, which is not explained yet.
 
 Detailed routing was started on this database with the three hold misses left in.
+
+Clock nets on Metal3 to Metal5
+------------------------------
+
+The B ECO of the lane mends' build (``runs/release.rst``, Recovery lane mends: the build of
+e41a0a2) stopped on the four loads of ``clknet_4_10_0_core_clk_regs``, which global routing had
+taken round the west end of frame buffers aes3 and madi0. Three global routes of that build's tree
+step database (``4_cts.odb``), each with the flow's layer adjustments and 4 or 6 threads, differed
+only in the clock nets' layer range (``set_routing_layers -clock``). Slack and slew are read with
+global-route parasitics, before the stage's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock layers
+     - guide of ``clknet_4_10_0`` (um)
+     - its wire capacitance (pF)
+     - slew at its loads (ns)
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+     - ``core_clk`` setup skew (ns)
+   * - Metal2 to Metal5 (the signal range: the flow until then)
+     - 2,527
+     - 0.51
+     - 1.29 to 1.32
+     - -6.01 / -74.5
+     - -0.44
+     - 2.31
+   * - Metal3 to Metal5
+     - 1,061
+     - 0.20
+     - 0.29 to 0.33
+     - -1.45 / -39.7
+     - -0.19
+     - 1.71
+   * - Metal4 and Metal5
+     - not summed
+     - 0.21
+     - 0.27 to 0.29
+     - not read
+     - not read
+     - not read
+
+A clock range equal to the signal range gave the same routes as none. Both other ranges route the
+net down the channel east of the frame buffers. The flow takes Metal3 to Metal5, which leaves
+Metal2 to pin access and needs one via level less than Metal4 and Metal5
+(``flow/afb/route_layers.tcl``). The total clock guide length hardly changed (247,400 against
+246,864 um): the other long clock nets kept their routes.

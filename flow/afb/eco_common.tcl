@@ -329,14 +329,15 @@ proc afb_eco_diodes_beside {before pins} {
 # Antenna repair counts no fanout: global route's repair put a diode on a clock net that already
 # had the kit's limit of 8 loads (clknet_0_g_lane[1].u_lane.event_clk in the build of b40c616), and
 # check_antennas found that net clean without it once detailed routing had routed it. A clock net
-# over the limit first loses the diodes on it, and is routed again with the round's other nets, so
-# that the antenna passes decide on its routed wire. If it is still over the limit in a later
-# round, it gets a second driver: a copy of its buffer beside it, on the same input, which drives
+# over the limit in the first round loses the diodes on it, before the round's global routing
+# starts (a diode removed after it left global routing's antenna repair a dangling instance, and
+# it crashed), and is routed again with the round's other nets, so that the antenna passes decide
+# on its routed wire. If it is over the limit in a later round, it gets a second driver: a copy of its buffer beside it, on the same input, which drives
 # the diodes and the half of the other loads nearest to the first diode, so that each load keeps
 # one buffer between it and the tree above.
 set ::afb_clock_fanout_cleared [dict create]
 set ::afb_clock_fanout_copies 0
-proc afb_eco_clock_fanout {limit} {
+proc afb_eco_clock_fanout {limit clear} {
   set block [afb_block]
   set removed 0
   set split 0
@@ -357,7 +358,7 @@ proc afb_eco_clock_fanout {limit} {
     if {[llength $loads] + [llength $diodes] <= $limit} continue
     set name [$net getName]
     if {$driver eq "NULL" || ![llength $diodes]} { error "eco: clock net $name has [expr {[llength $loads] + [llength $diodes]}] loads and no diode to move" }
-    if {![dict exists $::afb_clock_fanout_cleared $name]} {
+    if {$clear && ![dict exists $::afb_clock_fanout_cleared $name]} {
       dict set ::afb_clock_fanout_cleared $name 1
       foreach iterm $diodes {
         set inst [$iterm getInst]

@@ -36,13 +36,13 @@ afb_eco_report "routed"
 
 for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   set before [afb_eco_snapshot]
+  afb_eco_clock_fanout 8 [expr {$round == 1}]
   global_route -start_incremental -allow_congestion
   # first, while every net still has its extracted parasitics: a repair below that touches an SRAM
   # pin's net leaves that pin with an estimate (the clean build of a250996 read lane 0's A_BM[36]
   # at 1.27 ns after its first round, and its second round, whose earlier repairs had touched that
   # net, found no SRAM pin over 0.5 ns)
   afb_eco_sram_pins $::afb_sram_pin_slew
-  afb_eco_clock_fanout 8
   afb_eco_clock_sinks $::afb_clock_sink_slew
   afb_eco_slew_nets $::afb_net_slew
   # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
