@@ -328,18 +328,43 @@ proc afb_eco_diodes_beside {before pins} {
 
 # Antenna repair counts no fanout: global route's repair put a diode on a clock net that already
 # had the kit's limit of 8 loads (clknet_0_g_lane[1].u_lane.event_clk in the build of b40c616), and
-# check_antennas found that net clean without it once detailed routing had routed it. A clock net
-# over the limit in the first round loses the diodes on it, before the round's global routing
-# starts (a diode removed after it left global routing's antenna repair a dangling instance, and
-# it crashed), and is routed again with the round's other nets, so that the antenna passes decide
-# on its routed wire. If it is over the limit in a later round, it gets a second driver: a copy of its buffer beside it, on the same input, which drives
-# the diodes and the half of the other loads nearest to the first diode, so that each load keeps
-# one buffer between it and the tree above.
-set ::afb_clock_fanout_cleared [dict create]
+# check_antennas found that net clean without it once detailed routing had routed it.
+#
+# afb_eco_clock_diodes, before the ECO's first extraction: a clock net over the limit loses its
+# diodes and its wire, so that the rounds route it again and their antenna passes judge the routed
+# wire. (Removed later, after the extracted parasitics are read, a diode stops the next global
+# routing with EST-0104; removed after global routing has started, it left that routing's antenna
+# repair a dangling instance, and it crashed.) Returns the number of nets cleared.
+proc afb_eco_clock_diodes {limit} {
+  set cleared 0
+  foreach net [[afb_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { lappend diodes [$iterm getInst] }
+    }
+    if {$loads <= $limit || ![llength $diodes]} continue
+    foreach inst $diodes {
+      puts "eco: clock net [$net getName] has $loads loads; diode [$inst getName] removed"
+      odb::dbInst_destroy $inst
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr cleared
+  }
+  puts "eco: $cleared clock nets over the fanout limit cleared of their diodes"
+  return $cleared
+}
+
+# afb_eco_clock_fanout, in each round: a clock net still over the limit (its routed wire needed a
+# diode) gets a second driver: a copy of its buffer beside it, on the same input, which drives the
+# diodes and the half of the other loads nearest to the first diode, so that each load keeps one
+# buffer between it and the tree above.
 set ::afb_clock_fanout_copies 0
-proc afb_eco_clock_fanout {limit clear} {
+proc afb_eco_clock_fanout {limit} {
   set block [afb_block]
-  set removed 0
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -358,16 +383,6 @@ proc afb_eco_clock_fanout {limit clear} {
     if {[llength $loads] + [llength $diodes] <= $limit} continue
     set name [$net getName]
     if {$driver eq "NULL" || ![llength $diodes]} { error "eco: clock net $name has [expr {[llength $loads] + [llength $diodes]}] loads and no diode to move" }
-    if {$clear && ![dict exists $::afb_clock_fanout_cleared $name]} {
-      dict set ::afb_clock_fanout_cleared $name 1
-      foreach iterm $diodes {
-        set inst [$iterm getInst]
-        puts "eco: clock net $name had [expr {[llength $loads] + [llength $diodes]}] loads; diode [$inst getName] removed"
-        odb::dbInst_destroy $inst
-        incr removed
-      }
-      continue
-    }
     set buffer [$driver getInst]
     set master [$buffer getMaster]
     if {![string match {sg13g2_buf_*} [$master getName]]} { error "eco: clock net $name is driven by [$master getName], not a buffer" }
@@ -400,7 +415,7 @@ proc afb_eco_clock_fanout {limit clear} {
     }
     puts "eco: clock net $name had [expr {[llength $loads] + [llength $diodes]}] loads; [llength $moved] of them, [llength $diodes] diodes among them, go to [$copy getName]"
   }
-  puts "eco: $removed diodes removed from clock nets over the fanout limit, $split such nets given a second driver"
+  puts "eco: $split clock nets over the fanout limit given a second driver"
 }
 
 # A register hung straight from a trunk net far from its driver sees a slow clock edge. The fifth

@@ -31,13 +31,20 @@ if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) 
 set ::clock_tree_built 1
 read_sdc $::env(AFB_HOME)/flow/afb/afb.sdc
 set_propagated_clock [all_clocks]
-afb_eco_extract $::env(RESULTS_DIR)/5_2_route.odb
+# a clock net that global route's antenna repair took over the fanout limit loses its diodes and
+# its wire before the extraction, which then reads the database as the rounds start from
+if {[afb_eco_clock_diodes 8]} {
+  write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  afb_eco_extract $::env(RESULTS_DIR)/5_2_eco.odb
+} else {
+  afb_eco_extract $::env(RESULTS_DIR)/5_2_route.odb
+}
 afb_eco_report "routed"
 
 for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   set before [afb_eco_snapshot]
-  afb_eco_clock_fanout 8 [expr {$round == 1}]
   global_route -start_incremental -allow_congestion
+  afb_eco_clock_fanout 8
   # first, while every net still has its extracted parasitics: a repair below that touches an SRAM
   # pin's net leaves that pin with an estimate (the clean build of a250996 read lane 0's A_BM[36]
   # at 1.27 ns after its first round, and its second round, whose earlier repairs had touched that
