@@ -335,6 +335,7 @@ proc afb_eco_diodes_beside {before pins} {
 # wire. (Removed later, after the extracted parasitics are read, a diode stops the next global
 # routing with EST-0104; removed after global routing has started, it left that routing's antenna
 # repair a dangling instance, and it crashed.) Returns the number of nets cleared.
+set ::afb_clock_diodes_freed {}
 proc afb_eco_clock_diodes {limit} {
   set cleared 0
   foreach net [[afb_block] getNets] {
@@ -349,10 +350,26 @@ proc afb_eco_clock_diodes {limit} {
     if {$loads <= $limit || ![llength $diodes]} continue
     foreach inst $diodes {
       puts "eco: clock net [$net getName] has $loads loads; diode [$inst getName] removed"
+      lappend ::afb_clock_diodes_freed [$inst getName]
       odb::dbInst_destroy $inst
     }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr cleared
+  }
+  # Antenna repair names a new diode ANTENNA_<count + 1>, so a gap in the numbers makes it name an
+  # existing one, and it crashed (signal 11 in RepairAntennas::setDiodeLoc): the last diodes take
+  # the freed names.
+  foreach freed $::afb_clock_diodes_freed {
+    set last {}
+    foreach inst [[afb_block] getInsts] {
+      if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number] && ($last eq {} || $number > [lindex $last 0])} {
+        set last [list $number $inst]
+      }
+    }
+    if {$last ne {} && [lindex $last 0] > [string range $freed 8 end]} {
+      puts "eco: [[lindex $last 1] getName] renamed $freed"
+      [lindex $last 1] rename $freed
+    }
   }
   puts "eco: $cleared clock nets over the fanout limit cleared of their diodes"
   return $cleared
