@@ -435,6 +435,39 @@ proc afb_eco_clock_fanout {limit} {
   puts "eco: $split clock nets over the fanout limit given a second driver"
 }
 
+# repair_timing -hold can leave a few endpoints in every round: in the route ECO of the build of
+# 31ce859 it left the scan inputs of g_lane[1].u_lane.loop_ctx[11] and of
+# g_lane[2].u_lane.u_ctx_sram.rdata_q[43] at -0.015 ns in rounds 2 to 4, and each time left their
+# nets without wires. A register input still under hold here, with over AFB_HOLD_LEFT_SETUP ns
+# of setup slack (default 0.5), gets a delay cell of its own beside it.
+proc afb_eco_hold_left {} {
+  set setup_limit [expr {[info exists ::env(AFB_HOLD_LEFT_SETUP)] ? $::env(AFB_HOLD_LEFT_SETUP) : 0.5}]
+  # every register data pin under hold, read before the netlist changes
+  set ends {}
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold < 0} { lappend ends [list $pin [get_full_name $pin] $hold [get_property $pin slack_max]] }
+  }
+  set added 0
+  foreach end $ends {
+    lassign $end pin name hold setup
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+      error "eco: all_registers gave [get_full_name $pin], which is no register's pin"
+    }
+    if {$setup <= $setup_limit} {
+      puts "eco: hold at $name left to the next round (setup slack $setup ns)"
+      continue
+    }
+    incr added
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list [afb_um $x] [afb_um $y]] \
+      -buffer_name afb_hold_left_$added -net_name afb_hold_left_net_$added
+    puts "eco: hold at $name ([format %.3f $hold] ns) given afb_hold_left_$added"
+  }
+  puts "eco: $added register inputs under hold after the repair given a delay cell"
+}
+
 # A register hung straight from a trunk net far from its driver sees a slow clock edge. The fifth
 # pass's sign-off read 175 ps at the typical corner on u_madi.symbol_q[9] (limit 150 ps), whose
 # clock came 310 um from a tree buffer that also drives four leaf buffers. A register clock pin

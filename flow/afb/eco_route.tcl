@@ -61,6 +61,7 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   repair_design_helper
   repair_timing_helper -setup -skip_buffering
   repair_timing_helper -hold
+  afb_eco_hold_left
   afb_eco_ties
   # new, resized and moved cells are placed among the decoupling cells (flow/afb/eco_common.tcl):
   # the clean build of a250996 had lane 0's mem_wmask[36] flop, resized by the ECO,
