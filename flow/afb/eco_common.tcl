@@ -438,8 +438,10 @@ proc afb_eco_clock_fanout {limit} {
 # repair_timing -hold can leave a few endpoints in every round: in the route ECO of the build of
 # 31ce859 it left the scan inputs of g_lane[1].u_lane.loop_ctx[11] and of
 # g_lane[2].u_lane.u_ctx_sram.rdata_q[43] at -0.015 ns in rounds 2 to 4, and each time left their
-# nets without wires. A register input still under hold here, with over AFB_HOLD_LEFT_SETUP ns
-# of setup slack (default 0.5), gets a delay cell of its own beside it.
+# nets without wires, and after the repair the estimates that replaced their extracted wires showed
+# no miss. So in each round, before the repairs, a register input under hold on the extracted
+# wires, with over AFB_HOLD_LEFT_SETUP ns of setup slack (default 0.5), gets a delay cell of its
+# own beside it; the repair then sees the rest.
 proc afb_eco_hold_left {} {
   set setup_limit [expr {[info exists ::env(AFB_HOLD_LEFT_SETUP)] ? $::env(AFB_HOLD_LEFT_SETUP) : 0.5}]
   # every register data pin under hold, read before the netlist changes

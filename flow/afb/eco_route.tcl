@@ -50,6 +50,8 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   # at 1.27 ns after its first round, and its second round, whose earlier repairs had touched that
   # net, found no SRAM pin over 0.5 ns)
   afb_eco_sram_pins $::afb_sram_pin_slew
+  # hold on the extracted wires, before the repair can replace them with estimates
+  afb_eco_hold_left
   afb_eco_clock_sinks $::afb_clock_sink_slew
   afb_eco_slew_nets $::afb_net_slew
   # Setup is repaired without new buffering, which strings chains of rebuffer cells (see
@@ -61,7 +63,6 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   repair_design_helper
   repair_timing_helper -setup -skip_buffering
   repair_timing_helper -hold
-  afb_eco_hold_left
   afb_eco_ties
   # new, resized and moved cells are placed among the decoupling cells (flow/afb/eco_common.tcl):
   # the clean build of a250996 had lane 0's mem_wmask[36] flop, resized by the ECO,
