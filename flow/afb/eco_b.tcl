@@ -7,10 +7,7 @@
 # are legalized, and only the nets whose pins changed are routed again.
 
 source $::env(AFB_HOME)/flow/afb/setup.tcl
-# B keeps every clock net as A routed it, so its routing takes the placement's limits alone: with
-# A's clock range (flow/afb/route_layers.tcl) the incremental global route of the build of ea47bfe
-# stopped in its first round with GRT-0183 (heap underflow in 3D maze routing, cs_rd_data[157])
-source $::env(AFB_HOME)/flow/afb/fastroute.tcl
+source $::env(AFB_HOME)/flow/afb/route_layers.tcl
 
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 # nets that the repairs make or change get placement estimates, the others keep the SPEF
