@@ -467,7 +467,7 @@ proc afb_eco_hold_left {} {
       -buffer_name afb_hold_left_$added -net_name afb_hold_left_net_$added
     puts "eco: hold at $name ([format %.3f $hold] ns) given afb_hold_left_$added"
   }
-  puts "eco: $added register inputs under hold after the repair given a delay cell"
+  puts "eco: $added register inputs under hold given a delay cell"
 }
 
 # A register hung straight from a trunk net far from its driver sees a slow clock edge. The fifth
