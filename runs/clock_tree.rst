@@ -460,6 +460,45 @@ the target of 10% (18.72 mW). The skew stays over its 0.50 ns target. It is lowe
 1.1's 1.206 ns on a different placement, and no change to the tree made it so. The report fails on
 the skew, as it is meant to.
 
+The build of ea47bfe
+--------------------
+
+The same placed tree with the clock nets routed on Metal3 to Metal5 (``runs/release.rst``, Clock
+nets on their own layers). ``make clock-report`` on its A database with the parasitics and
+workload of A's recording run, one session a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - ``core_clk`` latency, min / mean / max (ns)
+     - 2.364 / 2.697 / 3.170
+     - 1.474 / 1.679 / 1.956
+     - 0.977 / 1.108 / 1.302
+   * - ``core_clk`` flip-flop skew (ns)
+     - 0.806
+     - 0.482
+     - 0.325
+   * - worst skew between clock gates (ns)
+     - 0.396
+     - 0.267
+     - 0.202
+   * - tree cells, the 208 clock gates and 3 diodes included
+     - 4,977
+     - 4,977
+     - 4,977
+
+At the typical corner the report gives 19.003 mW of clock power with the kit's Liberty (flip-flop
+pins 1.843, gates 0.779, buffers 11.981, wire 4.390 mW); sign-off's clock group, with the platform's
+Liberty, is 18.727 mW in A's recording run, 9.97% below release 1.0's 20.80 mW against the target of
+10% (18.72 mW). The skew fell from 0.937 to 0.806 ns at the slow corner and the worst skew between
+clock gates from 0.838 to 0.396 ns, with no change to the tree: the clock nets' routes are shorter
+where they had gone round the frame buffers. The skew stays over its 0.50 ns target, and the report
+fails on it, as it is meant to.
+
 Timing after the tree
 ---------------------
 

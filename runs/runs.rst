@@ -249,3 +249,35 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 965,918
+   * - release, build of ea47bfe, A (clock nets on Metal3 to Metal5)
+     - global route
+     - +0.002
+     - 0
+     -
+     - 0
+     -
+     -
+   * - release, build of ea47bfe, A: route ECO of 31ce859
+     - route ECO round 3; stopped in round 4 with two hold endpoints left
+     - +0.099
+     - 0
+     - -0.015
+     -
+     -
+     -
+   * - release, build of ea47bfe, A: route ECO of ea47bfe from that round's database
+     - GDS, recording sign-off run (SIGNOFF PASS); flip-flop skew 0.806 ns
+     - +0.274
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 963,978
+   * - release, build of ea47bfe, B, ECO stopped
+     - B ECO round 1: GRT-0183 in the incremental global route
+     - +0.100
+     -
+     - -0.011
+     -
+     -
+     -

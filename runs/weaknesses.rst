@@ -2,8 +2,8 @@ Known weaknesses
 ================
 
 The block was signed off in release 1.1, the build of commit 0b6ca10, as it was in release 1.0
-(84d73d4). With the recovery lane's mends, A is signed off and B is not: the first row below fails
-B's transition limit and stands in ``signoff/pending``. None of the other weaknesses fails a limit
+(84d73d4). With the recovery lane's mends, A is signed off and B is not: the first row below stands in
+``signoff/pending``. None of the other weaknesses fails a limit
 of the specification. Each is given with its figure and the run that measured it, and with the
 record that describes it. A weakness that no run has measured is marked so. Figures are release
 1.1's unless a row says otherwise.
@@ -19,15 +19,27 @@ Open
      - figure
      - run that measured it
      - where it is described
-   * - B of the mended RTL is not signed off. Detailed routing took one trunk net of A's tree
-       round frame buffers aes3 and madi0, and B, which keeps A's tree, ends its ECO with the net's
-       four loads over its 0.9 ns transition limit. Routing the net again in A's route ECO gave a
-       short path that moved its leaf group 0.46 ns earlier and broke setup on the writer's
-       registers by 0.473 ns, whose closure had rested on the detour's late clock.
-     - 0.905 to 0.931 ns at clkbuf_6_40 to clkbuf_6_43_0_core_clk_regs/A against 0.9 ns; 0.935 ns
-       at the net's farthest load in A's extracted view
-     - the B ECO of the build of e41a0a2; the trial of commit 9207db8
-     - ``runs/release.rst``, Recovery lane mends: the build of e41a0a2; ``signoff/pending``
+   * - B of the mended RTL is not signed off. Its ECO stops in the first round's incremental
+       global route on GRT-0183 (heap underflow in 3D maze routing) for a net whose driver and
+       loads lie either side of a context SRAM, which blocks every vertical signal layer. The
+       ECO's routing accepts congestion, so a two-dimensional route may cross the SRAM where no
+       layer can take it; that cause is not proved. Before the clock nets had their own layers,
+       B stopped instead on one trunk net of A's tree that global routing had taken round two
+       frame buffers (0.905 to 0.931 ns at its loads against 0.9 ns).
+     - GRT-0183 on ``cs_rd_data[157]`` with 1,250 nets to route; the same with the placement's
+       layer limits alone
+     - the B ECOs of the build of ea47bfe (at ea47bfe and at 8dd2246); the B ECO of the build of
+       e41a0a2
+     - ``runs/release.rst``, Clock nets on their own layers: the build of ea47bfe;
+       ``signoff/pending``
+   * - A's database of the build of ea47bfe was not made by one run of its flow: the stages up to
+       the tree step come from the build of e41a0a2, whose inputs for them are the same, and the
+       route ECO ran three rounds at 31ce859 and then went on from the third round's routed
+       database at ea47bfe, whose ECO puts the delay cells for hold in its first round. A clean
+       build of ea47bfe would differ from that database from the route ECO's first round on.
+     - not measured: no clean build of ea47bfe was run
+     - the build of ea47bfe
+     - ``runs/release.rst``, Clock nets on their own layers: the build of ea47bfe
    * - The balanced tree misses its skew, clock power and hold buffer targets, each after three
        attempts. Its balance works on placement parasitics, and the clock nets that detour round
        the SRAMs carry two to five times their estimated wire after routing. Timing closes with the
@@ -36,8 +48,10 @@ Open
        corner, and 1.188 and 0.682 ns for B; worst skew on a path between flip-flops 1.008 ns; clock power
        18.93 mW for A (-9.0% against 20.80, the target at most 18.72) and 18.97 mW for B; hold
        buffers 1,288 for A against 1,194 and 1,676 for B against 1,317; hold slack +0.022 ns
-       for A and +0.053 ns for B. Release 1.0: skew 1.553 ns, clock 20.80 mW. The mended RTL's A:
-       skew 0.937 ns, clock 18.78 mW, 1,278 hold buffers, hold +0.028 ns.
+       for A and +0.053 ns for B. Release 1.0: skew 1.553 ns, clock 20.80 mW. The mended RTL's A
+       in the build of ea47bfe: skew 0.806 ns, clock 18.727 mW (0.007 mW over the target), 1,190
+       hold buffers (within release 1.0's 1,194), hold +0.030 ns; in the build of e41a0a2: skew
+       0.937 ns, clock 18.78 mW, 1,278 hold buffers.
      - release build of 0b6ca10: layout figures, sign-off runs, ``make clock-report``
      - ``runs/clock_tree.rst``, Release 1.1 against release 1.0; ``doc/design_review.rst``, Clock
        tree
@@ -46,12 +60,13 @@ Open
        break the cumulative ratio. In release 1.1 both were context SRAM data inputs whose
        lower-metal wire reaches the driver only through a higher metal. The kit's deck, ``check_antennas`` and sign-off
        count the driver for the whole net and pass them. No diode was added for them.
-     - The mended A: 3 nets at 264.80, 200.57 and 200.39 against 200 (gates at (1,829.8, 525.1),
-       (796.9, 946.1) and (554.9, 349.3) um; their nets were not named). Release 1.1's A: 208.70
+     - The mended A of the build of ea47bfe: 4 nets at 250.40, 209.23, 200.87 and 200.57 against
+       200 (gates at (1,829.8, 525.1), (2,002.5, 132.0), (554.9, 349.3) and (796.9, 946.1) um; their
+       nets were not named). The build of e41a0a2: 3 nets at 264.80, 200.57 and 200.39. Release 1.1's A: 208.70
        (lane 0 ``A_DIN[61]``, from Metal4 on) and 205.75 (lane 1 ``A_DIN[63]``, from Metal3 on)
        against 200. B: not run in release 1.1. In the record's build of beaba7a: the same two at 209.12
        and 205.75, and a NAND3 input at 200.08.
-     - ``make antenna-strict`` on A's GDS of the build of e41a0a2, of the release build of
+     - ``make antenna-strict`` on A's GDS of the builds of ea47bfe and e41a0a2, of the release build of
        0b6ca10 and of the build of beaba7a
      - ``runs/release.rst``, Release 1.1: the build of 0b6ca10
    * - The Liberty views model the functional mode only. ``scan_en``, ``test_mode`` and
@@ -64,10 +79,10 @@ Open
        the views are optimistic for the chip's hold checks at the outputs. The read-back reports
        this and does not fail on it. The views' clock tree paths are the model's figures at an
        ideal clock edge.
-     - Later than the netlist's earliest by up to 89.0, 76.5 and 57.0 ps at the slow, typical and
-       fast corners in the mended A's views, 75.8, 47.7 and 40.0 ps in release 1.1's A views,
+     - Later than the netlist's earliest by up to 87.4, 64.0 and 41.8 ps at the slow, typical and
+       fast corners in the mended A's views (build of ea47bfe), 75.8, 47.7 and 40.0 ps in release 1.1's A views,
        86.7, 56.1 and 37.1 ps in its B's (332.8, 199.9 and 124.5 ps in release 1.0's A views).
-     - the views' read-back in the build of e41a0a2 and the release build of 0b6ca10; the arc
+     - the views' read-back in the build of ea47bfe and the release build of 0b6ca10; the arc
        read-back on release 1.0's A views
      - ``doc/integration.rst``, Timing views
    * - Two control mutants of the MADI overflow logic (91 and 92) survive the mutation run. They

@@ -13,20 +13,23 @@ about 32,000 logic cells and nine kit SRAMs.
 
 **A of the mended RTL is signed off; B is not.** The recovery lane's three faults are mended in
 `rtl/afb_lane.v` (commits 6c54cd5 and e41a0a2), with a bench case for each that fails on the RTL of
-release 1.1 (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). One
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of e41a0a2 built A to GDS, and A was built
-again from its route ECO at commit 41a5ee8, whose flow is the same, for the sign-off run with the
-bench of that commit.
+release 1.1 (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). Global routing now
+puts the clock nets on Metal3 to Metal5 (`flow/afb/route_layers.tcl`), and A was built again from
+global routing with the flow of ea47bfe (`runs/release.rst`, Clock nets on their own layers: the
+build of ea47bfe).
 
-- **A is signed off**: `SIGNOFF PASS afb: 29 passed` (recording run). Setup +0.284 ns, hold
-  +0.028 ns, 56.53 mW of which 18.78 mW in the clock.
-- **B is not signed off.** Its ECO on A's database ends on its own check with four clock pins over
-  B's 0.9 ns transition limit: the leaf buffers on `clknet_4_10_0_core_clk_regs` read 0.905 to
-  0.931 ns at the slow corner. Detailed routing took that trunk net round frame buffers aes3 and
-  madi0, and B may not touch the clock tree. A route ECO that gave the net a stronger driver
-  (commit 9207db8) routed it again on a short path, which moved its leaf group about 0.5 ns earlier
-  and cost 0.473 ns of setup on the writer's registers, so it was reverted (41a5ee8). The miss
-  stands in `signoff/pending` (`b_eco`), and no B database of the mended RTL exists.
+- **A is signed off**: `SIGNOFF PASS afb: 29 passed` (recording run). Setup +0.274 ns, hold
+  +0.030 ns, 56.42 mW of which 18.73 mW in the clock.
+- **B is not signed off.** The trunk net that stopped B's ECO before, which global routing had
+  taken round two frame buffers, now routes down the channel beside them, and its loads read 0.225
+  to 0.250 ns in A's extracted view (0.905 to 0.931 ns before, against B's 0.9 ns). B's ECO now
+  stops in its first round instead: the incremental global route of the 1,250 nets that its repairs
+  touched ends with GRT-0183 (heap underflow during 3D maze routing) on `cs_rd_data[157]`, a net
+  whose driver and loads lie either side of lane 3's context SRAM. The miss stands in
+  `signoff/pending` (`b_eco`), and no B database of the mended RTL exists.
+- A's database was not made by one run of the flow: it continues the tree step of the build of
+  e41a0a2, and its route ECO went on at ea47bfe from the third round of a run at 31ce859. No clean
+  build of ea47bfe was run (`runs/weaknesses.rst`).
 
 **Release 1.1 is commit 0b6ca10**, on the RTL before the mends. One `make signoff` in a clean clone
 of that commit signed off A (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS afb_b: 31 passed`;
@@ -49,16 +52,16 @@ those of release 1.0. What it moved, from the release runs and from `make clock-
 release's A database with its sign-off parasitics (`runs/clock_tree.rst`, Release 1.1 against
 release 1.0):
 
-| figure | release 1.0 | release 1.1 | mended RTL, A (build of e41a0a2) | target |
+| figure | release 1.0 | release 1.1 | mended RTL, A (build of ea47bfe) | target |
 |---|---|---|---|---|
-| `core_clk` flip-flop skew, slow / typical / fast | 1.553 / 1.169 / 0.916 ns | 1.206 / 0.897 / 0.691 ns | 0.937 / 0.672 / 0.498 ns | at most 0.50 ns slow: **missed** |
-| `core_clk` insertion delay at the slow corner, min / mean / max | 1.666 / 2.116 / 3.219 ns | 2.449 / 2.775 / 3.654 ns | 2.375 / 2.696 / 3.312 ns | |
-| clock network power, workload, A / B | 20.80 / 20.82 mW | 18.93 / 18.97 mW (-9.0%) | 18.78 mW (-9.7%) | at least 10% below 20.80 mW, so at most 18.72 mW: **missed**, by 0.21 mW in release 1.1 and 0.06 mW in the mended A |
-| total power, workload, A / B | 58.28 / 58.35 mW | 56.58 / 56.77 mW | 56.53 mW | below 58.28 mW: met |
-| setup slack, A / B | +0.356 / +0.376 ns | +0.303 / +0.422 ns | +0.284 ns | met |
-| hold slack, A / B | +0.036 / +0.055 ns | +0.022 / +0.053 ns | +0.028 ns | met |
-| hold buffers, A / B | 1,194 / 1,317 | 1,288 / 1,676 | 1,278 | no more than release 1.0: **missed** |
-| cell area, A / B | 969,621 / 974,144 um2 | 960,904 / 970,992 um2 | 965,918 um2 | |
+| `core_clk` flip-flop skew, slow / typical / fast | 1.553 / 1.169 / 0.916 ns | 1.206 / 0.897 / 0.691 ns | 0.806 / 0.482 / 0.325 ns (0.937 / 0.672 / 0.498 ns in the build of e41a0a2) | at most 0.50 ns slow: **missed** |
+| `core_clk` insertion delay at the slow corner, min / mean / max | 1.666 / 2.116 / 3.219 ns | 2.449 / 2.775 / 3.654 ns | 2.364 / 2.697 / 3.170 ns | |
+| clock network power, workload, A / B | 20.80 / 20.82 mW | 18.93 / 18.97 mW (-9.0%) | 18.727 mW (-9.97%; 18.78 mW in the build of e41a0a2) | at least 10% below 20.80 mW, so at most 18.72 mW: **missed**, by 0.21 mW in release 1.1 and 0.007 mW in the mended A |
+| total power, workload, A / B | 58.28 / 58.35 mW | 56.58 / 56.77 mW | 56.42 mW | below 58.28 mW: met |
+| setup slack, A / B | +0.356 / +0.376 ns | +0.303 / +0.422 ns | +0.274 ns | met |
+| hold slack, A / B | +0.036 / +0.055 ns | +0.022 / +0.053 ns | +0.030 ns | met |
+| hold buffers, A / B | 1,194 / 1,317 | 1,288 / 1,676 | 1,190 (1,278 in the build of e41a0a2) | no more than release 1.0: met by the mended A; **missed** by release 1.1, and B has none to count |
+| cell area, A / B | 969,621 / 974,144 um2 | 960,904 / 970,992 um2 | 963,978 um2 | |
 | spare cells | none | 46 groups: 552 spares and 138 ties, 0.91% of the cell area; every row point within 150.3 um of a group | 46 groups: 552 spares and 138 ties, 0.91% of the cell area; every row point within 152.6 um of a group | every region within about 150 um |
 | B's changed cells | 592 of 50,504 (1.17%) | 984 of 53,262 (1.85%) | no count: B's ECO stopped | at most 3% |
 | SRAM clock advance, slow corner | not reported by port | 0.880 to 1.590 ns; every port's inputs meet setup, port B of the MADI frame buffers by +0.443 and +0.465 ns | not reported by port | within each port's window |
@@ -67,34 +70,35 @@ The skew was 0.263 ns at the tree step and grew in routing on clock nets that de
 SRAMs, which block every vertical signal layer, with two to five times their estimated wire. Each
 missed target is listed with its three attempts and its cause in `runs/clock_tree.rst` (Release 1.1
 against release 1.0); of those attempts only the kept tree is in the flow. The mended RTL's A has
-the same tree on another placement (`runs/clock_tree.rst`, The build of e41a0a2). The same detour
-stopped its B: one trunk net routed round two frame buffers reads 0.935 ns, over B's limit.
+the same tree on another placement (`runs/clock_tree.rst`, The build of e41a0a2). With the clock
+nets given a layer range of their own, Metal3 to Metal5, the trunk net that had gone round two frame buffers
+(0.935 ns) routes beside them (0.250 ns), and the skew fell from 0.937 to 0.806 ns on the same
+placed tree (`runs/global_route.rst`, Clock nets on Metal3 to Metal5).
 
 ## Targets and results
 
-A's figures are from its recording sign-off run on the build of the mended RTL (e41a0a2, with A's
-route ECO built again at 41a5ee8) and from the build's own checks (`runs/release.rst`, Recovery lane
-mends: the build of e41a0a2). B has no database of the mended RTL, so its layout figures are
-missing; release 1.1's are in `runs/release.rst`. Slack is at the slow corner for setup and the
-fast corner for hold.
+A's figures are from its recording sign-off run on the mended RTL's build of ea47bfe and from the
+build's own checks (`runs/release.rst`, Clock nets on their own layers: the build of ea47bfe). B has
+no database of the mended RTL, so its layout figures are missing; release 1.1's are in
+`runs/release.rst`. Slack is at the slow corner for setup and the fast corner for hold.
 
 | target | A: limit | A: measured | B: limit | B: measured | run |
 |---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | SIGNOFF PASS | **not signed off**: the ECO stops on its own check (`signoff/pending`, `b_eco`) | sign-off runs; `make b-eco` |
-| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.284 ns | the same | +0.174 ns in the ECO's own view | sign-off: slack |
-| shift mode | 40 ns | +5.37 ns | the same | not run | sign-off: slack |
-| hold | uncertainty 0.04 ns | +0.028 ns | uncertainty 0.06 ns | +0.040 ns in the ECO's own view | sign-off: slack |
-| max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | **missed** on four clock pins, 0.905 to 0.931 ns, in the ECO's own view | sign-off: electrical; the ECO's end check |
-| clock pin slew at typical | 150 ps | passed (110.9 ps) | 150 ps | not run | sign-off: clocks |
-| hold buffers | under 8% of cell area | 1,278 cells | under 8% | not run | `scripts/layout_figures.sh` |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | SIGNOFF PASS | **not signed off**: the ECO stops in its first round on GRT-0183 (`signoff/pending`, `b_eco`) | sign-off runs; `make b-eco` |
+| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.274 ns | the same | +0.100 ns in the ECO's view before its repairs | sign-off: slack |
+| shift mode | 40 ns | +5.31 ns | the same | not run | sign-off: slack |
+| hold | uncertainty 0.04 ns | +0.030 ns | uncertainty 0.06 ns | -0.011 ns in the ECO's view before its repairs | sign-off: slack |
+| max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | not reached: the ECO stopped in its first round; no clock pin of A reads over 0.406 ns in A's extracted view | sign-off: electrical; the ECO's end check |
+| clock pin slew at typical | 150 ps | passed (94.7 ps) | 150 ps | not run | sign-off: clocks |
+| hold buffers | under 8% of cell area | 1,190 cells (2.02%) | under 8% | not run | `scripts/layout_figures.sh` |
 | changed cells | | | at most 3% of the start's standard cells | not counted (the ECO stopped before the count) | `make b-changes` |
 | router latency | at most 4 cycles | 4 | the same | 4 (the same RTL) | sign-off: bench |
 | lane load | at most 50% | 43.75% | the same | 43.75% (the same RTL) | sign-off: bench |
 | outline | die 2,295,272 um2 | 2,295,271 um2, core 2,216.16 x 1,001.70 um | the same | the same | sign-off: size |
-| size | about 32,000 cells, nine SRAMs; sign-off's bar: at most 48,000 logic cells (1.5 x 32,000, buffers and ties aside) in the synthesized netlist | 33,523 logic cells, 8,235 flops, nine SRAMs; 552 spare cells and 138 tie cells beside them | the same bar; B's synthesized netlist is A's final netlist | 34,582 logic cells in A's final netlist | sign-off: size, structure; `signoff run signoff/afb_b.toml --only size` |
+| size | about 32,000 cells, nine SRAMs; sign-off's bar: at most 48,000 logic cells (1.5 x 32,000, buffers and ties aside) in the synthesized netlist | 33,523 logic cells, 8,235 flops, nine SRAMs; 552 spare cells and 138 tie cells beside them | the same bar; B's synthesized netlist is A's final netlist | 34,582 logic cells (53,665 cells in all) in A's final netlist | sign-off: size, structure; `signoff run signoff/afb_b.toml --only size` |
 | layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | not run | sign-off: routing, grid |
-| static IR drop | 3% per rail | 0.051% (0.61 mV) | the same | not run | sign-off: ir |
-| power, workload | | 56.53 mW (clock 18.78 mW) | | not run | sign-off: power |
+| static IR drop | 3% per rail | 0.057% (0.68 mV) | the same | not run | sign-off: ir |
+| power, workload | | 56.42 mW (clock 18.73 mW) | | not run | sign-off: power |
 | DRC, antenna and LVS | clean | 0 markers, no antenna net, LVS passed | clean | not run | sign-off: drc, antenna, lvs |
 | bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.6% lines and 96.2% branches by the own bench alone (98.5% and 97.3% with the MADI unit bench), 27 of 30 mutants (18 of 20 in control) | the same | the same RTL and bench | sign-off: coverage, mutants; `runs/mutants.rst`, Recovery lane mends |
 | scan shift, four-state reset | every chain, every flop | 8 chains, 0 wrong bits; passed | the same | not run | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
@@ -165,21 +169,29 @@ Closed:
   each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
 
 Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
-- B of the mended RTL is not signed off: its ECO stops on four clock pins at 0.905 to 0.931 ns
-  against 0.9 ns, on a trunk net that detailed routing took round two frame buffers and that B may
-  not touch (`signoff/pending`, `b_eco`). Giving the net a stronger driver in A's route ECO routed
-  it short and moved its leaf group 0.5 ns earlier, which broke setup by 0.473 ns, so that attempt
-  was reverted. The net needs a route that follows the tree's estimate from detailed routing on.
-- The balanced tree misses three targets, each after three attempts (`runs/clock_tree.rst`, Release
+- B of the mended RTL is not signed off (`signoff/pending`, `b_eco`). Its ECO stops in its first
+  round on GRT-0183, a heap underflow in global routing's 3D maze, for `cs_rd_data[157]`, whose
+  driver and loads lie either side of lane 3's context SRAM. It stopped the same way with the
+  placement's layer limits in place of A's clock range, and, in a scratch trial, with the ECO's
+  routing not accepting congestion. The cause is not found. Before the clock nets had their own
+  layers, B stopped instead on four clock pins at 0.905 to 0.931 ns against 0.9 ns, on a trunk net
+  that global routing had taken round two frame buffers; that net now reads 0.250 ns.
+- A's database of the build of ea47bfe continues the tree step of the build of e41a0a2, and its
+  route ECO went on at ea47bfe from the third round of a run at 31ce859; a clean build of ea47bfe
+  was not run, and would differ from the route ECO's first round on.
+- The balanced tree misses its targets, each after three attempts (`runs/clock_tree.rst`, Release
   1.1 against release 1.0): 1.206 ns of `core_clk` flip-flop skew at the slow corner against
-  0.50 ns (1.188 ns for B; 0.937 ns for the mended A), 18.93 mW of clock power for A against at
-  most 18.72 mW (18.78 mW for the mended A), and 1,288 and 1,676 hold buffers for A and B
-  against release 1.0's 1,194 and 1,317 (1,278 for the mended A). The cause is clock
-  nets that detour round the SRAMs, which the balance on placement parasitics does not see. Timing
-  closes with the skew, but it costs the worst hold paths their margin (+0.022 ns for A).
+  0.50 ns (1.188 ns for B; 0.806 ns for the mended A of the build of ea47bfe), and 18.93 mW of
+  clock power for A against at most 18.72 mW (18.727 mW for the mended A, 0.007 mW over). Release
+  1.1 had 1,288 and 1,676 hold buffers for A and B against release 1.0's 1,194 and 1,317; the
+  mended A has 1,190, and B none to count. The cause is clock nets that detour round the SRAMs,
+  which the balance on placement parasitics does not see. Timing closes with the skew, but it
+  costs the worst hold paths their margin (+0.022 ns for A in release 1.1, +0.030 ns for the
+  mended A).
 - The stricter copy of the kit's antenna deck (`make antenna-strict`), which credits a diode only
-  from the metal that joins it, marks 3 nets in the mended A's GDS at cumulative ratios 264.80,
-  200.57 and 200.39 against 200 (gates at (1,829.8, 525.1), (796.9, 946.1) and (554.9, 349.3) um),
+  from the metal that joins it, marks 4 nets in the mended A's GDS (build of ea47bfe) at
+  cumulative ratios 250.40, 209.23, 200.87 and 200.57 against 200 (gates at (1,829.8, 525.1),
+  (2,002.5, 132.0), (554.9, 349.3) and (796.9, 946.1) um),
   and 2 in release 1.1's A at 208.70 and 205.75: the data inputs `A_DIN[61]` of lane 0's and
   `A_DIN[63]` of lane 1's context SRAM, whose wire on the lower metals is joined to its driver only
   by a higher one. The kit's deck, `check_antennas` and sign-off pass them. B's GDS of release 1.1
@@ -192,7 +204,7 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - The views model the functional mode only, so scan timing at the chip needs the netlist and the
   SPEF (release 1.1's views; not measured).
 - The views' clock to output holds the late arc, so for hold at the outputs they are later than the
-  netlist's earliest by up to 89.0, 76.5 and 57.0 ps at the slow, typical and fast corners in the
+  netlist's earliest by up to 87.4, 64.0 and 41.8 ps at the slow, typical and fast corners in the
   mended A's views (75.8, 47.7 and 40.0 ps in release 1.1's A views, 86.7, 56.1 and 37.1 ps in its
   B's; the views' read-back).
 - Survivors of the mutants that no top-level run can catch (`runs/mutants.rst`): the overflow
