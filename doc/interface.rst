@@ -209,10 +209,12 @@ shorter than ``R/2`` is one UI, shorter than ``27R/32`` is two UI, up to ``R + R
 three UI, and longer loses lock. The loss threshold is capped at 62 samples, below the saturation
 of the 6-bit run counter. A run shorter than 2 samples is a line code error.
 
-The receiver tolerates uniform random jitter of 0.10 UI peak on every edge, on all 32 ports at 32 to
-96 kHz, and makes errors at 0.125 UI peak. It therefore does not meet the high-frequency jitter
-tolerance of the AES3 standard, part 4 (0.25 UI peak to peak). Jitter that is not random can cause
-errors at a lower amplitude.
+The receiver decodes without error a line whose every transition is displaced by at most 0.030 UI
+from its place, by jitter of any kind, on all 32 ports at any rate from 32 to 96 kHz. This is the
+worst case of the thresholds above, in which acquire measures ``R`` from three-UI runs that the
+jitter shortened or lengthened and a later run moves the other way (least near 67 kHz; 0.053 UI at
+96 kHz). The receiver therefore does not meet the high-frequency jitter tolerance of the AES3
+standard, part 4 (0.25 UI peak to peak).
 
 AES3 frames
 ^^^^^^^^^^^
@@ -330,7 +332,7 @@ Errors, all of which return the decoder to unaligned:
   ``core_clk`` cycles, counted from the last frame start, or from the link becoming live, while the
   link is live (the slowest frame, at 32 kHz, lasts 4,375 cycles).
   It sets the link's loss-of-sync bit, discards the partial frame and clears the link's frames, so
-  that all its channels read as zero words.
+  that all its channels read as zero words within 37 ``core_clk`` cycles of the loss.
 - Disabling a live link in ``LINK_ENABLE`` acts as a loss of sync and holds the decoder unaligned.
   A disabled link ignores its symbols, so it is not live and reports nothing.
 
@@ -340,7 +342,9 @@ MADI frames
 A link's frame is written into its next slot, channel k at index k. It is complete when every
 index of its slot has been written in that frame (normally when index 63 is written), or at the
 next frame start. The indices that a frame ended by a frame start did not write read as zero
-words. The router's reads of the link move to the new frame when it is complete. The first frame
+words. The router's reads of the link move to the new frame when it is complete, at most 23
+``core_clk`` cycles after the strobe of the last symbol of the subframe that completes it (index 63,
+or the first subframe of the next frame). The first frame
 after alignment is complete only when it was started by a frame start bit, so partial frames never
 become readable.
 
@@ -349,8 +353,9 @@ another. A malformed stream on one link, even one with a frame start in every su
 other link no subframe while that link runs at the full symbol rate.
 
 Each link passes its subframes and its abort and loss markers to the checker through a queue of
-eight entries. The checker serves the queues in turn and takes an entry every two ``core_clk``
-cycles, so at the rates of this specification a queue never overflows. Should one overflow anyway
+eight entries. The checker serves the queues in turn, one entry every two ``core_clk`` cycles, and
+takes a queue's head within 16 cycles of its arrival, no longer than a link takes to deliver a
+subframe, so at the rates of this specification a queue never overflows. Should one overflow anyway
 (a transceiver that strobes faster than specified), the subframe that finds the queue full is
 dropped and the link's queue overflow bit is set in ``LINK_ERROR``. The link's partial frame is
 then discarded as after an invalid symbol, so the last complete frame stays readable, and its
@@ -410,8 +415,8 @@ subframe's capture has three states, in flip-flops.
      - a subframe with the block start flag (capturing)
    * - capturing
      - writes each C bit into the block, bit k for the k-th subframe of the block
-     - the 192nd bit is written (held); a block start before that restarts the capture; a missing
-       preamble on the port (armed)
+     - the 192nd bit is written, also by the subframe before a missing preamble (held); a block
+       start before that restarts the capture; a missing preamble on the port (armed)
    * - held
      - writes nothing; the block is stable
      - software writes 1 to its ``CS_RELEASE`` bit (armed)

@@ -320,9 +320,14 @@ Subframe queue
 ^^^^^^^^^^^^^^
 
 A lane hands each completed subframe to a queue of eight entries, read by the checker. A lane can
-complete one subframe for each of its ports in a round, and the checker serves each queue at least
-once every 2 (LANES + 2) cycles. Loss of lock travels through the same queue as an in-order marker,
-so a subframe queued before the loss cannot set the frame again after it. A port whose marker
+complete one subframe for each of its ports in a round, and the checker takes a queue's head at most
+2 (LANES + 3) cycles after it arrives, 16 at five lanes: each of the other LANES + 1 queues may take
+one turn of two cycles first, a head that arrives in an odd cycle waits for the next turn, and a head
+behind an entry just taken waits one turn more when it is for the same channel or arrives after
+that entry moves on (see Checker). Each of a lane's ports (at most eight) completes at most one
+subframe in 64 UI, over 700 cycles at 96 kHz, in which the checker takes more than 40 entries from
+the queue. Loss of lock travels through the same queue as an in-order marker, so a subframe queued
+before the loss cannot set the frame again after it. A port whose marker
 finds the queue full keeps a pending flag and sends the marker in the next cycle with room; the
 port cannot lock again, and so cannot send a newer subframe, for at least 64 runs. A subframe that
 finds the queue full is dropped and sets the port's error bit; with the rates above this cannot

@@ -154,24 +154,23 @@ Open
        Release 1.0: 3 hours 34 minutes.
      - releases 1.0 and 1.1
      - ``runs/release.rst``, Release 1.0; Release 1.1: the build of 0b6ca10
-   * - The receiver's jitter tolerance follows the longest run that acquire measured. Jitter
-       that is chosen rather than random can shorten a three-UI run below the two-UI limit at a
-       smaller amplitude than the stated 0.10 UI peak, so the tolerance in the interface
-       document holds for uniform random jitter only.
-     - 0.10 UI peak of uniform random jitter without error and errors at 0.125 UI peak (a jitter
-       run that is not in the repository). Worst case from the threshold arithmetic: about 0.053
-       UI at 96 kHz, 0.048 UI at 88.2 kHz and 0.031 UI at 67 kHz, not simulated.
-     - a calculation of the run thresholds, not a bench run
+   * - The receiver's jitter tolerance, stated in the interface document as the worst case of the
+       run thresholds for jitter of any kind, is far below the 0.25 UI peak to peak of the AES3
+       standard, part 4, and no bench run checks it at that amplitude.
+     - 0.0306 UI peak on every transition at 66,964 Hz, the lowest from 32 to 96 kHz; 0.053 UI at
+       96 kHz and 0.096 UI at 32 kHz
+     - a calculation of the run thresholds (``python3 scripts/jitter_bound.py``), not a bench run
      - ``doc/interface.rst``, AES3 inputs
-   * - The latency bounds in the interface document (180 ``core_clk`` cycles to a readable frame,
-       210 to zero words after a loss of lock, 32 from an OKAY to a ``PORT_ENABLE`` change) are
-       derived from the lanes' round, the checker's arbitration and the writer's pipeline at five
-       lanes. No bench run checks them at these bounds. The same derivation puts the checker's
-       worst service interval for a queue at 16 cycles, where ``doc/plan.rst`` (Subframe queue)
-       states 2 (``LANES`` + 2) = 14.
+   * - The latency bounds in the interface document (180 ``core_clk`` cycles to a readable AES3
+       frame, 210 to zero words after a loss of lock, 32 from an OKAY to a ``PORT_ENABLE`` change;
+       23 to a readable MADI frame and 37 to zero words after a loss of sync) and the checker's
+       16-cycle wait for a queue's head in the plan are derived from the lanes' round, the
+       checker's arbitration and the writer's pipeline at five lanes. No bench run checks them at
+       these bounds.
      - not measured
      - a reading of the RTL
-     - ``doc/interface.rst``, AES3 inputs, AES3 frames and Registers
+     - ``doc/interface.rst``, AES3 inputs, AES3 frames, MADI inputs, MADI frames and Registers;
+       ``doc/plan.rst``, Subframe queue
    * - The bench's cases for the recovery lane's three faults have limits. The idle-line case
        runs at 96 kHz after the power-up reset only, on ports 16 to 31. The capture of the X and Z
        channel after a pulse in a Z subframe is not checked, because whether a pulse costs the

@@ -113,7 +113,7 @@ Closed:
   off; B is not (below).
 - The interface document gives the `PORT_ERROR`, capture and reset rules as the RTL has them, and
   settles the MADI liveness, frame timeout and `LINK_ENABLE` rules, the data of a flagged subframe,
-  the dropped Y's C bit, the `PORT_ENABLE` sampling, three latency bounds, the AHB ERROR and wait
+  the dropped Y's C bit, the `PORT_ENABLE` sampling, five latency bounds, the AHB ERROR and wait
   cases, the jitter tolerance and a release that meets a block start (`doc/interface.rst`).
 - The planned size is the requirements' 32,000 cells, so sign-off's size check bounds the
   synthesized netlist at 48,000 logic cells, buffers and ties aside: 33,523 for A, and 34,582 for
@@ -213,11 +213,12 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - Survivors 1, 18 and 20 of the mended RTL's draw (1 and 19 before) are taken as equivalent
   without a proof, and sign-off's own proof left them undecided (`runs/mutants.rst`, Recovery lane
   mends).
-- The receiver's jitter tolerance is stated for uniform random jitter (0.10 UI peak). Jitter chosen
-  against the run thresholds fails from about 0.053 UI at 96 kHz, by a calculation that no bench
-  run checks, and part 4 of the AES3 standard is not met.
-- The interface document's latency bounds (180, 210 and 32 `core_clk` cycles) are derived from the
-  RTL's schedule, and no bench run checks them at the bound.
+- The receiver's jitter tolerance is the worst case of the run thresholds for jitter of any kind:
+  0.030 UI on every transition at every rate from 32 to 96 kHz (0.0306 UI at 66,964 Hz, by
+  `scripts/jitter_bound.py`), which no bench run checks; part 4 of the AES3 standard is not met.
+- The interface document's latency bounds (AES3: 180, 210 and 32 `core_clk` cycles; MADI: 23 and
+  37) and the plan's 16-cycle wait for a queue's head are derived from the RTL's schedule, and no
+  bench run checks them at the bound.
 - The new bench cases for the lane faults run at 96 kHz and, for the idle line, after the
   power-up reset only; a missing preamble in mid-block is tested on lanes 0 to 3 and `CS_RELEASE`
   on six captures; and a missing preamble at a block's 192nd subframe is left open in the
