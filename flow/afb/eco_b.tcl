@@ -61,7 +61,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design_helper
   # what repair_design leaves over 10% under B's 0.9 ns limit, on the extracted wires
   afb_eco_slew_nets 0.81
+  # the hold repair leaves the nets across an SRAM as they are (afb_eco_keep_straddling)
+  set straddling [afb_eco_keep_straddling]
   repair_timing_helper -hold
+  foreach name $straddling {
+    [[afb_block] findNet $name] setDoNotTouch 0
+  }
   if {[sta::worst_slack -max] < 0} {
     repair_timing_helper -setup -skip_buffering
   }

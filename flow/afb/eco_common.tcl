@@ -807,3 +807,43 @@ proc afb_eco_place_new {before far} {
   return $left
 }
 
+
+# Signal nets with pins on both sides of an SRAM, north and south of it within its width. No
+# vertical routing layer crosses a macro, so such a net goes round the macro's end, far outside
+# its pins' box, and the incremental global route can fail on it (GRT-0183, heap underflow during
+# 3D maze routing). The nets are made dont_touch, so that the repairs leave them as routed; the
+# list is returned so that the caller can free them again.
+proc afb_eco_keep_straddling {} {
+  set macros {}
+  foreach inst [[afb_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]
+    }
+  }
+  set kept {}
+  foreach net [[afb_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net isSpecial]} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $points] < 4} continue
+    foreach {x0 y0 x1 y1} $macros {
+      set north 0
+      set south 0
+      foreach {x y} $points {
+        if {$x < $x0 || $x > $x1} continue
+        if {$y >= $y1} { set north 1 }
+        if {$y <= $y0} { set south 1 }
+      }
+      if {$north && $south} {
+        $net setDoNotTouch 1
+        lappend kept [$net getName]
+        break
+      }
+    }
+  }
+  puts "eco: [llength $kept] nets with pins north and south of an SRAM kept as routed"
+  return $kept
+}
