@@ -281,3 +281,11 @@ extracted parasitics, and its DRC column is the router's check.
      -
      -
      -
+   * - clean build of 5145622, A (stopped)
+     - route ECO round 2; global route as in the build of ea47bfe (setup +0.002 ns)
+     - +0.104
+     - 0
+     - -0.011
+     - 0
+     - 0
+     -

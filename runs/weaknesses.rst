@@ -25,7 +25,10 @@ Open
        ECO's routing accepts congestion, so a two-dimensional route may cross the SRAM where no
        layer can take it; that cause is not proved. Before the clock nets had their own layers,
        B stopped instead on one trunk net of A's tree that global routing had taken round two
-       frame buffers (0.905 to 0.931 ns at its loads against 0.9 ns).
+       frame buffers (0.905 to 0.931 ns at its loads against 0.9 ns). The B ECO's hold repair now
+       leaves the nets across an SRAM as routed (commit 7857c9c); on the clean build of 5145622's
+       database before its route ECO, round 1's global route passed with and without that change,
+       and the B ECO on an A final database has not run with it.
      - GRT-0183 on ``cs_rd_data[157]`` with 1,250 nets to route; the same with the placement's
        layer limits alone
      - the B ECOs of the build of ea47bfe (at ea47bfe and at 8dd2246); the B ECO of the build of
@@ -37,9 +40,12 @@ Open
        route ECO ran three rounds at 31ce859 and then went on from the third round's routed
        database at ea47bfe, whose ECO puts the delay cells for hold in its first round. A clean
        build of ea47bfe would differ from that database from the route ECO's first round on.
-     - not measured: no clean build of ea47bfe was run
-     - the build of ea47bfe
-     - ``runs/release.rst``, Clock nets on their own layers: the build of ea47bfe
+     - no clean build ran to its end; the clean build of 5145622, whose A flow is the same,
+       matched the global route (setup +0.002 ns after its repair) and stopped in the route ECO's
+       second round (setup +0.104 ns, hold -0.011 ns after the first)
+     - the build of ea47bfe; the clean build of 5145622
+     - ``runs/release.rst``, Clock nets on their own layers: the build of ea47bfe; Clean build of
+       5145622
    * - The balanced tree misses its skew, clock power and hold buffer targets, each after three
        attempts. Its balance works on placement parasitics, and the clock nets that detour round
        the SRAMs carry two to five times their estimated wire after routing. Timing closes with the

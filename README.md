@@ -29,7 +29,9 @@ build of ea47bfe).
   `signoff/pending` (`b_eco`), and no B database of the mended RTL exists.
 - A's database was not made by one run of the flow: it continues the tree step of the build of
   e41a0a2, and its route ECO went on at ea47bfe from the third round of a run at 31ce859. No clean
-  build of ea47bfe was run (`runs/weaknesses.rst`).
+  build of ea47bfe was run to its end; one of 5145622, whose A flow is the same, matched its global
+  route and stopped in the route ECO's second round when the session ended (`runs/weaknesses.rst`;
+  `runs/release.rst`, Clean build of 5145622).
 
 **Release 1.1 is commit 0b6ca10**, on the RTL before the mends. One `make signoff` in a clean clone
 of that commit signed off A (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS afb_b: 31 passed`;
@@ -173,7 +175,9 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
   round on GRT-0183, a heap underflow in global routing's 3D maze, for `cs_rd_data[157]`, whose
   driver and loads lie either side of lane 3's context SRAM. It stopped the same way with the
   placement's layer limits in place of A's clock range, and, in a scratch trial, with the ECO's
-  routing not accepting congestion. The cause is not found. Before the clock nets had their own
+  routing not accepting congestion. The cause is not found; the ECO's hold repair now leaves the
+  nets with pins on both sides of an SRAM as routed (commit 7857c9c), which has not run on an A
+  final database (`runs/release.rst`, Clean build of 5145622). Before the clock nets had their own
   layers, B stopped instead on four clock pins at 0.905 to 0.931 ns against 0.9 ns, on a trunk net
   that global routing had taken round two frame buffers; that net now reads 0.250 ns.
 - A's database of the build of ea47bfe continues the tree step of the build of e41a0a2, and its
