@@ -282,10 +282,10 @@ extracted parasitics, and its DRC column is the router's check.
      -
      -
    * - clean build of 5145622, A (stopped)
-     - route ECO round 2; global route as in the build of ea47bfe (setup +0.002 ns)
-     - +0.104
+     - route ECO round 3; global route as in the build of ea47bfe (setup +0.002 ns)
+     - +0.103
      - 0
-     - -0.011
+     - +0.010
      - 0
      - 0
      -

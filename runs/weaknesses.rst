@@ -42,7 +42,7 @@ Open
        build of ea47bfe would differ from that database from the route ECO's first round on.
      - no clean build ran to its end; the clean build of 5145622, whose A flow is the same,
        matched the global route (setup +0.002 ns after its repair) and stopped in the route ECO's
-       second round (setup +0.104 ns, hold -0.011 ns after the first)
+       third round (setup +0.103 ns, hold +0.010 ns after the second)
      - the build of ea47bfe; the clean build of 5145622
      - ``runs/release.rst``, Clock nets on their own layers: the build of ea47bfe; Clean build of
        5145622

@@ -30,7 +30,7 @@ build of ea47bfe).
 - A's database was not made by one run of the flow: it continues the tree step of the build of
   e41a0a2, and its route ECO went on at ea47bfe from the third round of a run at 31ce859. No clean
   build of ea47bfe was run to its end; one of 5145622, whose A flow is the same, matched its global
-  route and stopped in the route ECO's second round when the session ended (`runs/weaknesses.rst`;
+  route and stopped in the route ECO's third round when the session ended (`runs/weaknesses.rst`;
   `runs/release.rst`, Clean build of 5145622).
 
 **Release 1.1 is commit 0b6ca10**, on the RTL before the mends. One `make signoff` in a clean clone
