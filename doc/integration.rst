@@ -284,12 +284,16 @@ more pessimistic by 10.1 to 33.8, 10.3 to 15.9 and 9.2 to 13.7 ps in clock to ou
 14.0 and 9.2 to 12.6 ps in hold at the slow, typical and fast corners, and their early clock to
 output is later than the netlist's by up to 75.8, 47.7 and 40.0 ps. B's, over transitions up to its 0.9 ns limit, are slower or more pessimistic by 4.7 to 44.7, 6.2 to 23.2 and 6.1 to 10.9 ps in clock to output (median 8.6, 8.9 and 8.0), 2.6 to 13.0, 4.3 to 12.3 and 5.8 to 10.6 ps in setup and 4.5 to 12.3, 6.2 to 12.3 and 6.1 to 11.0 ps in hold, and their early clock to output is later than the netlist's by up to 86.7, 56.1 and 37.1 ps.
 
-The views of the mended RTL's A (the build of ea47bfe, ``runs/release.rst``) read back with CHECK
-PASS and none of 6,228 values faster at any corner. They are slower or more pessimistic by 9.4 to
-49.2, 9.7 to 35.7 and 8.7 to 14.3 ps in clock to output (median 11.3, 12.2 and 10.9), 4.6 to 12.9,
-8.4 to 13.0 and 9.3 to 12.2 ps in setup and 9.2 to 13.0, 9.4 to 13.3 and 8.6 to 12.0 ps in hold at
-the slow, typical and fast corners, and their early clock to output is later than the netlist's by
-up to 87.4, 64.0 and 41.8 ps. B has no views of the mended RTL, because its ECO stopped.
+The views of the mended RTL's A and B (the clean build of 5145622 with the B ECO of 8fd9d4f,
+``runs/release.rst``) read back with CHECK PASS and none of 6,228 values faster at any corner. A's
+are slower or more pessimistic by 9.5 to 49.2, 9.7 to 35.7 and 8.7 to 14.3 ps in clock to output
+(median 11.4, 12.2 and 10.9), 4.6 to 12.9, 8.4 to 13.1 and 9.3 to 12.2 ps in setup and 9.5 to 13.0,
+9.4 to 13.3 and 8.6 to 12.0 ps in hold at the slow, typical and fast corners, and their early clock
+to output is later than the netlist's by up to 87.4, 64.0 and 41.8 ps. B's, over transitions up to
+its 0.9 ns limit, are slower or more pessimistic by 4.2 to 46.5, 6.1 to 33.3 and 6.0 to 12.0 ps in
+clock to output (median 8.1, 9.0 and 8.2), 2.7 to 13.0, 4.3 to 12.4 and 5.9 to 10.6 ps in setup and
+4.1 to 11.7, 6.0 to 12.0 and 5.9 to 10.9 ps in hold, and their early clock to output is later than
+the netlist's by up to 84.9, 61.5 and 39.5 ps.
 
 The worst clock to output, 43.3 ps at the slow corner, is ``rtr_rsp_sample[25]`` inside its load
 range, where its delay bends more than the grid's midpoints show. Output transitions are 1.0 to

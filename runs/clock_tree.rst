@@ -499,6 +499,51 @@ clock gates from 0.838 to 0.396 ns, with no change to the tree: the clock nets' 
 where they had gone round the frame buffers. The skew stays over its 0.50 ns target, and the report
 fails on it, as it is meant to.
 
+The clean build of 5145622
+--------------------------
+
+A from a clean build of the same flow (``runs/release.rst``, The clean build of 5145622 with the
+B ECO of 8fd9d4f), and B from its ECO. ``make clock-report`` on each database with the parasitics
+and workload of its recording run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A slow
+     - A typical
+     - A fast
+     - B slow
+     - B typical
+     - B fast
+   * - ``core_clk`` latency, min / mean / max (ns)
+     - 2.365 / 2.698 / 3.177
+     - 1.474 / 1.680 / 1.960
+     - 0.977 / 1.108 / 1.302
+     - 2.367 / 2.702 / 3.169
+     - 1.476 / 1.683 / 1.957
+     - 0.978 / 1.110 / 1.305
+   * - ``core_clk`` flip-flop skew (ns)
+     - 0.812
+     - 0.486
+     - 0.325
+     - 0.802
+     - 0.481
+     - 0.327
+   * - worst skew between clock gates (ns)
+     - 0.396
+     - 0.268
+     - 0.203
+     - 0.426
+     - 0.285
+     - 0.214
+
+Both have the tree's 4,977 cells; B's ECO keeps the clock nets. At the typical corner the report
+gives 19.007 mW of clock power for A with the kit's Liberty (flip-flop pins 1.843, gates 0.779,
+buffers 11.981, wire 4.394 mW) and 19.023 mW for B; sign-off's clock group, with the platform's
+Liberty, is 18.731 mW for A (9.94% below release 1.0's 20.80 mW, the target 10%, 18.72 mW) and
+18.748 mW for B. The report fails on the skew over 0.50 ns, as it is meant to.
+
 Timing after the tree
 ---------------------
 

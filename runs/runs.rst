@@ -281,11 +281,19 @@ extracted parasitics, and its DRC column is the router's check.
      -
      -
      -
-   * - clean build of 5145622, A (stopped)
-     - route ECO round 3; global route as in the build of ea47bfe (setup +0.002 ns)
-     - +0.103
+   * - clean build of 5145622, A
+     - GDS, recording sign-off run (SIGNOFF PASS); flip-flop skew 0.812 ns
+     - +0.272
      - 0
-     - +0.010
+     - +0.030
      - 0
      - 0
-     -
+     - 964,078
+   * - clean build of 5145622, B (B ECO of 8fd9d4f)
+     - GDS, recording sign-off run (SIGNOFF PASS); 636 changed cells (1.18%)
+     - +0.307
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 971,038

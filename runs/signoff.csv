@@ -1,31 +1,31 @@
 name,figure,value
 afb,bench_lane_load_pct,43.75
 afb,bench_router_latency_cycles,4
-afb,cell_area_um2,963978
+afb,cell_area_um2,964078
 afb,core_area_um2,2.21993e+06
 afb,die_area_um2,2.29527e+06
 afb,excepted_endpoints,322
 afb,exceptions,15
-afb,hold_slack_ns,0.029784
+afb,hold_slack_ns,0.030277
 afb,max_delays_ns,7.142
 afb,period_ns,7.142
-afb,power_mw,56.4217
-afb,setup_slack_ns,0.27423
+afb,power_mw,56.4518
+afb,setup_slack_ns,0.272027
 afb,synth_cells,41771
 afb,timed_endpoints,43173
-afb,wire_length_um,3.37099e+06
+afb,wire_length_um,3.37536e+06
 afb_b,bench_lane_load_pct,43.75
 afb_b,bench_router_latency_cycles,4
-afb_b,cell_area_um2,970992
+afb_b,cell_area_um2,971038
 afb_b,core_area_um2,2.21993e+06
 afb_b,die_area_um2,2.29527e+06
 afb_b,excepted_endpoints,322
 afb_b,exceptions,15
-afb_b,hold_slack_ns,0.053431
+afb_b,hold_slack_ns,0.053998
 afb_b,max_delays_ns,7.142
 afb_b,period_ns,7.142
-afb_b,power_mw,56.7724
-afb_b,setup_slack_ns,0.421978
-afb_b,synth_cells,53152
-afb_b,timed_endpoints,43093
-afb_b,wire_length_um,3.37826e+06
+afb_b,power_mw,56.5532
+afb_b,setup_slack_ns,0.30711
+afb_b,synth_cells,53670
+afb_b,timed_endpoints,43173
+afb_b,wire_length_um,3.39831e+06

@@ -2,9 +2,9 @@ Known weaknesses
 ================
 
 The block was signed off in release 1.1, the build of commit 0b6ca10, as it was in release 1.0
-(84d73d4). With the recovery lane's mends, A is signed off and B is not: the first row below stands in
-``signoff/pending``. None of the other weaknesses fails a limit
-of the specification. Each is given with its figure and the run that measured it, and with the
+(84d73d4). With the recovery lane's mends, A and B are signed off by recording runs on the clean
+build of 5145622 with the B ECO of 8fd9d4f, and ``signoff/pending`` is empty. None of the
+weaknesses below fails a limit of the specification. Each is given with its figure and the run that measured it, and with the
 record that describes it. A weakness that no run has measured is marked so. Figures are release
 1.1's unless a row says otherwise.
 
@@ -19,33 +19,6 @@ Open
      - figure
      - run that measured it
      - where it is described
-   * - B of the mended RTL is not signed off. Its ECO stops in the first round's incremental
-       global route on GRT-0183 (heap underflow in 3D maze routing) for a net whose driver and
-       loads lie either side of a context SRAM, which blocks every vertical signal layer. The
-       ECO's routing accepts congestion, so a two-dimensional route may cross the SRAM where no
-       layer can take it; that cause is not proved. Before the clock nets had their own layers,
-       B stopped instead on one trunk net of A's tree that global routing had taken round two
-       frame buffers (0.905 to 0.931 ns at its loads against 0.9 ns). The B ECO's hold repair now
-       leaves the nets across an SRAM as routed (commit 7857c9c); on the clean build of 5145622's
-       database before its route ECO, round 1's global route passed with and without that change,
-       and the B ECO on an A final database has not run with it.
-     - GRT-0183 on ``cs_rd_data[157]`` with 1,250 nets to route; the same with the placement's
-       layer limits alone
-     - the B ECOs of the build of ea47bfe (at ea47bfe and at 8dd2246); the B ECO of the build of
-       e41a0a2
-     - ``runs/release.rst``, Clock nets on their own layers: the build of ea47bfe;
-       ``signoff/pending``
-   * - A's database of the build of ea47bfe was not made by one run of its flow: the stages up to
-       the tree step come from the build of e41a0a2, whose inputs for them are the same, and the
-       route ECO ran three rounds at 31ce859 and then went on from the third round's routed
-       database at ea47bfe, whose ECO puts the delay cells for hold in its first round. A clean
-       build of ea47bfe would differ from that database from the route ECO's first round on.
-     - no clean build ran to its end; the clean build of 5145622, whose A flow is the same,
-       matched the global route (setup +0.002 ns after its repair) and stopped in the route ECO's
-       third round (setup +0.103 ns, hold +0.010 ns after the second)
-     - the build of ea47bfe; the clean build of 5145622
-     - ``runs/release.rst``, Clock nets on their own layers: the build of ea47bfe; Clean build of
-       5145622
    * - The balanced tree misses its skew, clock power and hold buffer targets, each after three
        attempts. Its balance works on placement parasitics, and the clock nets that detour round
        the SRAMs carry two to five times their estimated wire after routing. Timing closes with the
@@ -54,11 +27,15 @@ Open
        corner, and 1.188 and 0.682 ns for B; worst skew on a path between flip-flops 1.008 ns; clock power
        18.93 mW for A (-9.0% against 20.80, the target at most 18.72) and 18.97 mW for B; hold
        buffers 1,288 for A against 1,194 and 1,676 for B against 1,317; hold slack +0.022 ns
-       for A and +0.053 ns for B. Release 1.0: skew 1.553 ns, clock 20.80 mW. The mended RTL's A
-       in the build of ea47bfe: skew 0.806 ns, clock 18.727 mW (0.007 mW over the target), 1,190
+       for A and +0.053 ns for B. Release 1.0: skew 1.553 ns, clock 20.80 mW. The mended RTL in
+       the clean build of 5145622: skew 0.812 ns for A and 0.802 ns for B, clock 18.731 mW for A
+       (0.011 mW over the target) and 18.748 mW for B, 1,182 hold buffers for A (within release
+       1.0's 1,194) and 1,446 for B (over release 1.0's 1,317), hold +0.030 ns for A and
+       +0.054 ns for B; in the build of ea47bfe: A's skew 0.806 ns, clock 18.727 mW (0.007 mW over the target), 1,190
        hold buffers (within release 1.0's 1,194), hold +0.030 ns; in the build of e41a0a2: skew
        0.937 ns, clock 18.78 mW, 1,278 hold buffers.
-     - release build of 0b6ca10: layout figures, sign-off runs, ``make clock-report``
+     - release build of 0b6ca10 and the clean build of 5145622: layout figures, sign-off runs,
+       ``make clock-report``
      - ``runs/clock_tree.rst``, Release 1.1 against release 1.0; ``doc/design_review.rst``, Clock
        tree
    * - Under a stricter copy of the kit's antenna deck, which credits a protection diode (the
@@ -66,13 +43,15 @@ Open
        break the cumulative ratio. In release 1.1 both were context SRAM data inputs whose
        lower-metal wire reaches the driver only through a higher metal. The kit's deck, ``check_antennas`` and sign-off
        count the driver for the whole net and pass them. No diode was added for them.
-     - The mended A of the build of ea47bfe: 4 nets at 250.40, 209.23, 200.87 and 200.57 against
-       200 (gates at (1,829.8, 525.1), (2,002.5, 132.0), (554.9, 349.3) and (796.9, 946.1) um; their
-       nets were not named). The build of e41a0a2: 3 nets at 264.80, 200.57 and 200.39. Release 1.1's A: 208.70
+     - The mended A of the clean build of 5145622 and of the build of ea47bfe: 4 nets at 250.40,
+       209.23, 200.87 and 200.57 against 200 (gates at (1,829.8, 525.1), (2,002.5, 132.0), (554.9,
+       349.3) and (796.9, 946.1) um; their nets were not named); the mended B of the clean build:
+       those 4 and one at 203.49 (gate at (1,064.8, 764.4) um). The build of e41a0a2: 3 nets at 264.80, 200.57 and 200.39. Release 1.1's A: 208.70
        (lane 0 ``A_DIN[61]``, from Metal4 on) and 205.75 (lane 1 ``A_DIN[63]``, from Metal3 on)
        against 200. B: not run in release 1.1. In the record's build of beaba7a: the same two at 209.12
        and 205.75, and a NAND3 input at 200.08.
-     - ``make antenna-strict`` on A's GDS of the builds of ea47bfe and e41a0a2, of the release build of
+     - ``make antenna-strict`` on A's and B's GDS of the clean build of 5145622, on A's GDS of the
+       builds of ea47bfe and e41a0a2, of the release build of
        0b6ca10 and of the build of beaba7a
      - ``runs/release.rst``, Release 1.1: the build of 0b6ca10
    * - The Liberty views model the functional mode only. ``scan_en``, ``test_mode`` and
@@ -86,9 +65,11 @@ Open
        this and does not fail on it. The views' clock tree paths are the model's figures at an
        ideal clock edge.
      - Later than the netlist's earliest by up to 87.4, 64.0 and 41.8 ps at the slow, typical and
-       fast corners in the mended A's views (build of ea47bfe), 75.8, 47.7 and 40.0 ps in release 1.1's A views,
+       fast corners in the mended A's views and 84.9, 61.5 and 39.5 ps in its B's (clean build of
+       5145622; A's the same in the build of ea47bfe), 75.8, 47.7 and 40.0 ps in release 1.1's A views,
        86.7, 56.1 and 37.1 ps in its B's (332.8, 199.9 and 124.5 ps in release 1.0's A views).
-     - the views' read-back in the build of ea47bfe and the release build of 0b6ca10; the arc
+     - the views' read-back in the clean build of 5145622, the build of ea47bfe and the release
+       build of 0b6ca10; the arc
        read-back on release 1.0's A views
      - ``doc/integration.rst``, Timing views
    * - Two control mutants of the MADI overflow logic (91 and 92) survive the mutation run. They
@@ -121,8 +102,10 @@ Open
        sixth round ended clean. The placement estimate that the hold repair judges by does not
        see the route round the SRAM. One more round's worth of such a chain and the stage fails
        on its end check. B's first recording run for release 1.1 failed on the same pattern.
-     - six rounds, end check clean (setup +0.263 ns, hold +0.040 ns)
-     - the release build of 0b6ca10 (B ECO)
+     - six rounds, end check clean (setup +0.263 ns, hold +0.040 ns). On the clean build of
+       5145622 three rounds (setup +0.133 ns, hold +0.040 ns), the second buffering three pins at
+       1.02 to 1.11 ns that round 1's routing had left.
+     - the release build of 0b6ca10 (B ECO); the B ECO of 8fd9d4f
      - ``runs/release.rst``, Release 1.1: the build of 0b6ca10
    * - Some nets read a far higher slew extracted than estimated, so ``repair_design`` sees no
        violation on them. The route ECO buffers every net whose extracted slew is over 90% of its
@@ -157,9 +140,13 @@ Open
        Release 1.1 had a 4-thread KLayout run beside it for its first hour and a recording
        sign-off run beside its B half.
      - Release 1.1: 5 hours 19 minutes; A to GDS 112 minutes, A's sign-off run 19, the B ECO 160 (09:54 to 12:34, beside A's sign-off and recording runs).
-       Release 1.0: 3 hours 34 minutes.
-     - releases 1.0 and 1.1
-     - ``runs/release.rst``, Release 1.0; Release 1.1: the build of 0b6ca10
+       Release 1.0: 3 hours 34 minutes. The clean build of 5145622: A to GDS 5 hours 4 minutes,
+       of which the route ECO 3 hours 6 minutes (each of its six antenna passes a detailed route
+       of 8 to 10 minutes), with the two B trials beside it for about an hour; A's sign-off run
+       86 minutes and the B ECO 2 hours 17 minutes side by side.
+     - releases 1.0 and 1.1; the clean build of 5145622
+     - ``runs/release.rst``, Release 1.0; Release 1.1: the build of 0b6ca10; The clean build of
+       5145622 with the B ECO of 8fd9d4f
    * - The receiver's jitter tolerance, stated in the interface document as the worst case of the
        run thresholds for jitter of any kind, is far below the 0.25 UI peak to peak of the AES3
        standard, part 4, and no bench run checks it at that amplitude.
@@ -238,8 +225,22 @@ Closed
        search found after a Z whose preamble a glitch had cost lost its block start (the bench's
        new cases, on the RTL of c145131).
      - Mended in ``afb_lane`` (commits 6c54cd5 and e41a0a2). The new cases pass, and A of the
-       mended RTL was laid out and signed off. B was not (the first open row).
+       mended RTL was laid out and signed off, and B since the clean build of 5145622 (the next row).
      - ``runs/release.rst``, Recovery lane mends; ``doc/plan.rst``, Context
+   * - B of the mended RTL was not signed off. Its ECO on the build of ea47bfe stopped in the
+       first round's incremental global route on GRT-0183 (heap underflow in 3D maze routing)
+       for ``cs_rd_data[157]``, whose driver and loads lie either side of lane 3's context SRAM
+       (1,250 nets to route); on the build of e41a0a2 it had stopped on a clock trunk net that
+       global routing took round two frame buffers (0.905 to 0.931 ns against 0.9 ns). A's
+       database of the build of ea47bfe was also not made by one run of its flow.
+     - Clock nets on Metal3 to Metal5 (b40c616); the B ECO's hold repair leaves the nets with
+       pins north and south of an SRAM as routed (7857c9c). A clean build of 5145622 made A in one
+       run of the flow, and the B ECO of 8fd9d4f on it routed round 1's 1,245 nets, ended after
+       three rounds with no violation and was signed off (``SIGNOFF PASS afb_b: 30 passed``; 636 changed cells,
+       1.18%). Whether the hold-off is what mended the stop is not shown: the hold-off was not
+       tried on the database of ea47bfe.
+     - ``runs/release.rst``, Clock nets on their own layers: the build of ea47bfe; The clean
+       build of 5145622 with the B ECO of 8fd9d4f
    * - Release 1.0's Liberty views were faster than the netlist: their arcs were those of
        ``write_timing_model``, single figures at an ideal clock and data edge and a clock to
        output without the wire inside the block. A: 2,803, 2,888 and 2,939 of 6,228 compared

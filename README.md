@@ -11,27 +11,23 @@ about 32,000 logic cells and nine kit SRAMs.
 
 ## Status
 
-**A of the mended RTL is signed off; B is not.** The recovery lane's three faults are mended in
+**A and B of the mended RTL are signed off.** The recovery lane's three faults are mended in
 `rtl/afb_lane.v` (commits 6c54cd5 and e41a0a2), with a bench case for each that fails on the RTL of
-release 1.1 (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). Global routing now
-puts the clock nets on Metal3 to Metal5 (`flow/afb/route_layers.tcl`), and A was built again from
-global routing with the flow of ea47bfe (`runs/release.rst`, Clock nets on their own layers: the
-build of ea47bfe).
+release 1.1 (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). Global routing puts
+the clock nets on Metal3 to Metal5 (`flow/afb/route_layers.tcl`), and the B ECO's hold repair
+leaves the nets with pins north and south of an SRAM as routed (`flow/afb/eco_b.tcl`). A is a clean
+build of 5145622, whose A flow is that of 8fd9d4f, and B is the B ECO of 8fd9d4f on it
+(`runs/release.rst`, The clean build of 5145622 with the B ECO of 8fd9d4f).
 
-- **A is signed off**: `SIGNOFF PASS afb: 29 passed` (recording run). Setup +0.274 ns, hold
-  +0.030 ns, 56.42 mW of which 18.73 mW in the clock.
-- **B is not signed off.** The trunk net that stopped B's ECO before, which global routing had
-  taken round two frame buffers, now routes down the channel beside them, and its loads read 0.225
-  to 0.250 ns in A's extracted view (0.905 to 0.931 ns before, against B's 0.9 ns). B's ECO now
-  stops in its first round instead: the incremental global route of the 1,250 nets that its repairs
-  touched ends with GRT-0183 (heap underflow during 3D maze routing) on `cs_rd_data[157]`, a net
-  whose driver and loads lie either side of lane 3's context SRAM. The miss stands in
-  `signoff/pending` (`b_eco`), and no B database of the mended RTL exists.
-- A's database was not made by one run of the flow: it continues the tree step of the build of
-  e41a0a2, and its route ECO went on at ea47bfe from the third round of a run at 31ce859. No clean
-  build of ea47bfe was run to its end; one of 5145622, whose A flow is the same, matched its global
-  route and stopped in the route ECO's third round when the session ended (`runs/weaknesses.rst`;
-  `runs/release.rst`, Clean build of 5145622).
+- **A is signed off**: `SIGNOFF PASS afb: 29 passed` (recording run). Setup +0.272 ns, hold
+  +0.030 ns, 56.45 mW of which 18.73 mW in the clock.
+- **B is signed off**: `SIGNOFF PASS afb_b: 30 passed` (recording run). Setup +0.307 ns, hold
+  +0.054 ns, 56.55 mW; 636 changed cells, 1.18% of A's 53,760 against the 3% allowance
+  (`make b-changes`).
+- Both runs are recording runs, which renewed `runs/signoff.csv`; no release run (`--release`) of
+  this build was made. A was built to GDS in one session (5 hours 4 minutes) and B's ECO, views,
+  own checks and sign-off run in the next, on A's database as it stood (`make signoff-b`); one
+  `make signoff` from a clean checkout was not run end to end.
 
 **Release 1.1 is commit 0b6ca10**, on the RTL before the mends. One `make signoff` in a clean clone
 of that commit signed off A (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS afb_b: 31 passed`;
@@ -42,8 +38,12 @@ of that commit signed off A (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS
 (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS afb_b: 31 passed`; 592 changed cells, 1.17% of
 50,504) (`runs/release.rst`, Release 1.0).
 
-`signoff/pending` holds B's miss. `runs/signoff.csv` holds A's figures from the recording run on
-the mended RTL's A database, and B's from release 1.1's B database, the last B that was built.
+`signoff/pending` is empty. `runs/signoff.csv` holds the figures of the recording runs of A and B
+of the clean build of 5145622.
+
+The mends reached the layout through a new run from synthesis, not through a functional ECO on
+release 1.1's database, so no ECO or metal-change script of theirs exists; the B ECO
+(`flow/afb/eco_b.tcl`) is the one script for every A database.
 
 Release 1.1 carries a balanced clock tree with 8x and 4x buffers (`doc/plan.rst`, Clocking), 46
 spare-cell groups (`doc/plan.rst`, Spare cells; `runs/spare_cells.txt`), Liberty views built from
@@ -54,19 +54,19 @@ those of release 1.0. What it moved, from the release runs and from `make clock-
 release's A database with its sign-off parasitics (`runs/clock_tree.rst`, Release 1.1 against
 release 1.0):
 
-| figure | release 1.0 | release 1.1 | mended RTL, A (build of ea47bfe) | target |
+| figure | release 1.0 | release 1.1 | mended RTL, A / B (clean build of 5145622) | target |
 |---|---|---|---|---|
-| `core_clk` flip-flop skew, slow / typical / fast | 1.553 / 1.169 / 0.916 ns | 1.206 / 0.897 / 0.691 ns | 0.806 / 0.482 / 0.325 ns (0.937 / 0.672 / 0.498 ns in the build of e41a0a2) | at most 0.50 ns slow: **missed** |
-| `core_clk` insertion delay at the slow corner, min / mean / max | 1.666 / 2.116 / 3.219 ns | 2.449 / 2.775 / 3.654 ns | 2.364 / 2.697 / 3.170 ns | |
-| clock network power, workload, A / B | 20.80 / 20.82 mW | 18.93 / 18.97 mW (-9.0%) | 18.727 mW (-9.97%; 18.78 mW in the build of e41a0a2) | at least 10% below 20.80 mW, so at most 18.72 mW: **missed**, by 0.21 mW in release 1.1 and 0.007 mW in the mended A |
-| total power, workload, A / B | 58.28 / 58.35 mW | 56.58 / 56.77 mW | 56.42 mW | below 58.28 mW: met |
-| setup slack, A / B | +0.356 / +0.376 ns | +0.303 / +0.422 ns | +0.274 ns | met |
-| hold slack, A / B | +0.036 / +0.055 ns | +0.022 / +0.053 ns | +0.030 ns | met |
-| hold buffers, A / B | 1,194 / 1,317 | 1,288 / 1,676 | 1,190 (1,278 in the build of e41a0a2) | no more than release 1.0: met by the mended A; **missed** by release 1.1, and B has none to count |
-| cell area, A / B | 969,621 / 974,144 um2 | 960,904 / 970,992 um2 | 963,978 um2 | |
+| `core_clk` flip-flop skew, slow / typical / fast | 1.553 / 1.169 / 0.916 ns | 1.206 / 0.897 / 0.691 ns | A 0.812 / 0.486 / 0.325 ns, B 0.802 / 0.481 / 0.327 ns (A 0.806 ns slow in the build of ea47bfe, 0.937 ns in that of e41a0a2) | at most 0.50 ns slow: **missed** |
+| `core_clk` insertion delay at the slow corner, min / mean / max | 1.666 / 2.116 / 3.219 ns | 2.449 / 2.775 / 3.654 ns | 2.365 / 2.698 / 3.177 ns (A) | |
+| clock network power, workload, A / B | 20.80 / 20.82 mW | 18.93 / 18.97 mW (-9.0%) | 18.731 / 18.748 mW (A -9.94%; 18.727 mW in the build of ea47bfe) | at least 10% below 20.80 mW, so at most 18.72 mW: **missed**, by 0.21 mW in release 1.1 and 0.011 mW in the mended A |
+| total power, workload, A / B | 58.28 / 58.35 mW | 56.58 / 56.77 mW | 56.45 / 56.55 mW | below 58.28 mW: met |
+| setup slack, A / B | +0.356 / +0.376 ns | +0.303 / +0.422 ns | +0.272 / +0.307 ns | met |
+| hold slack, A / B | +0.036 / +0.055 ns | +0.022 / +0.053 ns | +0.030 / +0.054 ns | met |
+| hold buffers, A / B | 1,194 / 1,317 | 1,288 / 1,676 | 1,182 / 1,446 | no more than release 1.0: met by the mended A; **missed** by release 1.1 and the mended B |
+| cell area, A / B | 969,621 / 974,144 um2 | 960,904 / 970,992 um2 | 964,078 / 971,038 um2 | |
 | spare cells | none | 46 groups: 552 spares and 138 ties, 0.91% of the cell area; every row point within 150.3 um of a group | 46 groups: 552 spares and 138 ties, 0.91% of the cell area; every row point within 152.6 um of a group | every region within about 150 um |
-| B's changed cells | 592 of 50,504 (1.17%) | 984 of 53,262 (1.85%) | no count: B's ECO stopped | at most 3% |
-| SRAM clock advance, slow corner | not reported by port | 0.880 to 1.590 ns; every port's inputs meet setup, port B of the MADI frame buffers by +0.443 and +0.465 ns | not reported by port | within each port's window |
+| B's changed cells | 592 of 50,504 (1.17%) | 984 of 53,262 (1.85%) | 636 of 53,760 (1.18%) | at most 3% |
+| SRAM clock advance, slow corner | not reported by port | 0.880 to 1.590 ns; every port's inputs meet setup, port B of the MADI frame buffers by +0.443 and +0.465 ns | A 0.604 to 1.053 ns; every port's inputs meet setup, the least port B of frame buffer madi0 by +0.280 ns | within each port's window |
 
 The skew was 0.263 ns at the tree step and grew in routing on clock nets that detour round the
 SRAMs, which block every vertical signal layer, with two to five times their estimated wire. Each
@@ -79,31 +79,31 @@ placed tree (`runs/global_route.rst`, Clock nets on Metal3 to Metal5).
 
 ## Targets and results
 
-A's figures are from its recording sign-off run on the mended RTL's build of ea47bfe and from the
-build's own checks (`runs/release.rst`, Clock nets on their own layers: the build of ea47bfe). B has
-no database of the mended RTL, so its layout figures are missing; release 1.1's are in
-`runs/release.rst`. Slack is at the slow corner for setup and the fast corner for hold.
+A's and B's figures are from their recording sign-off runs on the clean build of 5145622 with the
+B ECO of 8fd9d4f, and from the build's own checks (`runs/release.rst`, The clean build of 5145622
+with the B ECO of 8fd9d4f). Slack is at the slow corner for setup and the fast corner for hold.
 
 | target | A: limit | A: measured | B: limit | B: measured | run |
 |---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | SIGNOFF PASS | **not signed off**: the ECO stops in its first round on GRT-0183 (`signoff/pending`, `b_eco`) | sign-off runs; `make b-eco` |
-| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.274 ns | the same | +0.100 ns in the ECO's view before its repairs | sign-off: slack |
-| shift mode | 40 ns | +5.31 ns | the same | not run | sign-off: slack |
-| hold | uncertainty 0.04 ns | +0.030 ns | uncertainty 0.06 ns | -0.011 ns in the ECO's view before its repairs | sign-off: slack |
-| max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | not reached: the ECO stopped in its first round; no clock pin of A reads over 0.406 ns in A's extracted view | sign-off: electrical; the ECO's end check |
-| clock pin slew at typical | 150 ps | passed (94.7 ps) | 150 ps | not run | sign-off: clocks |
-| hold buffers | under 8% of cell area | 1,190 cells (2.02%) | under 8% | not run | `scripts/layout_figures.sh` |
-| changed cells | | | at most 3% of the start's standard cells | not counted (the ECO stopped before the count) | `make b-changes` |
+| verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | sign-off runs |
+| setup, core clock, 5% OCV | 7.142 ns, uncertainty 0.21 ns | +0.272 ns | the same | +0.307 ns | sign-off: slack |
+| shift mode | 40 ns | +5.31 ns | the same | +5.31 ns | sign-off: slack |
+| hold | uncertainty 0.04 ns | +0.030 ns | uncertainty 0.06 ns | +0.054 ns | sign-off: slack |
+| max transition | 1.2 ns and each SRAM pin's own | passed | 0.9 ns and each SRAM pin's own | passed | sign-off: electrical; the ECO's end check |
+| clock pin slew at typical | 150 ps | passed (94.6 ps) | 150 ps | passed (94.7 ps) | sign-off: clocks |
+| hold buffers | under 8% of cell area | 1,182 cells (2.00%) | under 8% | 1,446 cells (2.43%) | `scripts/layout_figures.sh` |
+| changed cells | | | at most 3% of the start's standard cells | 636 of 53,760 (1.18%; 399 added, 87 resized, 150 moved, no spare cell used) | `make b-changes` |
 | router latency | at most 4 cycles | 4 | the same | 4 (the same RTL) | sign-off: bench |
 | lane load | at most 50% | 43.75% | the same | 43.75% (the same RTL) | sign-off: bench |
 | outline | die 2,295,272 um2 | 2,295,271 um2, core 2,216.16 x 1,001.70 um | the same | the same | sign-off: size |
-| size | about 32,000 cells, nine SRAMs; sign-off's bar: at most 48,000 logic cells (1.5 x 32,000, buffers and ties aside) in the synthesized netlist | 33,523 logic cells, 8,235 flops, nine SRAMs; 552 spare cells and 138 tie cells beside them | the same bar; B's synthesized netlist is A's final netlist | 34,582 logic cells (53,665 cells in all) in A's final netlist | sign-off: size, structure; `signoff run signoff/afb_b.toml --only size` |
-| layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | not run | sign-off: routing, grid |
-| static IR drop | 3% per rail | 0.057% (0.68 mV) | the same | not run | sign-off: ir |
-| power, workload | | 56.42 mW (clock 18.73 mW) | | not run | sign-off: power |
-| DRC, antenna and LVS | clean | 0 markers, no antenna net, LVS passed | clean | not run | sign-off: drc, antenna, lvs |
-| bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.6% lines and 96.2% branches by the own bench alone (98.5% and 97.3% with the MADI unit bench), 27 of 30 mutants (18 of 20 in control) | the same | the same RTL and bench | sign-off: coverage, mutants; `runs/mutants.rst`, Recovery lane mends |
-| scan shift, four-state reset | every chain, every flop | 8 chains, 0 wrong bits; passed | the same | not run | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
+| size | about 32,000 cells, nine SRAMs; sign-off's bar: at most 48,000 logic cells (1.5 x 32,000, buffers and ties aside) in the synthesized netlist | 33,523 logic cells, 8,235 flops, nine SRAMs; 552 spare cells and 138 tie cells beside them | the same bar; B's synthesized netlist is A's final netlist | 34,582 logic cells (53,670 cells in all) in A's final netlist | sign-off: size, structure |
+| layers | Metal2 to Metal5, grid to TopMetal1, no TopMetal2 | passed | the same | passed | sign-off: routing, grid |
+| static IR drop | 3% per rail | 0.057% (0.69 mV) | the same | 0.057% (0.68 mV) | sign-off: ir |
+| power, workload | | 56.45 mW (clock 18.73 mW) | | 56.55 mW (clock 18.75 mW) | sign-off: power |
+| DRC, antenna and LVS | clean | 0 markers, no antenna net, LVS passed | clean | 0 markers, no antenna net, LVS passed | sign-off: drc, antenna, lvs |
+| frozen clock tree, macros, pins and grid; equivalence | | | as A's database | passed; 9 macros and 53,925 supply shapes as in A | sign-off: frozen, equiv; `scripts/compare_frozen.tcl` |
+| bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.6% lines and 96.2% branches by the own bench alone (98.5% and 97.3% with the MADI unit bench), 27 of 30 mutants (18 of 20 in control) | the same | the same RTL and bench: 97.6% lines and 96.2% branches by the own bench alone, 27 of 30 mutants (18 of 20 in control) | sign-off: coverage, mutants; `runs/mutants.rst`, Recovery lane mends |
+| scan shift, four-state reset | every chain, every flop | 8 chains, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits (the four-state run is on the RTL, A's) | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
 
 ## What is closed and what is open
 
@@ -111,8 +111,13 @@ Closed:
 - The recovery lane's three faults: a line idling high through the core reset, a three-UI run in
   the data slots and a Y found by search after a Z that lost its preamble. Each is mended at its
   cause in `rtl/afb_lane.v`, and each has bench cases that fail on the RTL of release 1.1 and pass
-  now (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). A of the mended RTL is signed
-  off; B is not (below).
+  now (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). A and B of the mended RTL
+  are signed off.
+- B's ECO on the mended RTL: it had stopped on GRT-0183 in its first round's global route on the
+  build of ea47bfe, for a net across lane 3's context SRAM. With the hold repair leaving the nets
+  across an SRAM as routed, it ran three rounds on the clean build of 5145622 to setup +0.133 ns
+  and hold +0.040 ns with no violation, and B signed off; whether the hold-off is what mended the
+  stop is not shown (`runs/release.rst`, The clean build of 5145622 with the B ECO of 8fd9d4f).
 - The interface document gives the `PORT_ERROR`, capture and reset rules as the RTL has them, and
   settles the MADI liveness, frame timeout and `LINK_ENABLE` rules, the data of a flagged subframe,
   the dropped Y's C bit, the `PORT_ENABLE` sampling, five latency bounds, the AHB ERROR and wait
@@ -134,7 +139,8 @@ Closed:
 - Spare cells: 46 groups, each of two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2,
   a 2-to-1 mux, a 4x buffer and a scan flip-flop with their tie cells, inputs tied, within 152.6 um
   of every row point in the mended A (150.3 um in release 1.1) (`runs/spare_cells.txt`,
-  `make spare-cells`, `doc/plan.rst`, Spare cells). Release 1.1's B ECO used none.
+  `make spare-cells`, `doc/plan.rst`, Spare cells). Neither release 1.1's B ECO nor the mended B's
+  used any.
 - The Liberty views are no faster than the netlist: they are built from the netlist with its SPEF
   over the chip's loads and slews, and the read-back fails on a faster arc
   (`tests/cases/faster_view.py`). Release 1.1: 0 of 6,228 values faster at each corner for A and B
@@ -171,36 +177,24 @@ Closed:
   each mode and corner, pin order) build and read back (`make views`, `doc/integration.rst`).
 
 Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
-- B of the mended RTL is not signed off (`signoff/pending`, `b_eco`). Its ECO stops in its first
-  round on GRT-0183, a heap underflow in global routing's 3D maze, for `cs_rd_data[157]`, whose
-  driver and loads lie either side of lane 3's context SRAM. It stopped the same way with the
-  placement's layer limits in place of A's clock range, and, in a scratch trial, with the ECO's
-  routing not accepting congestion. The cause is not found; the ECO's hold repair now leaves the
-  nets with pins on both sides of an SRAM as routed (commit 7857c9c), which has not run on an A
-  final database (`runs/release.rst`, Clean build of 5145622). Before the clock nets had their own
-  layers, B stopped instead on four clock pins at 0.905 to 0.931 ns against 0.9 ns, on a trunk net
-  that global routing had taken round two frame buffers; that net now reads 0.250 ns.
-- A's database of the build of ea47bfe continues the tree step of the build of e41a0a2, and its
-  route ECO went on at ea47bfe from the third round of a run at 31ce859; a clean build of ea47bfe
-  was not run, and would differ from the route ECO's first round on.
 - The balanced tree misses its targets, each after three attempts (`runs/clock_tree.rst`, Release
   1.1 against release 1.0): 1.206 ns of `core_clk` flip-flop skew at the slow corner against
-  0.50 ns (1.188 ns for B; 0.806 ns for the mended A of the build of ea47bfe), and 18.93 mW of
-  clock power for A against at most 18.72 mW (18.727 mW for the mended A, 0.007 mW over). Release
-  1.1 had 1,288 and 1,676 hold buffers for A and B against release 1.0's 1,194 and 1,317; the
-  mended A has 1,190, and B none to count. The cause is clock nets that detour round the SRAMs,
+  0.50 ns (1.188 ns for B; 0.812 and 0.802 ns for the mended A and B of the clean build of
+  5145622), and 18.93 mW of clock power for A against at most 18.72 mW (18.731 mW for the mended
+  A, 0.011 mW over). Release 1.1 had 1,288 and 1,676 hold buffers for A and B against release
+  1.0's 1,194 and 1,317; the mended A has 1,182 and the mended B 1,446, over its bound. The cause is clock nets that detour round the SRAMs,
   which the balance on placement parasitics does not see. Timing closes with the skew, but it
   costs the worst hold paths their margin (+0.022 ns for A in release 1.1, +0.030 ns for the
   mended A).
 - The stricter copy of the kit's antenna deck (`make antenna-strict`), which credits a diode only
-  from the metal that joins it, marks 4 nets in the mended A's GDS (build of ea47bfe) at
+  from the metal that joins it, marks 4 nets in the mended A's GDS (clean build of 5145622, the
+  same 4 as in the build of ea47bfe) at
   cumulative ratios 250.40, 209.23, 200.87 and 200.57 against 200 (gates at (1,829.8, 525.1),
   (2,002.5, 132.0), (554.9, 349.3) and (796.9, 946.1) um),
   and 2 in release 1.1's A at 208.70 and 205.75: the data inputs `A_DIN[61]` of lane 0's and
   `A_DIN[63]` of lane 1's context SRAM, whose wire on the lower metals is joined to its driver only
-  by a higher one. The kit's deck, `check_antennas` and sign-off pass them. B's GDS of release 1.1
-  was not run; on the record's B GDS the marks were those of its A.
-- B's ECO needed all six of its rounds in release 1.1: a hold buffer put on a long SRAM input net
+  by a higher one. The kit's deck, `check_antennas` and sign-off pass them. B's GDS (clean build of 5145622) has the same 4 and a fifth at 203.49, from Metal4 on (gate at (1,064.8, 764.4) um).
+- B's ECO needed all six of its rounds in release 1.1 (three on the clean build of 5145622): a hold buffer put on a long SRAM input net
   of lane 1 in round 4 left the pin at 1.251 ns against its 0.595 ns after routing, and took two
   more rounds to buffer clean. The hold repair judges by the placement estimate, which does not see
   the route round the SRAM; a longer chain would stop the stage on its end check
@@ -209,7 +203,7 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
   SPEF (release 1.1's views; not measured).
 - The views' clock to output holds the late arc, so for hold at the outputs they are later than the
   netlist's earliest by up to 87.4, 64.0 and 41.8 ps at the slow, typical and fast corners in the
-  mended A's views (75.8, 47.7 and 40.0 ps in release 1.1's A views, 86.7, 56.1 and 37.1 ps in its
+  mended A's views and 84.9, 61.5 and 39.5 ps in the mended B's (75.8, 47.7 and 40.0 ps in release 1.1's A views, 86.7, 56.1 and 37.1 ps in its
   B's; the views' read-back).
 - Survivors of the mutants that no top-level run can catch (`runs/mutants.rst`): the overflow
   logic's two control mutants are caught only by the unit bench, which the mutation run does not
@@ -259,8 +253,8 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
 - `doc/integration.rst`: what the chip needs to know to place the block.
 - `runs/`: the run table, a record of each run that decided something (`runs/release.rst` for the
   build reported above), the pin order of each stepping, the spare-cell list, the layout and clock
-  tree pictures, and `signoff.csv`, the reference figures of the recording sign-off runs: A's on the
-  mended RTL's database, B's on release 1.1's.
+  tree pictures, and `signoff.csv`, the reference figures of the recording sign-off runs of A and B
+  of the clean build of 5145622.
 
 ## Tools
 
