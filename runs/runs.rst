@@ -282,7 +282,7 @@ extracted parasitics, and its DRC column is the router's check.
      -
      -
    * - clean build of 5145622, A
-     - GDS, recording sign-off run (SIGNOFF PASS); flip-flop skew 0.812 ns
+     - GDS, recording and release sign-off runs (SIGNOFF PASS); flip-flop skew 0.812 ns
      - +0.272
      - 0
      - +0.030
@@ -290,7 +290,7 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 964,078
    * - clean build of 5145622, B (B ECO of 8fd9d4f)
-     - GDS, recording sign-off run (SIGNOFF PASS); 636 changed cells (1.18%)
+     - GDS, recording and release sign-off runs (SIGNOFF PASS); 636 changed cells (1.18%)
      - +0.307
      - 0
      - +0.054

@@ -2,8 +2,8 @@ Known weaknesses
 ================
 
 The block was signed off in release 1.1, the build of commit 0b6ca10, as it was in release 1.0
-(84d73d4). With the recovery lane's mends, A and B are signed off by recording runs on the clean
-build of 5145622 with the B ECO of 8fd9d4f, and ``signoff/pending`` is empty. None of the
+(84d73d4). With the recovery lane's mends, A and B are signed off by recording and release runs on
+the clean build of 5145622 with the B ECO of 8fd9d4f, and ``signoff/pending`` is empty. None of the
 weaknesses below fails a limit of the specification. Each is given with its figure and the run that measured it, and with the
 record that describes it. A weakness that no run has measured is marked so. Figures are release
 1.1's unless a row says otherwise.

@@ -24,8 +24,9 @@ build of 5145622, whose A flow is that of 8fd9d4f, and B is the B ECO of 8fd9d4f
 - **B is signed off**: `SIGNOFF PASS afb_b: 30 passed` (recording run). Setup +0.307 ns, hold
   +0.054 ns, 56.55 mW; 636 changed cells, 1.18% of A's 53,760 against the 3% allowance
   (`make b-changes`).
-- Both runs are recording runs, which renewed `runs/signoff.csv`; no release run (`--release`) of
-  this build was made. A was built to GDS in one session (5 hours 4 minutes) and B's ECO, views,
+- Release runs (`--release`, the release bars, nothing open) on the same databases at commit
+  05c3300 then passed, their figures equal to the record: `SIGNOFF PASS afb: 30 passed` and
+  `SIGNOFF PASS afb_b: 31 passed`. A was built to GDS in one session (5 hours 4 minutes) and B's ECO, views,
   own checks and sign-off run in the next, on A's database as it stood (`make signoff-b`); one
   `make signoff` from a clean checkout was not run end to end.
 
