@@ -793,6 +793,16 @@ Vertical routes pass west of the context SRAMs and in the channel between them a
 Macros are never rotated, only mirrored. Halos are 20 um on pinless edges and at least 40 um on pin
 edges.
 
+Each SRAM signal pin has a protection diode (``sg13g2_antennanp``) of its own, placed before global
+routing in the keep-out band of its pin edge (``flow/afb/sram_diodes.tcl``): an input's diode in
+the free site nearest the pin, in the rows next to the macro, and an output's beside each gate that
+it drives, in the band's outer row next to the read register. The SRAM views give check_antennas the
+gate area of each input but not the macro's own wire to it, which takes up to 41% of the ratio
+limit, and a diode that only a higher metal joins to the pin protects nothing on the metals below
+it. The rows that hold diodes leave the band's placement blockage. The route and B ECOs check each
+pin again after each round, since a buffer that a repair puts in front of a pin parts it from its
+diode.
+
 Power
 -----
 

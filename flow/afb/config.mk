@@ -84,7 +84,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(AFB_HOME)/flow/afb/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(AFB_HOME)/flow/afb/global_route.tcl
 export SKIP_REPORT_METRICS = 1
 
 # decoupling cells where the static drop is highest, placed before detailed routing so that they

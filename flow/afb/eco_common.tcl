@@ -1,6 +1,9 @@
 # Procedures shared by the route ECO (flow/afb/eco_route.tcl) and the B stepping's ECO
 # (flow/afb/eco_b.tcl). They use ::afb_eco_spef for the extracted parasitics.
 
+# the SRAM pins' protection diodes, which each round checks again after its legalization
+source $::env(AFB_HOME)/flow/afb/sram_diodes.tcl
+
 # Extract the routed database in a session of its own (flow/afb/extract.tcl), then read the
 # result at each corner with the capacitance scale of AFB_CAP_SCALE (corner=factor, written into
 # the SPEF's C_UNIT): the interconnect corners that sign-off extracts.

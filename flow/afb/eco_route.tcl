@@ -69,6 +69,8 @@ for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   # legalized 210 um from its logic, and its nets read 2.19 ns of slew
   set left [afb_eco_place_new $before 150]
   afb_eco_legalize $before {} $left
+  # a pin that a buffer now parts from its diode gets one again (flow/afb/sram_diodes.tcl)
+  afb_sram_diodes "round $round"
   set touched [afb_eco_touched $before]
   puts "eco round $round: [llength $touched] nets to route again"
   if {![llength $touched]} {
