@@ -105,6 +105,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	failed=0; \
 	signoff run signoff/afb.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb.log 2>&1 & a=$$!; \
+	scripts/antenna_strict.sh $(RESULTS)/6_final.gds $(SIGNOFF_LOGS)/antenna_strict 4 > $(SIGNOFF_LOGS)/antenna_strict.log 2>&1 & s=$$!; \
 	$(MAKE) --no-print-directory eco-antennas ECO_REPORTS=$(BUILD)/reports/ihp-sg13g2/afb/base || failed=1; \
 	$(MAKE) --no-print-directory views VIEW_VARIANT=base || failed=1; \
 	scripts/four_state.sh || failed=1; \
@@ -114,6 +115,8 @@ signoff:
 	if [ -n "$(filter b,$(STEPPINGS))" ]; then \
 	  $(MAKE) --no-print-directory signoff-b || failed=1; \
 	fi; \
+	wait $$s || failed=1; \
+	tail -2 $(SIGNOFF_LOGS)/antenna_strict.log; \
 	wait $$a || failed=1; \
 	tail -3 $(SIGNOFF_LOGS)/signoff_afb.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_afb.log || failed=1; \
 	exit $$failed
@@ -126,12 +129,15 @@ signoff-b:
 	$(MAKE) --no-print-directory b-eco || failed=1; \
 	$(MAKE) --no-print-directory views VIEW_VARIANT=b || failed=1; \
 	signoff run signoff/afb_b.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_afb_b.log 2>&1 & b=$$!; \
+	scripts/antenna_strict.sh $(B_RESULTS)/6_final.gds $(CHECKS_B)/antenna_strict 4 > $(SIGNOFF_LOGS)/antenna_strict_b.log 2>&1 & s=$$!; \
 	AFB_CHECK_DIR=$(CHECKS_B)/scan_shift scripts/scan_shift.sh $(B_RESULTS)/6_final.odb || failed=1; \
 	AFB_CHECK_DIR=$(CHECKS_B)/layout_figures AFB_STEPPING=b scripts/layout_figures.sh $(B_RESULTS)/6_final.odb \
 	  $(B_RESULTS)/5_2_eco_slow.spef $(B_RESULTS)/5_2_eco_fast.spef || failed=1; \
 	$(PYTHON_EXE) scripts/topmetal2.py $(B_RESULTS)/6_final.gds || failed=1; \
 	AFB_START=$(RESULTS)/6_final.odb AFB_ECO=$(B_RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit scripts/compare_frozen.tcl || failed=1; \
+	wait $$s || failed=1; \
+	tail -2 $(SIGNOFF_LOGS)/antenna_strict_b.log; \
 	wait $$b || failed=1; \
 	tail -3 $(SIGNOFF_LOGS)/signoff_afb_b.log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_afb_b.log || failed=1; \
 	exit $$failed
@@ -274,6 +280,11 @@ own-cases:
 	mkdir -p $(CHECKS)/topmetal2
 	$(PYTHON_EXE) tests/cases/topmetal2_straps.py $(CHECKS)/topmetal2/straps.gds
 	! $(PYTHON_EXE) scripts/topmetal2.py $(CHECKS)/topmetal2/straps.gds
+	mkdir -p $(CHECKS)/antenna_strict_case
+	$(PYTHON_EXE) tests/cases/antenna_strict_gate.py $(CHECKS)/antenna_strict_case/gate.gds
+	! AFB_TOP=antenna_strict_gate scripts/antenna_strict.sh $(CHECKS)/antenna_strict_case/gate.gds \
+	  $(CHECKS)/antenna_strict_case 1 > $(CHECKS)/antenna_strict_case/check.log 2>&1
+	grep 'FAIL: antenna strict: 1 nets above the bound of 220' $(CHECKS)/antenna_strict_case/check.log
 
 include $(AFB_HOME)/flow/views.mk
 include $(AFB_HOME)/flow/records.mk

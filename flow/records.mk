@@ -93,8 +93,10 @@ slew-extracted:
 	python3 $(AFB_HOME)/scripts/net_detour.py $(FINAL_DEF) $(RECORDS)/slew_extracted/nets.tsv
 
 # the kit's antenna deck made stricter at run time (scripts/antenna_strict.sh): a diode counts for
-# a gate only from the metal step that joins it; on ANT_GDS (A's GDS by default), 4 threads
+# a gate only from the metal step that joins it; on ANT_GDS (A's GDS by default), 4 threads; fails
+# on a net above ANT_BOUND (220; none to list the marks only)
 ANT_GDS ?= $(RESULTS)/6_final.gds
+ANT_BOUND ?= 220
 .PHONY: antenna-strict
 antenna-strict:
-	$(AFB_HOME)/scripts/antenna_strict.sh $(ANT_GDS) $(RECORDS)/antenna_strict_$(notdir $(patsubst %/,%,$(dir $(ANT_GDS)))) 4
+	$(AFB_HOME)/scripts/antenna_strict.sh $(ANT_GDS) $(RECORDS)/antenna_strict_$(notdir $(patsubst %/,%,$(dir $(ANT_GDS)))) 4 $(ANT_BOUND)

@@ -2,13 +2,17 @@
 The deck computes its ratios for each net, so markers with the same ratios on every layer belong
 to the gates of one net. Each such net is one line: the box round its marked gates, the first metal
 step that breaks the rule, and the worst cumulative ratio. Prints the count of nets and the worst
-ratio; exits 1 when the report cannot be read or holds a marker without a ratio."""
+ratio; exits 1 when the report cannot be read or holds a marker without a ratio, and when a net's
+cumulative ratio is above the bound given as the second argument (a ratio up to 220 against the
+limit of 200 may stand under this stricter reading; nets from 200 to the bound are listed).
+Usage: antenna_strict.py REPORT.lyrdb [BOUND]"""
 import re
 import sys
 import xml.etree.ElementTree as ET
 
 ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
+bound = float(sys.argv[2]) if len(sys.argv) > 2 else None
 try:
     root = ET.parse(sys.argv[1]).getroot()
 except (OSError, ET.ParseError) as error:
@@ -52,3 +56,8 @@ for x0, y0, x1, y1, step, worst, categories, polygons in sorted(gates, key=lambd
           f"over the limit from {step} on, cumulative ratio {worst:.2f} ({', '.join(sorted(categories))})")
 worst = max((g[5] for g in gates), default=0.0)
 print(f"antenna strict: {len(gates)} nets over the limit, worst cumulative ratio {worst:.2f}")
+if bound is not None:
+    over = [g for g in gates if g[5] > bound]
+    if over:
+        sys.exit(f"FAIL: antenna strict: {len(over)} nets above the bound of {bound:g}")
+    print(f"antenna strict: no net above the bound of {bound:g}")

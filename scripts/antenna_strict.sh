@@ -1,15 +1,18 @@
 #!/bin/sh
-# usage: antenna_strict.sh GDS OUT [THREADS]
+# usage: antenna_strict.sh GDS OUT [THREADS] [BOUND]
 # The kit's antenna deck, made stricter at run time: a protection diode counts for a gate only
 # from the metal step at which it is joined to the gate's net, not for the whole net. The kit's
 # deck, and sign-off with it, credit a diode that only a higher metal joins. The deck is written
 # to OUT from the kit's copy (nothing of the kit is kept in the repository), run on GDS, and its
 # markers are listed a gate at a time by scripts/antenna_strict.py. A run that does not finish, or
-# a report that cannot be read, fails.
+# a report that cannot be read, fails, and so does a net whose cumulative ratio is above BOUND
+# (default 220; "none" lists the marks only).
 set -e
 gds=${1:?usage: antenna_strict.sh GDS OUT [THREADS]}
 out=${2:?usage: antenna_strict.sh GDS OUT [THREADS]}
 threads=${3:-4}
+bound=${4:-220}
+[ "$bound" = none ] && bound=
 home=$(cd "$(dirname "$0")/.." && pwd)
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "no file $gds"; exit 1; }
@@ -26,4 +29,4 @@ done
 top=${AFB_TOP:-afb}
 timeout 3600 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd threads="$threads" \
   -rd report="$out/antenna.lyrdb" > "$out/klayout.log" 2>&1 || { tail -20 "$out/klayout.log"; echo "klayout failed"; exit 1; }
-python3 "$home/scripts/antenna_strict.py" "$out/antenna.lyrdb"
+python3 "$home/scripts/antenna_strict.py" "$out/antenna.lyrdb" $bound
