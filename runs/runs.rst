@@ -297,3 +297,20 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      - 971,038
+   * - build of 24c1836, A, trial with each diode's whole row out of the blockage
+     - global route with its repair (stopped in detailed routing)
+     - -0.836
+     - -1.6
+     -
+     - 0
+     -
+     -
+   * - build of 24c1836, A (SRAM pin diodes)
+     - route ECO round 2: EST-0104 after the clock net's second driver (figures: the ECO's view
+       after round 1)
+     - +0.231
+     - 0
+     - +0.003
+     - 0
+     - 0
+     -

@@ -3,8 +3,10 @@ Known weaknesses
 
 The block was signed off in release 1.1, the build of commit 0b6ca10, as it was in release 1.0
 (84d73d4). With the recovery lane's mends, A and B are signed off by recording and release runs on
-the clean build of 5145622 with the B ECO of 8fd9d4f, and ``signoff/pending`` is empty. None of the
-weaknesses below fails a limit of the specification. Each is given with its figure and the run that measured it, and with the
+the clean build of 5145622 with the B ECO of 8fd9d4f, and ``signoff/pending`` is empty. One
+weakness below fails a limit: under the stricter antenna deck that build's layout has a net at a
+cumulative ratio of 250.40 against the kit's 200, which sign-off does not see; the flow's mend of it
+has not reached GDS. None of the others fails a limit of the specification. Each is given with its figure and the run that measured it, and with the
 record that describes it. A weakness that no run has measured is marked so. Figures are release
 1.1's unless a row says otherwise.
 
@@ -38,19 +40,36 @@ Open
        ``make clock-report``
      - ``runs/clock_tree.rst``, Release 1.1 against release 1.0; ``doc/design_review.rst``, Clock
        tree
+   * - The route ECO cannot end when an antenna pass puts diodes on a clock net at the kit's
+       fanout limit of 8. The next round's first step gives that net a second driver through the
+       database after the extracted parasitics were read, and the next timing query stops the
+       stage on EST-0104 (inconsistent parasitics state). Giving the second driver inside the
+       antenna pass instead took the diodes off the violating gate's net and needed more passes.
+     - ``clknet_0_g_lane[1].u_lane.event_clk``: 15 loads with 7 diodes after round 1's antenna
+       pass; the stage stopped at round 2's start. The trial in the antenna pass: pass 2 found that
+       net and ``clknet_0_u_madi.g_link[0].g_slot[4].entry_clk`` (9 loads) over the antenna limit.
+     - the build of 24c1836's route ECO, and a trial run on its round 1 database
+     - ``runs/release.rst``, SRAM pin diodes: the build of 24c1836
    * - Under a stricter copy of the kit's antenna deck, which credits a protection diode (the
        driver's drain among them) only from the metal step that joins it to the gate, some nets
        break the cumulative ratio. In release 1.1 both were context SRAM data inputs whose
        lower-metal wire reaches the driver only through a higher metal. The kit's deck, ``check_antennas`` and sign-off
-       count the driver for the whole net and pass them. No diode was added for them.
+       count the driver for the whole net and pass them. The worst of the clean build of 5145622,
+       250.40, is frame buffer aes3's ``A_ADDR[7]``, whose gate is inside the SRAM; it is above
+       the bound of 220 that ``make signoff`` now holds. The flow now puts a diode beside every
+       SRAM signal pin and every gate that an SRAM output drives; its one build (24c1836) stopped
+       in the route ECO, and the stricter deck on its detailed route's GDS marked one net, at
+       200.46, and no SRAM pin.
      - The mended A of the clean build of 5145622 and of the build of ea47bfe: 4 nets at 250.40,
        209.23, 200.87 and 200.57 against 200 (gates at (1,829.8, 525.1), (2,002.5, 132.0), (554.9,
-       349.3) and (796.9, 946.1) um; their nets were not named); the mended B of the clean build:
+       349.3) and (796.9, 946.1) um; the first inside frame buffer aes3, at its ``A_ADDR[7]``, the
+       others' nets not named); the mended B of the clean build:
        those 4 and one at 203.49 (gate at (1,064.8, 764.4) um). The build of e41a0a2: 3 nets at 264.80, 200.57 and 200.39. Release 1.1's A: 208.70
        (lane 0 ``A_DIN[61]``, from Metal4 on) and 205.75 (lane 1 ``A_DIN[63]``, from Metal3 on)
        against 200. B: not run in release 1.1. In the record's build of beaba7a: the same two at 209.12
        and 205.75, and a NAND3 input at 200.08.
-     - ``make antenna-strict`` on A's and B's GDS of the clean build of 5145622, on A's GDS of the
+     - ``make antenna-strict`` on A's and B's GDS of the clean build of 5145622, on the GDS of the
+       build of 24c1836's detailed route, on A's GDS of the
        builds of ea47bfe and e41a0a2, of the release build of
        0b6ca10 and of the build of beaba7a
      - ``runs/release.rst``, Release 1.1: the build of 0b6ca10

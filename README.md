@@ -11,7 +11,25 @@ about 32,000 logic cells and nine kit SRAMs.
 
 ## Status
 
-**A and B of the mended RTL are signed off.** The recovery lane's three faults are mended in
+**The layout below has an antenna fault, and the flow that mends it is not yet signed off.** The
+stricter copy of the kit's antenna deck (`make antenna-strict`) reads frame buffer aes3's
+`A_ADDR[7]` at a cumulative ratio of 250.40 against 200, from Metal3 on, in A and B of the clean
+build of 5145622, which sign-off, the kit's deck and `check_antennas` pass: the SRAM views give the
+pin's gate area but not the macro's own wire to it. The flow now puts a protection diode beside
+every SRAM input and beside every gate that an SRAM output drives, before global routing, and the
+ECOs give a pin that a new buffer parts from its diode a diode again (`flow/afb/sram_diodes.tcl`,
+`doc/plan.rst`, Floorplan); `make signoff` runs the stricter deck on A's and B's GDS and fails
+above 220. A build of this flow (the build of 24c1836) reached the route ECO: 2,902 diodes, global
+route with no overflow, detailed route with 0 violations, and the stricter deck on the detailed
+route's GDS marked one net, at 200.46, and no SRAM pin. Its route ECO stopped at the start of round 2 on
+EST-0104 (inconsistent parasitics state), after giving `clknet_0_g_lane[1].u_lane.event_clk`, which
+round 1's antenna pass had taken to 15 loads with 7 diodes, a second driver; a trial that gave the
+second driver inside the antenna pass got past that point but moved the diodes off the violating
+gate's net and needed further passes, and is not in the flow (`runs/release.rst`, SRAM pin diodes:
+the build of 24c1836). No A or B of this flow has reached GDS or a sign-off run.
+
+**A and B of the mended RTL were signed off on the clean build of 5145622**, whose layout has the
+antenna fault above. The recovery lane's three faults are mended in
 `rtl/afb_lane.v` (commits 6c54cd5 and e41a0a2), with a bench case for each that fails on the RTL of
 release 1.1 (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). Global routing puts
 the clock nets on Metal3 to Metal5 (`flow/afb/route_layers.tcl`), and the B ECO's hold repair
@@ -102,6 +120,7 @@ with the B ECO of 8fd9d4f). Slack is at the slow corner for setup and the fast c
 | static IR drop | 3% per rail | 0.057% (0.69 mV) | the same | 0.057% (0.68 mV) | sign-off: ir |
 | power, workload | | 56.45 mW (clock 18.73 mW) | | 56.55 mW (clock 18.75 mW) | sign-off: power |
 | DRC, antenna and LVS | clean | 0 markers, no antenna net, LVS passed | clean | 0 markers, no antenna net, LVS passed | sign-off: drc, antenna, lvs |
+| antenna under the stricter deck | cumulative ratio at most 220 (limit 200) | 250.40, frame buffer aes3's `A_ADDR[7]`: **missed** | the same | 250.40, the same net: **missed** | `make antenna-strict` |
 | frozen clock tree, macros, pins and grid; equivalence | | | as A's database | passed; 9 macros and 53,925 supply shapes as in A | sign-off: frozen, equiv; `scripts/compare_frozen.tcl` |
 | bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.6% lines and 96.2% branches by the own bench alone (98.5% and 97.3% with the MADI unit bench), 27 of 30 mutants (18 of 20 in control) | the same | the same RTL and bench: 97.6% lines and 96.2% branches by the own bench alone, 27 of 30 mutants (18 of 20 in control) | sign-off: coverage, mutants; `runs/mutants.rst`, Recovery lane mends |
 | scan shift, four-state reset | every chain, every flop | 8 chains, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits (the four-state run is on the RTL, A's) | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
@@ -191,10 +210,17 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
   from the metal that joins it, marks 4 nets in the mended A's GDS (clean build of 5145622, the
   same 4 as in the build of ea47bfe) at
   cumulative ratios 250.40, 209.23, 200.87 and 200.57 against 200 (gates at (1,829.8, 525.1),
-  (2,002.5, 132.0), (554.9, 349.3) and (796.9, 946.1) um),
+  (2,002.5, 132.0), (554.9, 349.3) and (796.9, 946.1) um; the first is frame buffer aes3's
+  `A_ADDR[7]`, above the bound of 220 that `make signoff` now holds, and the flow's SRAM pin diodes
+  are its mend, not yet built to GDS),
   and 2 in release 1.1's A at 208.70 and 205.75: the data inputs `A_DIN[61]` of lane 0's and
   `A_DIN[63]` of lane 1's context SRAM, whose wire on the lower metals is joined to its driver only
   by a higher one. The kit's deck, `check_antennas` and sign-off pass them. B's GDS (clean build of 5145622) has the same 4 and a fifth at 203.49, from Metal4 on (gate at (1,064.8, 764.4) um).
+- The route ECO cannot end when an antenna pass puts diodes on a clock net at the fanout limit of
+  8: its second-driver step, at the next round's start, edits the database after the extracted
+  parasitics are read, and the next timing query stops on EST-0104 (the build of 24c1836, round 2,
+  `clknet_0_g_lane[1].u_lane.event_clk` with 15 loads). No build of the flow with the SRAM pin
+  diodes has passed it.
 - B's ECO needed all six of its rounds in release 1.1 (three on the clean build of 5145622): a hold buffer put on a long SRAM input net
   of lane 1 in round 4 left the pin at 1.251 ns against its 0.595 ns after routing, and took two
   more rounds to buffer clean. The hold repair judges by the placement estimate, which does not see
@@ -287,7 +313,7 @@ unconnected supplies, and `signoff run --early` on the placed database). Other t
 | `make spare-cells` | `runs/spare_cells.txt`: the spare-cell groups (`flow/afb/spares.tcl`, `doc/plan.rst` Spare cells), their places and state, and the rows' farthest point from a group, from the final database (`SPARE_ODB=...` for another) |
 | `make area-breakdown`, `worst-paths`, `layout-picture` | the records of a built database: area by cause, the five worst paths, the layout pictures in `runs/` |
 | `make clock-report CLOCK_SIGNOFF=...` | the clock tree's latency and skew by unit and by gate, its fanout and its power broken down into flip-flop pins, gates, buffers and wire, at every corner, on a routed database with a sign-off run's parasitics and workload (`CLOCK_LIBERTY=platform` for sign-off's Liberty); fails above 0.50 ns of flip-flop skew at the slow corner |
-| `make antenna-strict ANT_GDS=...` | the kit's antenna deck made stricter at run time (a diode counts for a gate only from the metal step that joins it), on A's GDS by default, with its marks listed a net at a time (`scripts/antenna_strict.sh`, `runs/release.rst`); a report, which fails only when it cannot run |
+| `make antenna-strict ANT_GDS=...` | the kit's antenna deck made stricter at run time (a diode counts for a gate only from the metal step that joins it), on A's GDS by default, with its marks listed a net at a time (`scripts/antenna_strict.sh`, `runs/release.rst`); fails when it cannot run or when a net's cumulative ratio is above `ANT_BOUND` (220, against the limit of 200; `none` lists the marks only). `make signoff` runs it on A's and B's GDS, and `make own-cases` on a gate whose Metal3 reaches its diode only through Metal4 (`tests/cases/antenna_strict_gate.py`), where it must fail |
 | `make slew-extracted` | each signal net's slew at the slow corner from the placement estimate and from a sign-off run's extraction (`SIGNOFF_DIR`), and its routed length against its pins' half perimeter, with the nets that cross an SRAM (`runs/closure.rst`, Extracted against estimated slew) |
 | `make clock-image CLOCK_ODB=... CLOCK_RUN=...` | the clock tree picture of a routed or tree-step database (the routed one by default) in `runs/afb_clock_tree.png`: trunk, gates, gated branches, balance cells and leaf clusters |
 | `make madi-unit` | the MADI unit bench with a forced queue overflow, and its bad expectation |
