@@ -44,10 +44,11 @@ Open
        fanout limit of 8. The next round's first step gives that net a second driver through the
        database after the extracted parasitics were read, and the next timing query stops the
        stage on EST-0104 (inconsistent parasitics state). Giving the second driver inside the
-       antenna pass instead took the diodes off the violating gate's net and needed more passes.
+       antenna pass instead passed that query, but the split gives the copy every diode and half
+       the other loads, over 8 when the diodes are many.
      - ``clknet_0_g_lane[1].u_lane.event_clk``: 15 loads with 7 diodes after round 1's antenna
-       pass; the stage stopped at round 2's start. The trial in the antenna pass: pass 2 found that
-       net and ``clknet_0_u_madi.g_link[0].g_slot[4].entry_clk`` (9 loads) over the antenna limit.
+       pass; the stage stopped at round 2's start. The trial in the antenna pass: two passes, then
+       ``afb_clock_fanout_buf_3`` with 9 loads (7 diodes) and hold at -0.070 ns in the ECO's view.
      - the build of 24c1836's route ECO, and a trial run on its round 1 database
      - ``runs/release.rst``, SRAM pin diodes: the build of 24c1836
    * - Under a stricter copy of the kit's antenna deck, which credits a protection diode (the

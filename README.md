@@ -24,8 +24,8 @@ route with no overflow, detailed route with 0 violations, and the stricter deck 
 route's GDS marked one net, at 200.46, and no SRAM pin. Its route ECO stopped at the start of round 2 on
 EST-0104 (inconsistent parasitics state), after giving `clknet_0_g_lane[1].u_lane.event_clk`, which
 round 1's antenna pass had taken to 15 loads with 7 diodes, a second driver; a trial that gave the
-second driver inside the antenna pass got past that point but moved the diodes off the violating
-gate's net and needed further passes, and is not in the flow (`runs/release.rst`, SRAM pin diodes:
+second driver inside the antenna pass got past that point, but left the split-off net with 9 loads
+and hold at -0.070 ns in the ECO's view, and is not in the flow (`runs/release.rst`, SRAM pin diodes:
 the build of 24c1836). No A or B of this flow has reached GDS or a sign-off run.
 
 **A and B of the mended RTL were signed off on the clean build of 5145622**, whose layout has the
