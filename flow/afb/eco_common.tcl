@@ -244,8 +244,12 @@ proc afb_eco_antennas {route_args {first_beside 2}} {
     set before [afb_eco_snapshot]
     global_route -start_incremental -allow_congestion
     repair_antennas
-    if {$pass >= $first_beside} {
-      afb_eco_diodes_beside $before $pins
+    set split 0
+    if {[info exists ::afb_eco_clock_split] && $::afb_eco_clock_split} {
+      set split [afb_eco_clock_fanout 8 $before $pins]
+    }
+    if {$pass >= $first_beside || $split} {
+      if {$pass >= $first_beside} { afb_eco_diodes_beside $before $pins }
       set left [afb_eco_place_new $before 150]
       afb_eco_legalize $before {} $left
       foreach net [afb_eco_touched $before] {
@@ -378,46 +382,78 @@ proc afb_eco_clock_diodes {limit} {
   return $cleared
 }
 
-# afb_eco_clock_fanout, in each round: a clock net still over the limit (its routed wire needed a
-# diode) gets a second driver: a copy of its buffer beside it, on the same input, which drives the
-# diodes and the half of the other loads nearest to the first diode, so that each load keeps one
-# buffer between it and the tree above.
+# afb_eco_clock_fanout, in the route ECO's antenna passes (afb_eco_antennas with
+# ::afb_eco_clock_split set): a clock net that the pass's repair took over the limit gets a second
+# driver, a copy of its buffer beside it on the same input. The copy drives the net's violating
+# gates (pins, from afb_antenna_pins) with the diodes that the pass added (before, from
+# afb_eco_snapshot), so that each diode stays on the wire of the gate it protects; while the first
+# driver keeps more than the limit, the copy takes its loads nearest to the violating gate too.
+# Each load keeps one buffer between it and the tree above. A split that leaves either driver, or
+# the buffers' input net, over the limit stops the stage.
+#
+# It edits the database alone, as the antenna repair does, before the round's next extraction:
+# called at a round's start instead, after the extracted parasitics were read, its edit stopped the
+# next timing query with EST-0104 (inconsistent parasitics state; the build of 24c1836, round 2,
+# when round 1's antenna pass had put 7 diodes on clknet_0_g_lane[1].u_lane.event_clk, whose one
+# violating gate had 318 on Metal3 against 200). Returns the number of nets split.
 set ::afb_clock_fanout_copies 0
-proc afb_eco_clock_fanout {limit} {
+proc afb_eco_clock_fanout {limit before pins} {
   set block [afb_block]
+  set old [lindex $before 0]
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver NULL
     set loads {}
-    set diodes {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm; continue }
       if {[$iterm getIoType] ne "INPUT"} continue
-      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-        lappend diodes $iterm
+      lappend loads $iterm
+    }
+    if {[llength $loads] <= $limit} continue
+    set name [$net getName]
+    if {$driver eq "NULL"} { error "eco: clock net $name has [llength $loads] loads and no driver" }
+    if {![dict exists $pins $name]} { error "eco: clock net $name has [llength $loads] loads and no violating gate in this pass" }
+    set gates {}
+    foreach pin [dict get $pins $name] { lappend gates [lindex $pin 0] }
+    set moved {}
+    set kept {}
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set new_diode [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp" && ![dict exists $old [$inst getName]]}]
+      if {$new_diode || [$inst getName] in $gates} {
+        lappend moved $iterm
       } else {
-        lappend loads $iterm
+        lappend kept $iterm
       }
     }
-    if {[llength $loads] + [llength $diodes] <= $limit} continue
-    set name [$net getName]
-    if {$driver eq "NULL" || ![llength $diodes]} { error "eco: clock net $name has [expr {[llength $loads] + [llength $diodes]}] loads and no diode to move" }
+    # the first driver's loads nearest to the first violating gate follow it while it has too many
+    lassign [[$block findInst [lindex $gates 0]] getLocation] gx gy
+    set keyed {}
+    foreach iterm $kept {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend keyed [list [expr {abs($x - $gx) + abs($y - $gy)}] $iterm]
+    }
+    set kept {}
+    foreach item [lsort -integer -index 0 $keyed] {
+      if {[llength $loads] - [llength $moved] > $limit && [llength $moved] < $limit} {
+        lappend moved [lindex $item 1]
+      } else {
+        lappend kept [lindex $item 1]
+      }
+    }
+    if {[llength $moved] > $limit || [llength $kept] > $limit} {
+      error "eco: clock net $name has [llength $loads] loads; a second driver would drive [llength $moved] and the first [llength $kept], against the limit of $limit"
+    }
     set buffer [$driver getInst]
     set master [$buffer getMaster]
     if {![string match {sg13g2_buf_*} [$master getName]]} { error "eco: clock net $name is driven by [$master getName], not a buffer" }
     set input [[$buffer findITerm A] getNet]
-    if {[llength [$input getITerms]] > $limit} { error "eco: clock net [$input getName] has no room for a second driver of $name" }
-    lassign [[[lindex $diodes 0] getInst] getLocation] dx dy
-    set keyed {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend keyed [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    set input_loads 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { incr input_loads }
     }
-    set moved $diodes
-    foreach item [lrange [lsort -integer -index 0 $keyed] 0 [expr {[llength $loads] / 2 - 1}]] {
-      lappend moved [lindex $item 1]
-    }
+    if {$input_loads >= $limit} { error "eco: clock net [$input getName] has no room for a second driver of $name" }
     incr split
     set count [incr ::afb_clock_fanout_copies]
     set copy [odb::dbInst_create $block $master afb_clock_fanout_buf_$count]
@@ -429,13 +465,16 @@ proc afb_eco_clock_fanout {limit} {
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $input
     [$copy findITerm X] connect $branch
+    set diodes 0
     foreach iterm $moved {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { incr diodes }
       $iterm disconnect
       $iterm connect $branch
     }
-    puts "eco: clock net $name had [expr {[llength $loads] + [llength $diodes]}] loads; [llength $moved] of them, [llength $diodes] diodes among them, go to [$copy getName]"
+    puts "eco: clock net $name had [llength $loads] loads; [$copy getName] drives [llength $moved] of them (the violating gates $gates, $diodes diodes), the first driver [llength $kept]"
   }
   puts "eco: $split clock nets over the fanout limit given a second driver"
+  return $split
 }
 
 # repair_timing -hold can leave a few endpoints in every round: in the route ECO of the build of

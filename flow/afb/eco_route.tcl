@@ -16,6 +16,9 @@ set ::afb_eco_rounds [expr {[info exists ::env(AFB_ECO_ROUNDS)] ? $::env(AFB_ECO
 set ::afb_eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
 # nets that the repairs make or change get placement estimates, the others keep the SPEF
 set ::afb_eco_estimate 1
+# a clock net that an antenna pass takes over the fanout limit of 8 gets a second driver in that
+# pass (afb_eco_clock_fanout in flow/afb/eco_common.tcl)
+set ::afb_eco_clock_split 1
 set ::afb_sram_pin_slew [expr {[info exists ::env(AFB_SRAM_PIN_SLEW)] ? $::env(AFB_SRAM_PIN_SLEW) : 0.5}]
 set ::afb_clock_sink_slew [expr {[info exists ::env(AFB_CLOCK_SINK_SLEW)] ? $::env(AFB_CLOCK_SINK_SLEW) : 0.17}]
 set ::afb_net_slew [expr {[info exists ::env(AFB_NET_SLEW)] ? $::env(AFB_NET_SLEW) : 1.08}]
@@ -44,7 +47,6 @@ afb_eco_report "routed"
 for {set round 1} {$round <= $::afb_eco_rounds} {incr round} {
   set before [afb_eco_snapshot]
   global_route -start_incremental -allow_congestion
-  afb_eco_clock_fanout 8
   # first, while every net still has its extracted parasitics: a repair below that touches an SRAM
   # pin's net leaves that pin with an estimate (the clean build of a250996 read lane 0's A_BM[36]
   # at 1.27 ns after its first round, and its second round, whose earlier repairs had touched that
