@@ -18,6 +18,8 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "no file $gds"; exit 1; }
 [ -f "$decks/antenna.drc" ] || { echo "no file $decks/antenna.drc"; exit 1; }
 mkdir -p "$out"
+# klayout reads a relative report path against the input's folder: give it an absolute one
+out=$(cd "$out" && pwd)
 rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/klayout.log"
 # three edits, each of which must take: the diode flag off, the diode into each step's ratio,
 # and the deck's own folder for its includes

@@ -95,3 +95,6 @@ if {![design_is_routed]} {
 }
 afb_eco_require_clean b
 afb_eco_antenna_record
+# NWell gaps under the minimum space between cells in the keep-out band, before the filler
+# (flow/afb/sram_diodes.tcl)
+afb_sram_band_gaps

@@ -259,3 +259,95 @@ proc afb_sram_diodes {tag} {
     $far farther than $::afb_sram_diode_reach um, $skipped clock pins on kept nets left, [llength $orphans] left on other nets"
   return [expr {$added + $joined}]
 }
+
+# Narrow gaps in the keep-out band. A diode's NWell reaches 0.24 um past its cell, and the filler
+# never enters the band (a placement blockage), so two diodes two sites (0.96 um) apart leave an
+# NWell gap of 0.48 um, under the kit's minimum space of 0.62 um (NW.b): A of the build of 57a7b29
+# had 20 such gaps at sign-off's DRC, each between two SRAM diodes. At an ECO's end, before the
+# filler, each blocked empty run in a row narrower than that space and the two overhangs (1.10 um)
+# that has a cell or free (fillable) sites on both sides gets sg13g2_fill_1 cells, FIRM, each cut
+# out of the blockage as the diodes are. Returns the number of fill cells added.
+set ::afb_band_gap_master sg13g2_fill_1
+# NW.b's 0.62 um and 0.24 um of NWell past the cell on either side
+set ::afb_band_gap_space 1.10
+set ::afb_band_gap_count 0
+proc afb_sram_band_gaps {} {
+  set block [afb_block]
+  set master [[ord::get_db] findMaster $::afb_band_gap_master]
+  if {$master eq "NULL"} { error "band gaps: no master $::afb_band_gap_master" }
+  set space [expr {round($::afb_band_gap_space * [$block getDefUnits])}]
+  # the rows by their lower edge, and each row's cells as x intervals
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    dict lappend rows [$rb yMin] [list [$rb xMin] [$rb xMax] [$rb yMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  array set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set ib [$inst getBBox]
+    lappend cells([$ib yMin]) [list [$ib xMin] [$ib xMax]]
+  }
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} continue
+    set bb [$blockage getBBox]
+    lappend boxes [list [$bb xMin] [$bb yMin] [$bb xMax] [$bb yMax]]
+  }
+  set added 0
+  dict for {ry list} $rows {
+    foreach row $list {
+      lassign $row rx0 rx1 ry1 site orient
+      # the blocked x intervals of this row, merged
+      set blocked {}
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$by1 <= $ry || $by0 >= $ry1 || $bx1 <= $rx0 || $bx0 >= $rx1} continue
+        lappend blocked [list [expr {max($bx0, $rx0)}] [expr {min($bx1, $rx1)}]]
+      }
+      if {![llength $blocked]} continue
+      set merged {}
+      foreach iv [lsort -integer -index 0 $blocked] {
+        if {[llength $merged] && [lindex $iv 0] <= [lindex $merged end 1]} {
+          lset merged end 1 [expr {max([lindex $merged end 1], [lindex $iv 1])}]
+        } else {
+          lappend merged $iv
+        }
+      }
+      set used [expr {[info exists cells($ry)] ? [lsort -integer -index 0 $cells($ry)] : {}}]
+      foreach iv $merged {
+        lassign $iv b0 b1
+        # the empty runs of this blocked interval: it minus the cells in it
+        set at $b0
+        set runs {}
+        foreach cell $used {
+          lassign $cell c0 c1
+          if {$c1 <= $at} continue
+          if {$c0 >= $b1} break
+          if {$c0 > $at} { lappend runs [list $at $c0] }
+          set at [expr {max($at, $c1)}]
+        }
+        if {$at < $b1} { lappend runs [list $at $b1] }
+        foreach run $runs {
+          lassign $run g0 g1
+          if {$g1 - $g0 >= $space || $g0 <= $rx0 || $g1 >= $rx1} continue
+          if {($g0 - $rx0) % $site || ($g1 - $g0) % $site} {
+            error "band gaps: the empty run [afb_um $g0] to [afb_um $g1] um in the row at [afb_um $ry] um is off the site grid"
+          }
+          for {set x $g0} {$x < $g1} {incr x $site} {
+            set name afb_band_fill_[incr ::afb_band_gap_count]
+            set inst [odb::dbInst_create $block $master $name]
+            if {$inst eq "NULL"} { error "band gaps: $name exists already" }
+            $inst setOrient $orient
+            $inst setLocation $x $ry
+            $inst setPlacementStatus FIRM
+            afb_sram_diode_unblock $inst
+            incr added
+          }
+        }
+      }
+    }
+  }
+  puts "band gaps: $added fill cells in blocked runs narrower than [afb_um $space] um"
+  return $added
+}
