@@ -613,8 +613,10 @@ error that the balance carries into routing.
 
 Antenna repair at global route counts no fanout, and it can put a diode on a tree net that already
 has the kit's limit of 8 loads. The route ECO takes such diodes off and routes the net again, so that
-its antenna passes judge the routed wire; a net still over the limit in a later round gets a copy of
-its buffer beside it for half its loads (``flow/afb/eco_common.tcl``).
+its antenna passes judge the routed wire. A net that an antenna pass takes over the limit gets a copy
+of its buffer beside it, on the same input, in that pass and before the next extraction: the copy
+drives the violating gate with the pass's diodes, and takes the first driver's loads nearest that
+gate while the first still has more than 8 (``flow/afb/eco_common.tcl``).
 
 SRAM clock pins are taken higher up the tree (Timing budget). The balancer then delays any SRAM
 clock pin that arrives more than 1.04 ns before the target, so that each macro is clocked about
@@ -799,9 +801,12 @@ the free site nearest the pin, in the rows next to the macro, and an output's be
 it drives, in the band's outer row next to the read register. The SRAM views give check_antennas the
 gate area of each input but not the macro's own wire to it, which takes up to 41% of the ratio
 limit, and a diode that only a higher metal joins to the pin protects nothing on the metals below
-it. The rows that hold diodes leave the band's placement blockage. The route and B ECOs check each
-pin again after each round, since a buffer that a repair puts in front of a pin parts it from its
-diode.
+it. Each diode's own box is cut out of the band's placement blockage, so that no other cell is
+legalized into the band. The route and B ECOs check each pin again after each round, since a buffer
+that a repair puts in front of a pin parts it from its diode. At each ECO's end, a blocked empty run
+in a row narrower than 1.10 um between cells gets fill cells: the filler does not enter the band,
+and a diode's NWell reaches 0.24 um past its cell, so two diodes two sites apart would leave 0.48 um
+of NWell space against the kit's 0.62 um.
 
 Power
 -----

@@ -122,8 +122,10 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend walls [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
+# the keep-out band's own cells (flow/afb/sram_diodes.tcl: the SRAM pin diodes and the fill cells
+# between them) stand in holes cut out of its blockage, and are keep-out as the band is
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] && ![regexp {^afb_(sram_diode|band_fill)_[0-9]+$} [$inst getName]]} continue
   set box [$inst getBBox]
   lappend walls [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
