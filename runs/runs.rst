@@ -314,3 +314,29 @@ extracted parasitics, and its DRC column is the router's check.
      - 0
      - 0
      -
+   * - build of 57a7b29, A (route ECO with the split in the antenna pass)
+     - GDS; recording sign-off run failed DRC (NW.b, 20 gaps between SRAM diodes); figures: the
+       ECO's end view
+     - +0.239
+     - 0
+     - +0.005
+     - 0
+     - 20 (NW.b)
+     -
+   * - build of 57a7b29, B ECO on that A
+     - B ECO round 1, antenna pass 1: ODB-0373 (diode on a dont_touch tree net)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - build of db03849, A (band fill at the ECO's end)
+     - GDS, recording sign-off run (SIGNOFF PASS); flip-flop skew 0.805 ns; stricter antenna deck
+       200.46
+     - +0.371
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 979,789

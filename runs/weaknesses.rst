@@ -5,8 +5,10 @@ The block was signed off in release 1.1, the build of commit 0b6ca10, as it was 
 (84d73d4). With the recovery lane's mends, A and B are signed off by recording and release runs on
 the clean build of 5145622 with the B ECO of 8fd9d4f, and ``signoff/pending`` is empty. One
 weakness below fails a limit: under the stricter antenna deck that build's layout has a net at a
-cumulative ratio of 250.40 against the kit's 200, which sign-off does not see; the flow's mend of it
-has not reached GDS. None of the others fails a limit of the specification. Each is given with its figure and the run that measured it, and with the
+cumulative ratio of 250.40 against the kit's 200, which sign-off does not see. The flow's mend, a
+diode at every SRAM signal pin, gave an A that is signed off with its worst net at 200.46 (the
+build of db03849), but the B ECO stops on that A, so the signed-off B is still the one with the
+250.40 net. None of the others fails a limit of the specification. Each is given with its figure and the run that measured it, and with the
 record that describes it. A weakness that no run has measured is marked so. Figures are release
 1.1's unless a row says otherwise.
 
@@ -35,33 +37,36 @@ Open
        1.0's 1,194) and 1,446 for B (over release 1.0's 1,317), hold +0.030 ns for A and
        +0.054 ns for B; in the build of ea47bfe: A's skew 0.806 ns, clock 18.727 mW (0.007 mW over the target), 1,190
        hold buffers (within release 1.0's 1,194), hold +0.030 ns; in the build of e41a0a2: skew
-       0.937 ns, clock 18.78 mW, 1,278 hold buffers.
+       0.937 ns, clock 18.78 mW, 1,278 hold buffers. A of the build of db03849 (the SRAM diodes): skew 0.805 ns,
+       clock 18.694 mW in its sign-off run (within the target), 1,104 hold buffers, hold
+       +0.027 ns.
      - release build of 0b6ca10 and the clean build of 5145622: layout figures, sign-off runs,
        ``make clock-report``
      - ``runs/clock_tree.rst``, Release 1.1 against release 1.0; ``doc/design_review.rst``, Clock
        tree
-   * - The route ECO cannot end when an antenna pass puts diodes on a clock net at the kit's
-       fanout limit of 8. The next round's first step gives that net a second driver through the
-       database after the extracted parasitics were read, and the next timing query stops the
-       stage on EST-0104 (inconsistent parasitics state). Giving the second driver inside the
-       antenna pass instead passed that query, but the split gives the copy every diode and half
-       the other loads, over 8 when the diodes are many.
-     - ``clknet_0_g_lane[1].u_lane.event_clk``: 15 loads with 7 diodes after round 1's antenna
-       pass; the stage stopped at round 2's start. The trial in the antenna pass: two passes, then
-       ``afb_clock_fanout_buf_3`` with 9 loads (7 diodes) and hold at -0.070 ns in the ECO's view.
-     - the build of 24c1836's route ECO, and a trial run on its round 1 database
-     - ``runs/release.rst``, SRAM pin diodes: the build of 24c1836
+   * - The B ECO cannot repair an antenna fault on a clock tree net: it keeps the tree's nets
+       dont_touch, so that its repairs leave the tree as A has it, and ``repair_antennas`` stops
+       the stage with ODB-0373 when it would put a diode on one. Its detailed route reroutes tree
+       nets round the cells that it adds, and such a net can then break the rule.
+     - On A of the build of 57a7b29 (before the band's fill), round 1's first antenna pass found 15
+       nets, two of them tree nets: ``clknet_0_g_lane[1].u_lane.event_clk`` at 280.40 on
+       ``clkbal_907_27551/A`` against 200, and ``clknet_0_u_madi.g_link[0].g_slot[4].entry_clk``;
+       the stage stopped, and no B with the SRAM diodes exists.
+     - ``make signoff-b`` on that A (the B ECO of 57a7b29)
+     - ``runs/release.rst``, SRAM pin diodes: the builds of 57a7b29 and db03849
    * - Under a stricter copy of the kit's antenna deck, which credits a protection diode (the
        driver's drain among them) only from the metal step that joins it to the gate, some nets
        break the cumulative ratio. In release 1.1 both were context SRAM data inputs whose
        lower-metal wire reaches the driver only through a higher metal. The kit's deck, ``check_antennas`` and sign-off
        count the driver for the whole net and pass them. The worst of the clean build of 5145622,
        250.40, is frame buffer aes3's ``A_ADDR[7]``, whose gate is inside the SRAM; it is above
-       the bound of 220 that ``make signoff`` now holds. The flow now puts a diode beside every
-       SRAM signal pin and every gate that an SRAM output drives; its one build (24c1836) stopped
-       in the route ECO, and the stricter deck on its detailed route's GDS marked one net, at
-       200.46, and no SRAM pin.
-     - The mended A of the clean build of 5145622 and of the build of ea47bfe: 4 nets at 250.40,
+       the bound of 220 that ``make signoff`` holds. The flow now puts a diode beside every
+       SRAM signal pin and every gate that an SRAM output drives. Its signed-off A (the build of
+       db03849) has one net over 200, at 200.46, and none at an SRAM pin; the signed-off B is still
+       the clean build of 5145622's, since the B ECO stops on the new A (the row above).
+     - A of the build of db03849: 1 net at 200.46, from Metal4 on, the input of ``place24391``
+       (``sg13g2_buf_2``, net ``net24392``; the same mark on the detailed route's GDS of the build
+       of 24c1836). The mended A of the clean build of 5145622 and of the build of ea47bfe: 4 nets at 250.40,
        209.23, 200.87 and 200.57 against 200 (gates at (1,829.8, 525.1), (2,002.5, 132.0), (554.9,
        349.3) and (796.9, 946.1) um; the first inside frame buffer aes3, at its ``A_ADDR[7]``, the
        others' nets not named); the mended B of the clean build:
@@ -69,7 +74,8 @@ Open
        (lane 0 ``A_DIN[61]``, from Metal4 on) and 205.75 (lane 1 ``A_DIN[63]``, from Metal3 on)
        against 200. B: not run in release 1.1. In the record's build of beaba7a: the same two at 209.12
        and 205.75, and a NAND3 input at 200.08.
-     - ``make antenna-strict`` on A's and B's GDS of the clean build of 5145622, on the GDS of the
+     - ``scripts/antenna_strict.sh`` on A's GDS of the build of db03849; ``make antenna-strict`` on
+       A's and B's GDS of the clean build of 5145622, on the GDS of the
        build of 24c1836's detailed route, on A's GDS of the
        builds of ea47bfe and e41a0a2, of the release build of
        0b6ca10 and of the build of beaba7a
@@ -238,6 +244,25 @@ Closed
    * - weakness and the run that found it
      - fix and the run that shows it
      - where it is recorded
+   * - The route ECO could not end when an antenna pass put diodes on a clock net at the kit's
+       fanout limit of 8: its second-driver step, at the next round's start, edited the database
+       after the extracted parasitics were read, and the next timing query stopped the stage on
+       EST-0104 (the build of 24c1836, round 2, ``clknet_0_g_lane[1].u_lane.event_clk`` with 15
+       loads, 7 of them diodes).
+     - The split runs inside the antenna pass, before the next extraction, and the copy drives the
+       violating gate with the pass's diodes (commit 57a7b29). A's route ECO of 57a7b29 split that
+       net (8 and 7 loads), ran three rounds and ended with setup +0.239 ns, hold +0.005 ns, no
+       slew, capacitance or fanout violation and no antenna net.
+     - ``runs/release.rst``, SRAM pin diodes: the builds of 57a7b29 and db03849
+   * - The SRAM diodes left NWell gaps in the keep-out band: two diodes two sites apart have
+       0.48 um of NWell space against the kit's 0.62 um (NW.b), and the filler does not enter the
+       band. A's recording run on the build of 57a7b29 failed DRC on 20 such gaps.
+     - The ECOs end by filling each blocked run narrower than 1.10 um between cells with
+       sg13g2_fill_1 (commit db03849): 70 fill cells on that A; an NWell space check found no pair
+       under 0.62 um afterwards, and the recording run on the new GDS passed DRC and signed A off.
+       The spare-cell reach check then counted the band's diode and fill holes as row points and
+       failed at 175.1 um; it now counts the band's own cells as keep-out (6596e75, 152.6 um).
+     - ``runs/release.rst``, SRAM pin diodes: the builds of 57a7b29 and db03849
    * - Three faults of the recovery lane lost lock, data or a block start bit on legal AES3
        input: a line idling high through the core reset showed a transition that was not on the
        line (12 of 16 idle-high ports lost lock), a three-UI run in the data slots put the slot

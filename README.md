@@ -11,25 +11,32 @@ about 32,000 logic cells and nine kit SRAMs.
 
 ## Status
 
-**The layout below has an antenna fault, and the flow that mends it is not yet signed off.** The
-stricter copy of the kit's antenna deck (`make antenna-strict`) reads frame buffer aes3's
+**A with a protection diode at every SRAM signal pin is signed off; B with them is not yet built.**
+The stricter copy of the kit's antenna deck (`make antenna-strict`) had read frame buffer aes3's
 `A_ADDR[7]` at a cumulative ratio of 250.40 against 200, from Metal3 on, in A and B of the clean
 build of 5145622, which sign-off, the kit's deck and `check_antennas` pass: the SRAM views give the
-pin's gate area but not the macro's own wire to it. The flow now puts a protection diode beside
-every SRAM input and beside every gate that an SRAM output drives, before global routing, and the
-ECOs give a pin that a new buffer parts from its diode a diode again (`flow/afb/sram_diodes.tcl`,
-`doc/plan.rst`, Floorplan); `make signoff` runs the stricter deck on A's and B's GDS and fails
-above 220. A build of this flow (the build of 24c1836) reached the route ECO: 2,902 diodes, global
-route with no overflow, detailed route with 0 violations, and the stricter deck on the detailed
-route's GDS marked one net, at 200.46, and no SRAM pin. Its route ECO stopped at the start of round 2 on
-EST-0104 (inconsistent parasitics state), after giving `clknet_0_g_lane[1].u_lane.event_clk`, which
-round 1's antenna pass had taken to 15 loads with 7 diodes, a second driver; a trial that gave the
-second driver inside the antenna pass got past that point, but left the split-off net with 9 loads
-and hold at -0.070 ns in the ECO's view, and is not in the flow (`runs/release.rst`, SRAM pin diodes:
-the build of 24c1836). No A or B of this flow has reached GDS or a sign-off run.
+pin's gate area but not the macro's own wire to it. The flow now puts a diode beside every SRAM
+input and beside every gate that an SRAM output drives, before global routing; the ECOs give a pin
+that a new buffer parts from its diode a diode again, and fill the narrow gaps that the diodes
+leave in the keep-out band (`flow/afb/sram_diodes.tcl`, `doc/plan.rst`, Floorplan). A clock net
+that an antenna pass of the route ECO takes over the fanout limit gets a second driver inside that
+pass (`flow/afb/eco_common.tcl`). `make signoff` runs the stricter deck on A's and B's GDS and fails
+above 220.
+
+- **A of the build of db03849 is signed off**: `SIGNOFF PASS afb: 29 passed` (recording run). Setup +0.371 ns, hold
+  +0.027 ns, 56.44 mW of which 18.694 mW in the clock, 1,104 hold buffers, `core_clk` flip-flop
+  skew 0.805 ns at the slow corner, own checks passed. The stricter deck marks one net, at
+  200.46 from Metal4 on (a repair buffer's input), and no SRAM pin: under the bound of 220, over the
+  kit's 200. Its flow to detailed routing is that of 24c1836, its route ECO that of 57a7b29, and
+  the ECO's last step, the band's fill, that of db03849, run on the ECO's final database
+  (`runs/release.rst`, SRAM pin diodes: the builds of 57a7b29 and db03849).
+- **B's ECO stops on this A** (run on its database before the band's fill) in its first antenna pass (ODB-0373): the B ECO keeps the clock
+  tree's nets dont_touch, its detailed route had rerouted a tree net that then broke the antenna
+  rule, and antenna repair cannot put a diode on a dont_touch net. The signed-off B is still that
+  of the clean build of 5145622, whose layout has the 250.40 net.
 
 **A and B of the mended RTL were signed off on the clean build of 5145622**, whose layout has the
-antenna fault above. The recovery lane's three faults are mended in
+antenna fault above; that B is the signed-off B. The recovery lane's three faults are mended in
 `rtl/afb_lane.v` (commits 6c54cd5 and e41a0a2), with a bench case for each that fails on the RTL of
 release 1.1 (`runs/release.rst`, Recovery lane mends: the build of e41a0a2). Global routing puts
 the clock nets on Metal3 to Metal5 (`flow/afb/route_layers.tcl`), and the B ECO's hold repair
@@ -57,8 +64,8 @@ of that commit signed off A (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS
 (`SIGNOFF PASS afb: 30 passed`) and B (`SIGNOFF PASS afb_b: 31 passed`; 592 changed cells, 1.17% of
 50,504) (`runs/release.rst`, Release 1.0).
 
-`signoff/pending` is empty. `runs/signoff.csv` holds the figures of the recording runs of A and B
-of the clean build of 5145622.
+`signoff/pending` is empty. `runs/signoff.csv` holds the figures of A's recording run on the build
+of db03849 and of B's on the clean build of 5145622.
 
 The mends reached the layout through a new run from synthesis, not through a functional ECO on
 release 1.1's database, so no ECO or metal-change script of theirs exists; the B ECO
@@ -101,6 +108,11 @@ placed tree (`runs/global_route.rst`, Clock nets on Metal3 to Metal5).
 A's and B's figures are from their recording sign-off runs on the clean build of 5145622 with the
 B ECO of 8fd9d4f, and from the build's own checks (`runs/release.rst`, The clean build of 5145622
 with the B ECO of 8fd9d4f). Slack is at the slow corner for setup and the fast corner for hold.
+A of the build of db03849, with the SRAM diodes, is signed off beside it (`SIGNOFF PASS afb: 29
+passed`): setup +0.371 ns, hold +0.027 ns, 56.44 mW (clock 18.694 mW), IR drop 0.090%, clock pin
+slew 103.4 ps, 1,104 hold buffers (1.84%), cell area 979,789 um2, scan shift and views passed
+(`runs/release.rst`, SRAM pin diodes: the builds of 57a7b29 and db03849); the table's A column
+stays with the A that the signed-off B was built on.
 
 | target | A: limit | A: measured | B: limit | B: measured | run |
 |---|---|---|---|---|---|
@@ -120,7 +132,7 @@ with the B ECO of 8fd9d4f). Slack is at the slow corner for setup and the fast c
 | static IR drop | 3% per rail | 0.057% (0.69 mV) | the same | 0.057% (0.68 mV) | sign-off: ir |
 | power, workload | | 56.45 mW (clock 18.73 mW) | | 56.55 mW (clock 18.75 mW) | sign-off: power |
 | DRC, antenna and LVS | clean | 0 markers, no antenna net, LVS passed | clean | 0 markers, no antenna net, LVS passed | sign-off: drc, antenna, lvs |
-| antenna under the stricter deck | cumulative ratio at most 220 (limit 200) | 250.40, frame buffer aes3's `A_ADDR[7]`: **missed** | the same | 250.40, the same net: **missed** | `make antenna-strict` |
+| antenna under the stricter deck | cumulative ratio at most 220 (limit 200) | 250.40, frame buffer aes3's `A_ADDR[7]`: **missed**; A of the build of db03849 (the diodes, signed off): 200.46, no SRAM pin, within the bound | the same | 250.40, the same net: **missed** (no B with the diodes yet) | `make antenna-strict` |
 | frozen clock tree, macros, pins and grid; equivalence | | | as A's database | passed; 9 macros and 53,925 supply shapes as in A | sign-off: frozen, equiv; `scripts/compare_frozen.tcl` |
 | bench (own bench, as a release counts it) | 90% lines and branches, mutants 26 of 30 | 97.6% lines and 96.2% branches by the own bench alone (98.5% and 97.3% with the MADI unit bench), 27 of 30 mutants (18 of 20 in control) | the same | the same RTL and bench: 97.6% lines and 96.2% branches by the own bench alone, 27 of 30 mutants (18 of 20 in control) | sign-off: coverage, mutants; `runs/mutants.rst`, Recovery lane mends |
 | scan shift, four-state reset | every chain, every flop | 8 chains, 0 wrong bits; passed | the same | 8 chains, 0 wrong bits (the four-state run is on the RTL, A's) | `scripts/scan_shift.sh`, `scripts/four_state.sh` |
@@ -207,20 +219,20 @@ Open (each with its figure, its run and its record in `runs/weaknesses.rst`):
   costs the worst hold paths their margin (+0.022 ns for A in release 1.1, +0.030 ns for the
   mended A).
 - The stricter copy of the kit's antenna deck (`make antenna-strict`), which credits a diode only
-  from the metal that joins it, marks 4 nets in the mended A's GDS (clean build of 5145622, the
-  same 4 as in the build of ea47bfe) at
+  from the metal that joins it, marks 1 net in A of the build of db03849, at 200.46 from Metal4 on
+  (the input of the repair buffer `place24391`), under the bound of 220 and over the kit's 200, and
+  no SRAM pin. It marks 4 nets in the mended A's GDS of the clean build of 5145622 (the same 4 as in
+  the build of ea47bfe) at
   cumulative ratios 250.40, 209.23, 200.87 and 200.57 against 200 (gates at (1,829.8, 525.1),
   (2,002.5, 132.0), (554.9, 349.3) and (796.9, 946.1) um; the first is frame buffer aes3's
-  `A_ADDR[7]`, above the bound of 220 that `make signoff` now holds, and the flow's SRAM pin diodes
-  are its mend, not yet built to GDS),
+  `A_ADDR[7]`, above the bound of 220 that `make signoff` holds),
   and 2 in release 1.1's A at 208.70 and 205.75: the data inputs `A_DIN[61]` of lane 0's and
   `A_DIN[63]` of lane 1's context SRAM, whose wire on the lower metals is joined to its driver only
   by a higher one. The kit's deck, `check_antennas` and sign-off pass them. B's GDS (clean build of 5145622) has the same 4 and a fifth at 203.49, from Metal4 on (gate at (1,064.8, 764.4) um).
-- The route ECO cannot end when an antenna pass puts diodes on a clock net at the fanout limit of
-  8: its second-driver step, at the next round's start, edits the database after the extracted
-  parasitics are read, and the next timing query stops on EST-0104 (the build of 24c1836, round 2,
-  `clknet_0_g_lane[1].u_lane.event_clk` with 15 loads). No build of the flow with the SRAM pin
-  diodes has passed it.
+- The B ECO stops on A with the SRAM diodes (the build of db03849's A before its band fill) in its
+  first antenna pass on ODB-0373: it keeps the clock tree's nets dont_touch, and its detailed route
+  had rerouted `clknet_0_g_lane[1].u_lane.event_clk`, which then read 280.40 against 200 at
+  `clkbal_907_27551/A`. So no B with the diodes exists, and the signed-off B keeps the 250.40 net.
 - B's ECO needed all six of its rounds in release 1.1 (three on the clean build of 5145622): a hold buffer put on a long SRAM input net
   of lane 1 in round 4 left the pin at 1.251 ns against its 0.595 ns after routing, and took two
   more rounds to buffer clean. The hold repair judges by the placement estimate, which does not see
